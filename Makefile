@@ -5,6 +5,38 @@ NUM_CORES  ?= 8
 RESULTS     = $(FLOW_BUILD)/results/asap7/niu/base
 REPORTS     = $(FLOW_BUILD)/reports/asap7/niu/base
 
+# Content, not dates, decides what is redone (scripts/stage_inputs.py): an
+# unchanged committed file keeps the date that it had at the last make, and
+# each stage keeps a record of its inputs' content. A stage whose record
+# differs loses its first result, so that ORFS redoes it and every later stage.
+STAGE_INPUTS = python3 scripts/stage_inputs.py
+ifeq ($(MAKELEVEL),0)
+NIU_DATES := $(shell $(STAGE_INPUTS) dates >&2)
+endif
+NIU_RTL_FILES := $(shell jq -r '.files[]' design.json)
+IN_synth     = flow/config.mk flow/synth.tcl flow/flow.sdc constraints/func.sdc \
+	constraints/shift.sdc design.json $(NIU_RTL_FILES)
+IN_floorplan = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl \
+	flow/pdn.tcl flow/pdn_check.tcl flow/niu_util.tcl
+IN_place     = flow/scan_stitch.tcl flow/place_report.tcl
+IN_cts       = flow/cts_roots.tcl flow/cts_util.tcl flow/cts_macro_taps.tcl \
+	flow/cts_test_trunk.tcl flow/post_cts.tcl flow/stage_report.tcl flow/cts_shift_hold.tcl
+IN_grt       = flow/route_prepare.tcl flow/route_global_repair.tcl flow/route_check.tcl
+IN_route     = flow/route_detail_prepare.tcl
+IN_eco       = flow/config_eco.mk flow/eco.tcl flow/eco_shift_pins.tcl
+IN_finish    = flow/config_eco.mk flow/final_rc.tcl flow/final_report.tcl \
+	flow/final_shift_report.tcl flow/final_image.tcl flow/layout_image.py
+FIRST_synth     = 1_1_yosys_canonicalize.rtlil
+FIRST_floorplan = 2_1_floorplan.odb
+FIRST_place     = 3_1_place_gp_skip_io.odb
+FIRST_cts       = 4_1_cts.odb
+FIRST_grt       = 5_1_grt.odb
+FIRST_route     = 5_2_route.odb
+FIRST_eco       = 5_4_eco.odb
+FIRST_finish    = 6_1_fill.odb
+stage_check  = $(STAGE_INPUTS) check $(1) $(RESULTS)/$(FIRST_$(1)) $(IN_$(1))
+stage_record = $(STAGE_INPUTS) record $(1) $(IN_$(1))
+
 # The platform sets its own list, so ours goes on make's command line.
 # DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -29,12 +61,23 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # Each stage makes the one before it first, by a make of its own, so that the
 # stage's cell list does not pass to the earlier ones. ORFS then redoes only
 # what is out of date.
-synth floorplan:
-	$(ORFS) $@
+synth:
+	$(call stage_check,synth)
+	$(ORFS) synth
+	$(call stage_record,synth)
+
+floorplan:
+	$(MAKE) synth
+	$(call stage_check,floorplan)
+	$(ORFS) floorplan
+	$(call stage_record,floorplan)
 
 place:
+	$(MAKE) floorplan
+	$(call stage_check,place)
 	$(ORFS) place
 	$(MAKE) place-report
+	$(call stage_record,place)
 
 # placed timing in both modes at the slow corner, and the picture
 place-report: $(REPORTS)/niu_place_timing_shift.txt
@@ -47,8 +90,10 @@ $(REPORTS)/niu_place_timing_shift.txt: $(RESULTS)/3_place.odb
 # writes 4_cts.odb over the tree's copy (flow/cts_shift_hold.tcl)
 cts:
 	$(MAKE) place
+	$(call stage_check,cts)
 	$(ORFS) cts
 	$(MAKE) shift-hold
+	$(call stage_record,cts)
 
 shift-hold: $(RESULTS)/4_2_cts_shift_hold.odb
 
@@ -57,14 +102,18 @@ $(RESULTS)/4_2_cts_shift_hold.odb: $(RESULTS)/4_1_cts.odb
 
 grt:
 	$(MAKE) cts
+	$(call stage_check,grt)
 	$(ORFS) grt
+	$(call stage_record,grt)
 
 # detailed route only from a global route without overflow and with slack
 # near the limits
 route:
 	$(MAKE) grt
+	$(call stage_check,route)
 	if [ ! $(RESULTS)/5_route.odb -nt $(RESULTS)/5_1_grt.odb ]; then $(MAKE) route-check; fi
 	$(ORFS) route
+	$(call stage_record,route)
 
 route-check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=5_1_route_check
@@ -72,7 +121,10 @@ route-check:
 # ECO on the routed database: shift-mode hold misses found in a session of
 # their own, then the repair and a new route of the nets that it touched
 # (flow/eco_shift_pins.tcl, flow/eco.tcl)
-eco: $(RESULTS)/5_4_eco.odb
+eco:
+	$(call stage_check,eco)
+	$(MAKE) $(RESULTS)/5_4_eco.odb
+	$(call stage_record,eco)
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_pins.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_pins
@@ -81,8 +133,10 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb
 final:
 	$(MAKE) route
 	$(MAKE) eco
+	$(call stage_check,finish)
 	$(ORFS) finish
 	$(MAKE) final-shift final-image
+	$(call stage_record,finish)
 
 # shift-mode slack and the layout pictures of the final database
 final-shift:

@@ -1,18 +1,20 @@
 # ECO on the routed database (make eco): timing repair on extracted wires,
 # then a new route of only the nets that it touched
 #
-# Reads 5_route.odb, writes 5_4_eco.odb and copies it to 5_route.odb, so that
-# make final fills, extracts and streams the repaired database. Each round
+# Reads 5_3_fillcell.odb (the route with its fill, which ORFS copies to
+# 5_route.odb), writes 5_4_eco.odb and copies it over 5_route.odb, so that
+# make final extracts and streams the repaired database, and a second run
+# starts again from the route, not from its own result. Each round
 # follows signoff's closing notes: extract, take the fillers out, repair,
 # legalize only new and resized cells, destroy the wires of every net whose
 # pins moved or changed, route those nets, put the fillers back.
 #
-# NIU_ECO_SHIFT_PINS names a file of pins, one "pin delay_cell" a line, that
-# miss hold in shift mode (written by flow/final_shift_report.tcl). The
+# NIU_ECO_SHIFT_PINS names a file of pins, one "pin delay_cell..." a line,
+# that miss hold in shift mode (written by flow/eco_shift_pins.tcl). The
 # functional session can't see those paths, so each gets a delay cell ahead
 # of it here.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]

@@ -1,0 +1,18 @@
+# ORFS configuration of the NIU, part 2: the ECO and the final stage
+# (included by config.mk)
+
+# ECO on the routed database (eco_shift_pins.tcl, eco.tcl)
+# Delay cells, each with its Liberty delay (LVT, rising, 20 ps slew, about
+# 1 fF): at the fast corner for shift-mode hold pins, at the slow corner
+# for macro clock leads, in rising order.
+export NIU_ECO_SHIFT_PINS   = $(RESULTS_DIR)/5_4_eco_shift_pins.txt
+export NIU_ECO_HOLD_MARGIN  = 2
+export NIU_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_L 14 HB2xp67_ASAP7_75t_L 20 \
+  HB3xp67_ASAP7_75t_L 27 HB4xp67_ASAP7_75t_L 34
+export NIU_ECO_LEAD_CELLS   = HB1xp67_ASAP7_75t_L 27 HB2xp67_ASAP7_75t_L 38 \
+  HB3xp67_ASAP7_75t_L 50 HB4xp67_ASAP7_75t_L 63
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(NIU_FLOW)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(NIU_FLOW)/final_report.tcl
+export NIU_IMAGE_DB = 6_final.odb
