@@ -131,6 +131,11 @@ if { [info exists ::env(NIU_ECO_SHIFT_PINS)] && [file exists $::env(NIU_ECO_SHIF
 }
 lappend report_lines "NIU eco: $shift_cells delay cells on shift-mode hold pins"
 
+# slew and capacitance on extracted wires
+# After r06's route, one high-fanout net in u_axi_mgr gave 54 pins up to
+# 405 ps of slew at the slow corner against 320 (5 misses at global route).
+repair_design -slew_margin $::env(NIU_ECO_SLEW_MARGIN) -cap_margin $::env(NIU_ECO_SLEW_MARGIN) -verbose
+
 # functional repair: hold first at the fast corner, then setup
 set margin [expr { [info exists ::env(NIU_ECO_HOLD_MARGIN)] ? $::env(NIU_ECO_HOLD_MARGIN) : 2 }]
 repair_timing -hold -hold_margin $margin -verbose

@@ -100,9 +100,22 @@ The test command, which CI runs through `.ci/run`, is
 
     make -j3 ci FLOW_BUILD=build/ci/flow NUM_CORES=8
 
-It runs `signoff run signoff/niu.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/niu.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with the SDC check, `signoff run --early` on the
 placed database, and the floorplan and scan check.
+
+Content, not dates, decides what make redoes (`scripts/stage_inputs.py`).
+Each make first gives every committed file whose content has not changed
+since the last make the date that it had then (table
+`build/source_dates.tsv`), so that a new checkout of the same sources does not
+look newer than the build beside it. Each stage (synth, floorplan, place,
+cts, grt, route, eco, finish) keeps the SHA-256 of its input files in
+`build/stages/`; when they differ, the stage's first result is removed, so
+that ORFS redoes the stage and, by its date rules, every later one. Settings
+that only the ECO and the final stage read are in `flow/config_eco.mk`; a
+change in `flow/config.mk` redoes every stage. A stage that finds results but
+no record takes them as made from the present inputs and says so. Thread
+counts are no input: runs repeat exactly only at the same `NUM_CORES`.
 
 ## Layout of the repository
 
