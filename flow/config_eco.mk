@@ -6,7 +6,8 @@
 # 1 fF): at the fast corner for shift-mode hold pins, at the slow corner
 # for macro clock leads, in rising order.
 export NIU_ECO_SHIFT_PINS   = $(RESULTS_DIR)/5_4_eco_shift_pins.txt
-export NIU_ECO_HOLD_MARGIN  = 2
+# The hold margin covers the change of wires in the new detailed route.
+export NIU_ECO_HOLD_MARGIN  = 5
 export NIU_ECO_SLEW_MARGIN  = 10
 export NIU_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_L 14 HB2xp67_ASAP7_75t_L 20 \
   HB3xp67_ASAP7_75t_L 27 HB4xp67_ASAP7_75t_L 34

@@ -6,8 +6,9 @@
 # make final extracts and streams the repaired database, and a second run
 # starts again from the route, not from its own result. Each round
 # follows signoff's closing notes: extract, take the fillers out, repair,
-# legalize only new and resized cells, destroy the wires of every net whose
-# pins moved or changed, route those nets, put the fillers back.
+# legalize only new and resized cells, update the global route of the nets
+# whose pins moved or changed; then, unlike those notes, every signal net is
+# routed again in detail from the guides (see below), and the fillers go back.
 #
 # NIU_ECO_SHIFT_PINS names a file of pins, one "pin delay_cell..." a line,
 # that miss hold in shift mode (written by flow/eco_shift_pins.tcl). The
@@ -172,15 +173,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
+lappend report_lines "NIU eco: [dict size $touched] nets on new, moved or resized cells"
+global_route -end_incremental
+
+# The whole design is routed again in detail, inside its guides (the global
+# route's, with new ones for the touched nets). On r06, a detailed route
+# with only the touched nets' wires destroyed (1,536 new cells, the other
+# nets' wires kept) had 1.7 million violations 60% into its first pass, where
+# a route from the guides alone had 12,690; the same route of the unchanged
+# database kept 0 violations through half its first pass, so the edits, not
+# the router's reading of the kept wires, were what it could not route round.
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-lappend report_lines "NIU eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+lappend report_lines "NIU eco: wires of $destroyed nets taken out, every signal net routed again in detail"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
