@@ -9,6 +9,7 @@ export NIU_ECO_SHIFT_PINS   = $(RESULTS_DIR)/5_4_eco_shift_pins.txt
 # The hold margin covers the change of wires in the new detailed route.
 export NIU_ECO_HOLD_MARGIN  = 5
 export NIU_ECO_SLEW_MARGIN  = 10
+export NIU_ECO_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 export NIU_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_L 14 HB2xp67_ASAP7_75t_L 20 \
   HB3xp67_ASAP7_75t_L 27 HB4xp67_ASAP7_75t_L 34
 export NIU_ECO_LEAD_CELLS   = HB1xp67_ASAP7_75t_L 27 HB2xp67_ASAP7_75t_L 38 \

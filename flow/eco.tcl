@@ -132,6 +132,40 @@ if { [info exists ::env(NIU_ECO_SHIFT_PINS)] && [file exists $::env(NIU_ECO_SHIF
 }
 lappend report_lines "NIU eco: $shift_cells delay cells on shift-mode hold pins"
 
+# a buffer at each input port that switches
+# The scan chains are stitched after placement, past the flow's port
+# buffering, so each scan_in port met its chain's first flop directly (16
+# ports on r06, found by signoff's electrical check). Every input port whose
+# net reaches more than one pin, or a pin of anything but a buffer, gets one
+# next to the port.
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { [$port getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set loads [$net getITerms]
+  if { $loads == {} } {
+    continue
+  }
+  if { [llength $loads] == 1 && [string match "BUF*" [[[lindex $loads 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  set pins {}
+  foreach iterm $loads {
+    lappend pins [sta::db_pin_to_sta $iterm]
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -load_pins $pins -buffer_cell $::env(NIU_ECO_PORT_BUFFER) \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name niu_eco_port_buffer_$port_buffers -net_name niu_eco_port_net_$port_buffers
+  incr port_buffers
+}
+lappend report_lines "NIU eco: $port_buffers input ports given a buffer"
+
 # slew and capacitance on extracted wires
 # After r06's route, one high-fanout net in u_axi_mgr gave 54 pins up to
 # 405 ps of slew at the slow corner against 320 (5 misses at global route).

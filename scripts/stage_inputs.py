@@ -16,7 +16,9 @@
       this is said.
 
   stage_inputs.py record STAGE INPUT...
-      Writes the record once the stage has run.
+      Writes the record once the stage has run: the digest that check took
+      when the stage began, so that an input edited while the stage ran
+      makes the next make redo it.
 
 A missing input file is an error: the stage would not run either.
 """
@@ -87,6 +89,9 @@ def digest(inputs):
 def check(stage, result, inputs):
     record = os.path.join(STAGES, stage)
     now = digest(inputs)
+    os.makedirs(STAGES, exist_ok=True)
+    with open(record + ".started", "w") as stream:
+        stream.write(now)
     if not os.path.exists(record):
         if os.path.exists(result):
             write(stage, now)
@@ -117,7 +122,11 @@ def main(argv):
     elif argv[:1] == ["check"] and len(argv) >= 4:
         check(argv[1], argv[2], argv[3:])
     elif argv[:1] == ["record"] and len(argv) >= 3:
-        write(argv[1], digest(argv[2:]))
+        started = os.path.join(STAGES, argv[1] + ".started")
+        if os.path.exists(started):
+            os.replace(started, os.path.join(STAGES, argv[1]))
+        else:
+            write(argv[1], digest(argv[2:]))
     else:
         sys.exit(__doc__)
 
