@@ -142,7 +142,7 @@ eco-vt:
 	$(call stage_record,eco_vt)
 
 $(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_4_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
+	$(ORFS) run CORNERS='slow typical fast' RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
 
 final:
 	$(MAKE) route

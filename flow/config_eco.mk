@@ -15,6 +15,9 @@ export NIU_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_L 14 HB2xp67_ASAP7_75t_L 20 \
 export NIU_ECO_LEAD_CELLS   = HB1xp67_ASAP7_75t_L 27 HB2xp67_ASAP7_75t_L 38 \
   HB3xp67_ASAP7_75t_L 50 HB4xp67_ASAP7_75t_L 63
 
+# The threshold-voltage ECO (eco_vt.tcl) also loads the typical corner.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TC_NLDM_DFF_LIB_FILE) $(ADDITIONAL_LIBS)
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(NIU_FLOW)/final_rc.tcl
 export POST_FINAL_REPORT_TCL = $(NIU_FLOW)/final_report.tcl
