@@ -39,6 +39,14 @@ FIRST_finish    = 6_1_fill.odb
 stage_check  = $(STAGE_INPUTS) check $(1) $(RESULTS)/$(FIRST_$(1)) $(IN_$(1))
 stage_record = $(STAGE_INPUTS) record $(1) $(IN_$(1))
 
+# A script that OpenROAD runs as its main file is read a command at a time,
+# so an edit during the run changes what the session reads next (an ECO
+# session stopped at its end that way, its database unwritten). Each runs
+# from a copy. $(call orfs_run,SCRIPT,LOG_STEM,SETTINGS)
+RUN_COPIES = $(abspath $(FLOW_BUILD))/run_scripts
+orfs_run = mkdir -p $(RUN_COPIES) && cp flow/$(1).tcl $(RUN_COPIES)/$(2).tcl && \
+	$(ORFS) run $(3) RUN_SCRIPT=$(RUN_COPIES)/$(2).tcl RUN_LOG_NAME_STEM=$(2)
+
 # The platform sets its own list, so ours goes on make's command line.
 # DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -87,8 +95,8 @@ place:
 place-report: $(REPORTS)/niu_place_timing_shift.txt
 
 $(REPORTS)/niu_place_timing_shift.txt: $(RESULTS)/3_place.odb
-	$(ORFS) run NIU_MODE=func RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_7_place_report_func
-	$(ORFS) run NIU_MODE=shift RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_7_place_report_shift
+	$(call orfs_run,place_report,3_7_place_report_func,NIU_MODE=func)
+	$(call orfs_run,place_report,3_7_place_report_shift,NIU_MODE=shift)
 
 # the tree, then hold repair in shift mode in a session of its own, which
 # writes 4_cts.odb over the tree's copy (flow/cts_shift_hold.tcl)
@@ -102,7 +110,7 @@ cts:
 shift-hold: $(RESULTS)/4_2_cts_shift_hold.odb
 
 $(RESULTS)/4_2_cts_shift_hold.odb: $(RESULTS)/4_1_cts.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift_hold
+	$(call orfs_run,cts_shift_hold,4_2_cts_shift_hold,)
 
 grt:
 	$(MAKE) cts
@@ -120,7 +128,7 @@ route:
 	$(call stage_record,route)
 
 route-check:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=5_1_route_check
+	$(call orfs_run,route_check,5_1_route_check,)
 
 # ECO on the routed database: shift-mode hold misses found in a session of
 # their own, then the repair and a new route of the nets that it touched
@@ -131,8 +139,8 @@ eco:
 	$(call stage_record,eco)
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_pins.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_pins
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs_run,eco_shift_pins,5_4_eco_shift_pins,)
+	$(call orfs_run,eco,5_4_eco,)
 
 # threshold-voltage swaps on the ECO's result, which need no new route
 # (flow/eco_vt.tcl)
@@ -142,7 +150,7 @@ eco-vt:
 	$(call stage_record,eco_vt)
 
 $(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_4_eco.odb
-	$(ORFS) run CORNERS='slow typical fast' RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
+	$(call orfs_run,eco_vt,5_5_eco_vt,CORNERS='slow typical fast')
 
 final:
 	$(MAKE) route
@@ -155,13 +163,13 @@ final:
 
 # shift-mode slack and the layout pictures of the final database
 final-shift:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_shift_report.tcl RUN_LOG_NAME_STEM=6_final_shift
+	$(call orfs_run,final_shift_report,6_final_shift,)
 
 final-image:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_image.tcl RUN_LOG_NAME_STEM=6_final_image
+	$(call orfs_run,final_image,6_final_image,)
 
 bumps:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=2_5_bumps
+	$(call orfs_run,bumps,2_5_bumps,)
 	cp $(FLOW_BUILD)/reports/asap7/niu/base/niu_power_sources.toml signoff/niu.bumps.toml
 
 # Own checks, protocol models, CI and sign-off

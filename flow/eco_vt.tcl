@@ -14,11 +14,16 @@
 # Reads 5_4_eco.odb (the ECO's result), writes 5_5_eco_vt.odb and copies it
 # over 5_route.odb for the final stage.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_route.sdc
+# NIU_ECO_VT_DB and NIU_ECO_VT_SPEF name another routed database and its
+# extraction, such as the route before the ECO (5_route.odb with
+# 5_4_eco_before.spef).
+set vt_db [expr { [info exists ::env(NIU_ECO_VT_DB)] ? $::env(NIU_ECO_VT_DB) : "5_4_eco.odb" }]
+set vt_spef [expr { [info exists ::env(NIU_ECO_VT_SPEF)] ? $::env(NIU_ECO_VT_SPEF) : "5_4_eco_after.spef" }]
+load_design $vt_db 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$vt_spef
 }
 
 # margins in ps; the environment may override them

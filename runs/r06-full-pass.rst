@@ -130,3 +130,77 @@ of detailed routing (108.8 minutes for ``make route`` with the pre-route
 check and fill): 590,055 um of wire and 825,557 vias. The ECO stage had
 just started its extraction when this record was written; the ECO, the GDS
 and the sign-off run come after it.
+
+ECO on the routed database
+--------------------------
+
+``make final`` (``build/flow``, 8 threads) ran the ECO stage on the routed
+database. On extracted wires before any edit (``flow/eco.tcl``, report
+``niu_eco.txt``): func setup WNS +9.1 ps at SS, hold WNS -13.5 ps at FF (108
+endpoints, TNS -661.7 ps), and 54 slew misses at SS, all but a few on one
+high-fanout net in ``u_axi_mgr`` (up to 405 ps against 320 ps; 5 misses at
+global route). The shift-mode session (``flow/eco_shift_pins.tcl``) found
+1,219 endpoints under 2 ps, 1,171 of them D pins, the worst -111.3 ps (an
+SI pin in ``u_packetizer``).
+
+The first attempt kept every wire except those of the nets on new, moved
+or resized cells (1,536 new cells: 123 hold buffers and the delay cells)
+and routed in detail from there. Its first pass reached 1,054,624
+violations at 30% and 1,700,809 at 60% (the route from the guides alone:
+6,486 and 12,690), and it was stopped. A probe of the same detailed route
+on the unchanged database (no edit, fillers out) kept 0 violations through
+half of its first pass, and an empty incremental global route changed the
+guides of none of 372 sampled nets; so the edits, not the router's reading
+of kept wires, are what it could not route round. The ECO now takes every
+signal wire out after the incremental global route and routes the whole
+design again inside its guides, as the route stage does, with a hold margin
+of 5 ps for the change of wires and ``repair_design`` (10% margin) ahead of
+the hold and setup repair. With 5 ps, the shift-mode session found 1,822
+endpoints.
+
+The full-route ECO (commit d59da45, from 07:33) inserted 8 buffers for
+slew on 10 nets, 408 hold buffers for FF with the 5 ps margin, the delay
+cells of the 1,822 shift-mode pins and of the macro clock pins, and resized
+2 cells for setup at SS (-16.2 ps after the insertions, +3.3 ps after);
+2,562 cells were legalized, none more than 16.3 um. Its detailed route ran
+beside the clean checkout's route and the sign-off run below for most of its
+first pass, and took 130.3 minutes: 33,811, 4,200, 2,529, 49, 7, 7 and 0
+violations after its passes (846,746 vias). The session then filled,
+connected the supplies, extracted (``5_4_eco_after.spef``), and stopped
+with STA-0341 (incomplete command at end of file) before writing its
+database: ``flow/eco.tcl`` had been edited during the run (the port
+buffers), and OpenROAD reads the script that it runs a command at a time,
+so the session read the edited file's tail from the old offset. The routed
+ECO database was lost; the Makefile now runs every script from a copy
+(``build/flow/run_scripts``). Its after-route figures were never reported.
+
+Sign-off run on the route before the ECO
+----------------------------------------
+
+While the ECO ran, a scratch clone of d59da45 took the route before the
+ECO (``5_route.odb``) through ORFS finish and the GDS, and ran ``signoff run
+signoff/niu.toml -j 4`` on it (without --record, so not a sign-off record;
+86 minutes beside the other runs). Passed or with nothing failing but the
+pending row: design, size, structure, antenna, placement, bench, crossings,
+coverage, lvs, equiv, parasitics, corners, macros, routing, power, gatesim,
+drc, mutants, exceptions, clocks, constrained, sdc, rtl, goals. Failed:
+
+- grid: 90 supply pins of cells that the tree stage added (``test_clock_*``
+  trunk buffers and others) are on no net, since no global_connect ran after
+  them; ir could not count their current for the same reason. The ECO
+  connects the supplies after its route.
+- slack: hold in func at FF -11.2 ps (110 endpoints) and at TT -0.3 ps (1,
+  an s_axi_arid port path); shift-mode hold -110.3 ps at SS (450
+  endpoints), -80.4 ps at TT (808) and -63.5 ps at FF (1,099), the worst
+  scan_in[13] to its chain's first flop. Setup +9.1 ps at SS.
+- electrical: 52 slew misses at SS (to 405 ps against 320, the
+  ``u_axi_mgr`` net), and 16 scan_in ports that meet a flop with no buffer.
+- record: no row yet.
+
+Power 92.9 mW (signoff's figure at its default corner). The own checks on
+that database (``make -k checks`` pointed at it): four-state simulation,
+scan shift through all 16 chains of its netlist, size, floorplan, SLVT share
+(15.00%) and hold area (5.21%: chain 3.65%, macro 0.30%, functional 1.26%)
+passed; the clock check failed on the macro leads (six injection and
+ejection clock pins 28.8 to 79.0 ps ahead at SS), with skew 70.7 ps on aclk
+and 61.2 ps on fclk at SS on the extracted wires.

@@ -104,12 +104,26 @@ It runs `signoff run signoff/niu.toml --only lock,design,bench,coverage,mutants`
 flow through global placement with the SDC check, `signoff run --early` on the
 placed database, and the floorplan and scan check.
 
+The flow's stages and their hooks (`flow/`):
+
+| stage | what our hooks add to ORFS |
+|---|---|
+| synth | Yosys with read_slang, clock gates (ICGx1) ahead of flop mapping, hierarchy kept for the units |
+| floorplan | outline from 53% and 2:1, pins by edge and band, macro rows, every flop swapped for its SDFH scan twin, grid to M9 |
+| place | scan chains stitched by location after global placement, with lockup latches where a chain changes domain |
+| cts | clock roots at each mux, gates split per cluster, macro clock pins tapped after the tree, the tclk trunk's delay cells, the 1W2S clock rule, repair with the SDC read again, then shift-mode hold repair in a session of its own |
+| grt | slew and timing repair on global-route wires; detailed route only with no overflow and slack near the limits |
+| route | clock rule widths set legal before detailed route |
+| eco | on extracted wires of the route: delay cells on shift-mode hold pins and on macro clock pins over 25 ps ahead, a buffer at each input port that meets logic, slew, hold and setup repair, then every signal net routed again in detail from the guides |
+| eco-vt | threshold-voltage swaps, which need no new route: faster cells on setup misses at SS, slower ones on hold misses at TT and FF |
+| finish | fill, extraction, GDS, the shift-mode report and the layout picture |
+
 Content, not dates, decides what make redoes (`scripts/stage_inputs.py`).
 Each make first gives every committed file whose content has not changed
 since the last make the date that it had then (table
 `build/source_dates.tsv`), so that a new checkout of the same sources does not
 look newer than the build beside it. Each stage (synth, floorplan, place,
-cts, grt, route, eco, finish) keeps the SHA-256 of its input files in
+cts, grt, route, eco, eco-vt, finish) keeps the SHA-256 of its input files in
 `build/stages/`; when they differ, the stage's first result is removed, so
 that ORFS redoes the stage and, by its date rules, every later one. Settings
 that only the ECO and the final stage read are in `flow/config_eco.mk`; a
