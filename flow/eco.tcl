@@ -231,7 +231,8 @@ foreach net [$block getNets] {
 lappend report_lines "NIU eco: wires of $destroyed nets taken out, every signal net routed again in detail"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
 filler_placement $::env(FILL_CELLS)
-global_connect
+source $::env(NIU_FLOW)/supply_connect.tcl
+lappend report_lines "NIU eco: supplies connected, [niu_supply_connect] dont_touch cells among them"
 check_placement
 
 niu_eco_extract after
