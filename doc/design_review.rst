@@ -115,7 +115,15 @@ First review
      - The grid runs to M9 and is fed at the tile's bump sites, so the 3%
        covers bump to cell.
      - sign-off ir with bump sources
-     - not run yet
+     - r06 final database, fed at the 40 um bump sites of
+       ``signoff/niu.bumps.toml``: 3.58% on VDD (25.1 mV, at an injection
+       macro) and 3.04% on VSS (21.3 mV), against 3%, with 92.9 mW
+       (sign-off's power figure) where the flow's sizing assumed about
+       50 mW. Open: a closer bump pitch or more M7 to M9 straps over the
+       macro rows, to be judged by a run. The first sign-off run could not
+       count the current at all, since 45 test-clock trunk cells set
+       dont_touch had their supply pins on no net; the ECO stages now
+       connect them
    * - DR-12
      - A 60 ps macro clock lead plus the registers' spread gave 85 to 144 ps of
        skew against 80 ps.
@@ -125,8 +133,12 @@ First review
      - r06 tree (estimated wires): leads -32.7 to +16.5 ps. At global
        route the injection macros' read clocks led by 82.0, 79.9, 57.2 and
        26.6 ps: their long tap wires are faster routed than M5's estimate.
-       The ECO stage puts delay cells at each pin over 25 ps; the routed
-       figures are in runs/r06-full-pass.rst
+       On r06's detailed route, extracted (``make checks``, SS), six pins
+       lead by more than 25 ps: the injection read clocks by 79.0, 77.0,
+       54.3 and 32.0 ps, an ejection write clock by 33.4 ps and an
+       injection write clock by 28.8 ps; at FF one, by 36.6 ps. Open: the
+       ECO stage that gives those pins delay cells routed to 0 violations
+       but lost its database (runs/r06-full-pass.rst)
    * - DR-13
      - The injection write pointer moved by whole packets, so three Gray bits
        could change on one edge and fclk could read past the last flit.
@@ -134,7 +146,9 @@ First review
      - Every crossing pointer steps by one. A packet starts only when its
        descriptor has arrived and the pointer covers its last flit.
      - ``test=ratios``
-     - passes (ratios, six clock pairs)
+     - passes (ratios, six clock pairs); sign-off's crossings check passed
+       all 5 items on r06's final database (structure only: it leaves
+       Gray coding to the bench)
    * - DR-14
      - A crossing was counted at two receiving cycles, but with the phase it can
        take three.
@@ -171,7 +185,10 @@ First review
      - M6 stripes stay out of the pin bands, and the outline has a height
        floor of about 90 um.
      - pin placement run
-     - r02: 1,492 west pins on every second M4 and M6 track, no stripe in the pin bands; not yet routed
+     - r02: 1,492 west pins on every second M4 and M6 track, no stripe in
+       the pin bands. r06: the same 1,492 west pins (866 on M6, 1,255 on M4
+       in all, none on a wrong side or layer) routed in detail with 0
+       violations
    * - DR-19
      - M4 and M6 do not run across the north and south edges.
      - minor
@@ -181,7 +198,8 @@ First review
      - r02: 70 north and 33 south pins as M4 shapes on the edge. The first
        detailed route stopped on all 22 of them that it reached (DRT-0255,
        0.096 x 0.024 um shapes); those nets alone routed with 0 violations
-       as 0.12 um squares, which r06 uses
+       as 0.12 um squares, which r06 uses; r06's detailed route ended
+       with 0 violations, those 103 pins included
    * - DR-20
      - A balanced tclk trunk left the rclk tree about 220 ps short of the aclk
        tree in shift.
@@ -190,7 +208,9 @@ First review
        50 ps at SS.
      - shift-mode insertion script
      - r06: shift-mode means from tclk 718.5, 723.8 and 731.2 ps at SS, a
-       12.7 ps spread, and 13.1 ps at FF (global route, flow report)
+       12.7 ps spread, and 13.1 ps at FF (global route, flow report). On
+       the final database's extracted wires (``make checks``): 18.4 ps at
+       SS and 19.2 ps at FF
    * - DR-21
      - The unit estimates summed to 46,700 cells against 48,000, and the
        parameter moves the count by only 3.6%.

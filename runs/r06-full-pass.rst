@@ -204,3 +204,49 @@ scan shift through all 16 chains of its netlist, size, floorplan, SLVT share
 passed; the clock check failed on the macro leads (six injection and
 ejection clock pins 28.8 to 79.0 ps ahead at SS), with skew 70.7 ps on aclk
 and 61.2 ps on fclk at SS on the extracted wires.
+
+Final database and the recorded sign-off run
+--------------------------------------------
+
+With the ECO's database lost and too little time left for another 130
+minutes of detailed route, the final database is r06's route with the
+threshold-voltage ECO (``flow/eco_vt.tcl`` on ``5_3_fillcell.odb`` with the
+extraction taken before the ECO, ``5_4_eco_before.spef``; slow, typical and
+fast loaded): no cell faster for setup (WNS +9.1 ps at SS, above the 3 ps
+margin), 329 cells one step slower for hold, hold WNS at TT and FF from
+-13.5 to -7.6 ps. The running copy of that script predates the supply
+connection, which ran next as a session of its own with the same code
+(``flow/supply_connect.tcl``: 45 dont_touch cells, the test-clock trunk,
+connected). ORFS finish then filled, extracted and wrote the GDS (its own
+drop report: 2.06%).
+
+The flow's final report on that database: setup WNS +9.1 ps at SS, hold
+WNS -7.6 ps at FF (TNS -160.1 ps); skew 61.2 ps on fclk, 70.7 ps on aclk and
+11.1 ps on rclk at SS, insertion up to 315.7 ps; shift-mode spread 18.4 ps
+at SS and 19.2 ps at FF; clock-pin slew up to 80.5 ps; 54 slew misses;
+hold buffers 5.21% of 12,500.4 um2.
+
+``signoff run signoff/niu.toml -j 8 --record`` on it (``build/signoff/niu``,
+from 10:30 UTC), both modes at SS, TT and FF:
+
+- Passed: lock, design, bench, coverage, size, structure, crossings,
+  mutants, exceptions, constrained, sdc, goals; and with nothing failing but
+  the pending row (the rows are now removed): antenna, placement, grid,
+  macros, equiv, parasitics, corners, lvs, power, routing, gatesim, rtl,
+  drc, clocks, record (``runs/signoff.csv`` written). levels, faults,
+  frozen and rebuilt do not apply. Verdict SIGNOFF FAIL after 74 minutes.
+  Its figures: setup slack +9.1 ps, 590,055 um of wire, 92.86 mW, 82,937
+  timed endpoints, 22 exceptions covering 3,900 endpoints.
+- electrical: 52 slew misses at SS (44 at TT, 47 at FF) on the u_axi_mgr
+  net, and the 16 scan_in ports without a buffer.
+- slack: hold in func at FF -7.6 ps on 27 of 40,412 endpoints (TT now
+  passes); hold in shift -110.3 ps at SS (291 endpoints), -80.4 ps at TT
+  (761) and -63.5 ps at FF (1,071). Setup passes in both modes.
+- ir: 3.58% drop on VDD and 3.04% on VSS against 3%, fed at the bump sites.
+
+``make -k checks`` beside it: four-state simulation, scan shift through all
+16 chains of the final netlist, size (72,918 standard cells, 57.35%),
+floorplan, SLVT share (14.93%) and hold area (5.21%) passed; the clock check
+failed on six macro clock pins 28.8 to 79.0 ps ahead of their registers at
+SS and one 36.6 ps ahead at FF, with skew 61.2, 70.7 and 11.0 ps, insertion
+up to 315.7 ps and a shift-mode spread of 18.4 ps at SS.

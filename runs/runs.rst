@@ -14,7 +14,15 @@ r03   clock tree, margin 15    -20.9        -63.3     -1.7     \-        \-     
 r04   clock tree, margin 5     +0.1         0         +3.2     \-        \-       \-    12291
 r05   global route             \-           \-        \-       0         \-       \-    \-
 r06   detailed route, new core +1.5 (grt)   0         +5.0     0         0        64326 12500
+r06   final, VT ECO, sign-off  +9.1         0         -7.6     0         0        72918 12500
+r07   clean checkout, to grt   +0.2 (grt)   0         +5.0     0         \-       \-    12651
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
+
+The r06 final row is the recorded sign-off run on r06's route after the
+threshold-voltage ECO (hold at FF by sign-off, the rest from the flow's
+final report on extracted wires; DRC is sign-off's drc check on the GDS;
+runs/r06-full-pass.rst). r07 is ``make signoff`` from a clean checkout,
+stopped in detailed route (runs/r07-clean-checkout.rst).
 
 r05's slack was not reported (its report hook stopped); its trial on the
 earlier placement gave -17.1 ps setup at SS and +4.8 ps hold at FF at global
