@@ -33,7 +33,7 @@ FIRST_place     = 3_1_place_gp_skip_io.odb
 FIRST_cts       = 4_1_cts.odb
 FIRST_grt       = 5_1_grt.odb
 FIRST_route     = 5_2_route.odb
-FIRST_eco       = 5_4_eco.odb
+FIRST_eco       = 5_1_grt_eco.odb
 FIRST_eco_vt    = 5_5_eco_vt.odb
 FIRST_finish    = 6_1_fill.odb
 stage_check  = $(STAGE_INPUTS) check $(1) $(RESULTS)/$(FIRST_$(1)) $(IN_$(1))
@@ -57,7 +57,7 @@ DONT_USE_CELLS_LATE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* \
 	MAJ*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 cts shift-hold grt route eco eco-vt final: DONT_USE_CELLS = $(DONT_USE_CELLS_LATE)
 # the stages' own file targets, which a make of their own builds
-$(RESULTS)/4_2_cts_shift_hold.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_eco_vt.odb: DONT_USE_CELLS = $(DONT_USE_CELLS_LATE)
+$(RESULTS)/4_2_cts_shift_hold.odb $(RESULTS)/5_1_grt_eco.odb $(RESULTS)/5_5_eco_vt.odb: DONT_USE_CELLS = $(DONT_USE_CELLS_LATE)
 
 # ORFS runs serially: its 2_1_floorplan.sdc comes out of the floorplan step
 # without a rule of its own, so a parallel make (make -j3 ci) asks for it
@@ -118,10 +118,29 @@ grt:
 	$(ORFS) grt
 	$(call stage_record,grt)
 
+# ECO at global route: shift-mode hold misses found in a session of their
+# own, then delay cells, port buffers and repair on the global route's wires
+# (flow/eco_shift_pins.tcl, flow/eco.tcl). The ECO reads ORFS's global route
+# from a copy (5_1_grt_orfs.odb) and writes its result over 5_1_grt.odb, from
+# which ORFS's detailed route starts. The copy is taken again only when ORFS
+# has written 5_1_grt.odb since the ECO last ended (5_1_grt_eco.done).
+eco:
+	$(MAKE) grt
+	$(call stage_check,eco)
+	$(MAKE) $(RESULTS)/5_1_grt_eco.odb
+	$(call stage_record,eco)
+
+$(RESULTS)/5_1_grt_eco.odb: $(RESULTS)/5_1_grt.odb
+	if [ ! -f $(RESULTS)/5_1_grt_orfs.odb ] || [ $(RESULTS)/5_1_grt.odb -nt $(RESULTS)/5_1_grt_eco.done ]; then \
+	  cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_orfs.odb; fi
+	$(call orfs_run,eco_shift_pins,5_1_eco_shift_pins,)
+	$(call orfs_run,eco,5_1_eco,)
+	touch $(RESULTS)/5_1_grt_eco.done $(RESULTS)/5_1_grt_eco.odb
+
 # detailed route only from a global route without overflow and with slack
 # near the limits
 route:
-	$(MAKE) grt
+	$(MAKE) eco
 	$(call stage_check,route)
 	if [ ! $(RESULTS)/5_route.odb -nt $(RESULTS)/5_1_grt.odb ]; then $(MAKE) route-check; fi
 	$(ORFS) route
@@ -130,31 +149,18 @@ route:
 route-check:
 	$(call orfs_run,route_check,5_1_route_check,)
 
-# ECO on the routed database: shift-mode hold misses found in a session of
-# their own, then the repair and a new route of the nets that it touched
-# (flow/eco_shift_pins.tcl, flow/eco.tcl)
-eco:
-	$(call stage_check,eco)
-	$(MAKE) $(RESULTS)/5_4_eco.odb
-	$(call stage_record,eco)
-
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb
-	$(call orfs_run,eco_shift_pins,5_4_eco_shift_pins,)
-	$(call orfs_run,eco,5_4_eco,)
-
-# threshold-voltage swaps on the ECO's result, which need no new route
-# (flow/eco_vt.tcl)
+# threshold-voltage swaps on the routed database, which need no new route
+# (flow/eco_vt.tcl); the result goes over 5_route.odb for the final stage
 eco-vt:
 	$(call stage_check,eco_vt)
 	$(MAKE) $(RESULTS)/5_5_eco_vt.odb
 	$(call stage_record,eco_vt)
 
-$(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_4_eco.odb
+$(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_3_fillcell.odb
 	$(call orfs_run,eco_vt,5_5_eco_vt,CORNERS='slow typical fast')
 
 final:
 	$(MAKE) route
-	$(MAKE) eco
 	$(MAKE) eco-vt
 	$(call stage_check,finish)
 	$(ORFS) finish

@@ -1,12 +1,12 @@
 # ORFS configuration of the NIU, part 2: the ECO and the final stage
 # (included by config.mk)
 
-# ECO on the routed database (eco_shift_pins.tcl, eco.tcl)
+# ECO at global route (eco_shift_pins.tcl, eco.tcl)
 # Delay cells, each with its Liberty delay (LVT, rising, 20 ps slew, about
 # 1 fF): at the fast corner for shift-mode hold pins, at the slow corner
 # for macro clock leads, in rising order.
-export NIU_ECO_SHIFT_PINS   = $(RESULTS_DIR)/5_4_eco_shift_pins.txt
-# The hold margin covers the change of wires in the new detailed route.
+export NIU_ECO_SHIFT_PINS   = $(RESULTS_DIR)/5_1_eco_shift_pins.txt
+# The hold margin covers the change from estimated to routed wires.
 export NIU_ECO_HOLD_MARGIN  = 5
 export NIU_ECO_SLEW_MARGIN  = 10
 export NIU_ECO_PORT_BUFFER  = BUFx2_ASAP7_75t_L

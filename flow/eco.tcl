@@ -1,35 +1,37 @@
-# ECO on the routed database (make eco): timing repair on extracted wires,
-# then a new route of only the nets that it touched
+# ECO at global route (make eco): shift-mode delay cells, macro clock
+# leads, port buffers, slew and timing repair, before the one detailed route
 #
-# Reads 5_3_fillcell.odb (the route with its fill, which ORFS copies to
-# 5_route.odb), writes 5_4_eco.odb and copies it over 5_route.odb, so that
-# make final extracts and streams the repaired database, and a second run
-# starts again from the route, not from its own result. Each round
-# follows signoff's closing notes: extract, take the fillers out, repair,
-# legalize only new and resized cells, update the global route of the nets
-# whose pins moved or changed; then, unlike those notes, every signal net is
-# routed again in detail from the guides (see below), and the fillers go back.
+# Reads 5_1_grt_orfs.odb (ORFS's global route, which make keeps aside),
+# writes 5_1_grt_eco.odb and copies it over 5_1_grt.odb, from which ORFS's
+# detailed route starts; a second run starts again from ORFS's copy, not
+# from its own result. The round follows signoff's closing notes, on the
+# global route's estimated wires: repair, legalize only new and resized
+# cells, update the global route of the nets whose pins moved or changed.
+#
+# r06 ran this ECO on the routed database instead, and then had to route
+# every signal net again in detail: with the untouched nets' wires kept,
+# the detailed router reached 1.7 million violations 60% into its first pass
+# after 1,536 new cells, and a full second route took 95 to 130 minutes. Here
+# the one detailed route follows the ECO, and what is left after it is for
+# the threshold-voltage swaps on the routed database (flow/eco_vt.tcl),
+# which need no new route.
 #
 # NIU_ECO_SHIFT_PINS names a file of pins, one "pin delay_cell..." a line,
 # that miss hold in shift mode (written by flow/eco_shift_pins.tcl). The
 # functional session can't see those paths, so each gets a delay cell ahead
 # of it here.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_1_grt_orfs.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-
-# extracted wires at both corners
-define_process_corner -ext_model_index 0 X
-proc niu_eco_extract { name } {
-  set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  file delete $::env(DESIGN_NAME).totCap
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# the routing layers of the global-route stage, for the incremental route
+source $::env(NIU_FLOW)/route_prepare.tcl
+# the detailed placer's padding, as ORFS's global-route stage sets it
+if { [info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] } {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 
 proc niu_eco_slack { when } {
@@ -51,7 +53,7 @@ proc niu_eco_slack { when } {
   return $lines
 }
 
-niu_eco_extract before
+estimate_parasitics -global_routing
 set report_lines [niu_eco_slack before]
 
 # what every cell is and where, before the repair
@@ -60,8 +62,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-remove_fillers
 global_route -start_incremental
+
+# The detailed placer must be set up before insert_buffer legalizes a new
+# cell: in a session that has not run it, insert_buffer stops with SIGFPE
+# in dpl::Opendp::pointOffMacro. The global route is legal, so nothing moves.
+detailed_placement
 
 # macro clock leads
 # The taps were chosen on estimated wires, and the long tap wires came out
@@ -70,8 +76,8 @@ global_route -start_incremental
 # NIU_MACRO_LEAD_MAX ahead gets delay cells right at the pin, each the one of
 # NIU_ECO_LEAD_CELLS (name and delay at the slow corner in ps) that brings
 # the lead nearest NIU_MACRO_CLOCK_LEAD. The delays are the Liberty's at the
-# pin's few fF: the edit drops the extracted wires of the nets it touches, so
-# the leads are measured again only after the new route and extraction.
+# pin's few fF; the leads are measured again after the incremental global
+# route (report), and on extracted wires by make check-clock.
 source $::env(NIU_FLOW)/cts_util.tcl
 set lead_cells 0
 foreach lead [niu_macro_leads slow] {
@@ -166,9 +172,10 @@ foreach port [$block getBTerms] {
 }
 lappend report_lines "NIU eco: $port_buffers input ports given a buffer"
 
-# slew and capacitance on extracted wires
-# After r06's route, one high-fanout net in u_axi_mgr gave 54 pins up to
-# 405 ps of slew at the slow corner against 320 (5 misses at global route).
+# slew and capacitance
+# After r06's route, one high-fanout net in u_axi_mgr gave 52 pins up to
+# 405 ps of slew at the slow corner against 320 (5 misses at global route),
+# hence the margin.
 repair_design -slew_margin $::env(NIU_ECO_SLEW_MARGIN) -cap_margin $::env(NIU_ECO_SLEW_MARGIN) -verbose
 
 # functional repair: hold first at the fast corner, then setup
@@ -208,48 +215,24 @@ foreach inst [$block getInsts] {
   }
 }
 lappend report_lines "NIU eco: [dict size $touched] nets on new, moved or resized cells"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco.rpt
 
-# The whole design is routed again in detail, inside its guides (the global
-# route's, with new ones for the touched nets). On r06, a detailed route
-# with only the touched nets' wires destroyed (1,536 new cells, the other
-# nets' wires kept) had 1.7 million violations 60% into its first pass, where
-# a route from the guides alone had 12,690; the same route of the unchanged
-# database kept 0 violations through half its first pass, so the edits, not
-# the router's reading of the kept wires, were what it could not route round.
-set destroyed 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-lappend report_lines "NIU eco: wires of $destroyed nets taken out, every signal net routed again in detail"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
-filler_placement $::env(FILL_CELLS)
+estimate_parasitics -global_routing
 source $::env(NIU_FLOW)/supply_connect.tcl
 lappend report_lines "NIU eco: supplies connected, [niu_supply_connect] dont_touch cells among them"
 check_placement
 
-niu_eco_extract after
 set report_lines [concat $report_lines [niu_eco_slack after]]
 foreach lead [niu_macro_leads slow] {
   lassign $lead pin_name latency latest
   lappend report_lines [format "NIU eco after: macro %s lead %.1f ps" $pin_name [expr { $latest - $latency }]]
 }
 set report [open $::env(REPORTS_DIR)/niu_eco.txt w]
-puts $report "NIU ECO on the routed database, generated by flow/eco.tcl"
+puts $report "NIU ECO at global route (estimated wires), generated by flow/eco.tcl"
 foreach line $report_lines {
   puts $report $line
 }
 close $report
 
-if { ![design_is_routed] } {
-  error "the ECO left unrouted nets"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_1_grt_eco.odb $::env(RESULTS_DIR)/5_1_grt.odb

@@ -100,7 +100,7 @@ KLayout, and for `make model` the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make place`, `make cts`, `make route`, `make final` | the flow into `build/flow` (`FLOW_BUILD=` to move it) |
+| `make place`, `make cts`, `make eco`, `make route`, `make final` | the flow into `build/flow` (`FLOW_BUILD=` to move it) |
 | `make signoff` | the flow to GDS, then `signoff run signoff/niu.toml` and the own checks |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
 | `make checks` | own checks: hold area by cause, clock trees, SLVT share, floorplan and scan targets, size, four-state simulation |
@@ -123,8 +123,8 @@ The flow's stages and their hooks (`flow/`):
 | place | scan chains stitched by location after global placement, with lockup latches where a chain changes domain |
 | cts | clock roots at each mux, gates split per cluster, macro clock pins tapped after the tree, the tclk trunk's delay cells, the 1W2S clock rule, repair with the SDC read again, then shift-mode hold repair in a session of its own |
 | grt | slew and timing repair on global-route wires; detailed route only with no overflow and slack near the limits |
-| route | clock rule widths set legal before detailed route |
-| eco | on extracted wires of the route: delay cells on shift-mode hold pins and on macro clock pins over 25 ps ahead, a buffer at each input port that meets logic, slew, hold and setup repair, then every signal net routed again in detail from the guides |
+| eco | on the global route's wires, before the one detailed route: delay cells on shift-mode hold pins and on macro clock pins over 25 ps ahead, a buffer at each input port that meets logic, slew, hold and setup repair, then an incremental global route |
+| route | clock rule widths set legal, then ORFS's detailed route of the ECO's global route |
 | eco-vt | threshold-voltage swaps, which need no new route: faster cells on setup misses at SS, slower ones on hold misses at TT and FF |
 | finish | fill, extraction, GDS, the shift-mode report and the layout picture |
 
@@ -133,7 +133,7 @@ Each make first gives every committed file whose content has not changed
 since the last make the date that it had then (table
 `build/source_dates.tsv`), so that a new checkout of the same sources does not
 look newer than the build beside it. Each stage (synth, floorplan, place,
-cts, grt, route, eco, eco-vt, finish) keeps the SHA-256 of its input files in
+cts, grt, eco, route, eco-vt, finish) keeps the SHA-256 of its input files in
 `build/stages/`; when they differ, the stage's first result is removed, so
 that ORFS redoes the stage and, by its date rules, every later one. Settings
 that only the ECO and the final stage read are in `flow/config_eco.mk`; a
