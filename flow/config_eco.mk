@@ -6,9 +6,12 @@
 # 1 fF): at the fast corner for shift-mode hold pins, at the slow corner
 # for macro clock leads, in rising order.
 export NIU_ECO_SHIFT_PINS   = $(RESULTS_DIR)/5_1_eco_shift_pins.txt
-# The hold margin covers the change from estimated to routed wires.
-export NIU_ECO_HOLD_MARGIN  = 5
-export NIU_ECO_SLEW_MARGIN  = 10
+# The margins cover the change from the global route's estimate to
+# extracted wires. On r06, hold at FF went from +5.0 ps at global route to
+# -13.5 ps once extracted, and one u_axi_mgr net from 5 slew misses to 54
+# (405 ps against 320).
+export NIU_ECO_HOLD_MARGIN  = 10
+export NIU_ECO_SLEW_MARGIN  = 30
 export NIU_ECO_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 export NIU_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_L 14 HB2xp67_ASAP7_75t_L 20 \
   HB3xp67_ASAP7_75t_L 27 HB4xp67_ASAP7_75t_L 34
