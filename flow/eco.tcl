@@ -143,11 +143,13 @@ lappend report_lines "NIU eco: $shift_cells delay cells on shift-mode hold pins"
 # buffering, so each scan_in port met its chain's first flop directly (16
 # ports on r06, found by signoff's electrical check). Every input port whose
 # net reaches more than one pin, or a pin of anything but a buffer, gets one
-# next to the port.
+# next to the port. Clock ports keep their trees' roots as they are.
+set clock_ports [concat $::env(NIU_CLOCK_PORTS) $::env(NIU_TEST_CLOCK_PORT)]
 set port_buffers 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
-  if { [$port getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+  if { [$port getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+       || [$port getName] in $clock_ports } {
     continue
   }
   set loads [$net getITerms]
