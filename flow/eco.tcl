@@ -156,18 +156,14 @@ foreach port [$block getBTerms] {
   if { $loads == {} } {
     continue
   }
-  if { [llength $loads] == 1 && [string match "BUF*" [[[lindex $loads 0] getInst] getMaster] getName]] } {
+  if { [llength $loads] == 1 && [string match "BUF*" [[[[lindex $loads 0] getInst] getMaster] getName]] } {
     continue
-  }
-  set pins {}
-  foreach iterm $loads {
-    lappend pins [sta::db_pin_to_sta $iterm]
   }
   set box [[lindex [$port getBPins] 0] getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -load_pins $pins -buffer_cell $::env(NIU_ECO_PORT_BUFFER) \
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(NIU_ECO_PORT_BUFFER) \
     -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
     -buffer_name niu_eco_port_buffer_$port_buffers -net_name niu_eco_port_net_$port_buffers
   incr port_buffers
