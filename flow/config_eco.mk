@@ -6,11 +6,15 @@
 # 1 fF): at the fast corner for shift-mode hold pins, at the slow corner
 # for macro clock leads, in rising order.
 export NIU_ECO_SHIFT_PINS   = $(RESULTS_DIR)/5_1_eco_shift_pins.txt
-# The margins cover the change from the global route's estimate to
-# extracted wires. On r06, hold at FF went from +5.0 ps at global route to
-# -13.5 ps once extracted, and one u_axi_mgr net from 5 slew misses to 54
-# (405 ps against 320).
-export NIU_ECO_HOLD_MARGIN  = 10
+# Hold margins in ps, for func (repair_timing) and for shift (delay cells).
+# At global route, hold at FF lies within 10 ps on 5,950 endpoints in func
+# and 6,398 in shift, against 543 and 235 within 5 ps, so the margins stay at
+# 5. What the extracted wires take from it (r06: 108 endpoints from +5.0
+# to as low as -13.5 ps) is left to the threshold-voltage ECO after the route.
+# The slew margin (percent) covers one u_axi_mgr net that went from 5 misses
+# at global route to 54 on extracted wires (405 ps against 320).
+export NIU_ECO_HOLD_MARGIN  = 5
+export NIU_ECO_SHIFT_MARGIN = 5
 export NIU_ECO_SLEW_MARGIN  = 30
 export NIU_ECO_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 export NIU_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_L 14 HB2xp67_ASAP7_75t_L 20 \

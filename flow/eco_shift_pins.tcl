@@ -5,7 +5,7 @@
 # that misses hold, with the delay cell that the ECO puts ahead of it, to
 # NIU_ECO_SHIFT_PINS. The cell is the
 # smallest of NIU_ECO_DELAY_CELLS (name and delay in ps, in rising order)
-# that covers the miss plus NIU_ECO_HOLD_MARGIN.
+# that covers the miss plus NIU_ECO_SHIFT_MARGIN.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_1_grt_orfs.odb
@@ -26,7 +26,7 @@ puts "NIU shift: [llength $held] clock gates timed with SE at 0"
 set ::clock_tree_built 1
 read_sdc $::env(NIU_SDC_SHIFT)
 
-set margin $::env(NIU_ECO_HOLD_MARGIN)
+set margin $::env(NIU_ECO_SHIFT_MARGIN)
 set cells $::env(NIU_ECO_DELAY_CELLS)
 set worst [dict create]
 foreach corner $::env(CORNERS) {
