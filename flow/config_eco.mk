@@ -7,12 +7,13 @@
 # for macro clock leads, in rising order.
 export NIU_ECO_SHIFT_PINS   = $(RESULTS_DIR)/5_1_eco_shift_pins.txt
 # Hold margins in ps, for func (repair_timing) and for shift (delay cells).
-# At global route, hold at FF lies within 10 ps on 5,950 endpoints in func
-# and 6,398 in shift, against 543 and 235 within 5 ps, so the margins stay at
-# 5. What the extracted wires take from it (r06: 108 endpoints from +5.0
-# to as low as -13.5 ps) is left to the threshold-voltage ECO after the route.
-# The slew margin (percent) covers one u_axi_mgr net that went from 5 misses
-# at global route to 54 on extracted wires (405 ps against 320).
+# At r08's global route, 5,950 endpoints at FF in func and 6,398 in shift
+# had less than 10 ps, against 543 within 6 ps in func and 235 within 5 ps in
+# shift, so both margins stay at 5. What the extracted wires take from it
+# (r06: 108 endpoints from +5.0 to as low as -13.5 ps) is left to the
+# threshold-voltage ECO after the route. The slew margin (percent) covers
+# one u_axi_mgr net that went from 5 misses at global route to 54 on
+# extracted wires (405 ps against 320).
 export NIU_ECO_HOLD_MARGIN  = 5
 export NIU_ECO_SHIFT_MARGIN = 5
 export NIU_ECO_SLEW_MARGIN  = 30
