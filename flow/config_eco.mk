@@ -2,9 +2,8 @@
 # (included by config.mk)
 
 # ECO at global route (eco_shift_pins.tcl, eco.tcl)
-# Delay cells, each with its Liberty delay (LVT, rising, 20 ps slew, about
-# 1 fF): at the fast corner for shift-mode hold pins, at the slow corner
-# for macro clock leads, in rising order.
+# Delay cells for shift-mode hold pins, each with its Liberty delay at the
+# fast corner (LVT, rising, 20 ps slew, about 1 fF), in rising order.
 export NIU_ECO_SHIFT_PINS   = $(RESULTS_DIR)/5_1_eco_shift_pins.txt
 # Hold margins in ps, for func (repair_timing) and for shift (delay cells).
 # At r08's global route, 5,950 endpoints at FF in func and 6,398 in shift
@@ -20,8 +19,6 @@ export NIU_ECO_SLEW_MARGIN  = 30
 export NIU_ECO_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 export NIU_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_L 14 HB2xp67_ASAP7_75t_L 20 \
   HB3xp67_ASAP7_75t_L 27 HB4xp67_ASAP7_75t_L 34
-export NIU_ECO_LEAD_CELLS   = HB1xp67_ASAP7_75t_L 27 HB2xp67_ASAP7_75t_L 38 \
-  HB3xp67_ASAP7_75t_L 50 HB4xp67_ASAP7_75t_L 63
 
 # The threshold-voltage ECO (eco_vt.tcl) also loads the typical corner.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TC_NLDM_DFF_LIB_FILE) $(ADDITIONAL_LIBS)

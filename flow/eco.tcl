@@ -72,44 +72,57 @@ detailed_placement
 # macro clock leads
 # The taps were chosen on estimated wires, and the long tap wires came out
 # faster once routed (r06: four read clocks of the injection macros 27 to
-# 82 ps ahead at global route, against DR-12's 25). Each pin more than
-# NIU_MACRO_LEAD_MAX ahead gets delay cells right at the pin, each the one of
-# NIU_ECO_LEAD_CELLS (name and delay at the slow corner in ps) that brings
-# the lead nearest NIU_MACRO_CLOCK_LEAD. The delays are the Liberty's at the
-# pin's few fF; the leads are measured again after the incremental global
-# route (report), and on extracted wires by make check-clock.
+# 82 ps ahead at global route, against DR-12's 25). Delay cells at the pin
+# did not serve: fed by the tap's 100 um wire, an HB4xp67 at SS added about
+# 277 ps where its Liberty gives 63 (r08). A pin more than
+# NIU_MACRO_LEAD_MAX ahead is moved instead onto the tree net that clocks the
+# latest of its registers, ahead of that register's clock gate if it has
+# one, and a tap buffer left without loads is removed.
 source $::env(NIU_FLOW)/cts_util.tcl
-set lead_cells 0
+set retapped 0
 foreach lead [niu_macro_leads slow] {
   lassign $lead pin_name latency latest
   set ahead [expr { $latest - $latency }]
-  set before_ahead $ahead
-  set cells {}
-  while { $ahead > $::env(NIU_MACRO_LEAD_MAX) && [llength $cells] < 3 } {
-    set best ""
-    foreach { name delay } $::env(NIU_ECO_LEAD_CELLS) {
-      set error [expr { abs($ahead - $delay - $::env(NIU_MACRO_CLOCK_LEAD)) }]
-      if { $best == "" || $error < [lindex $best 2] } {
-        set best [list $name $delay $error]
-      }
-    }
-    lassign $best cell delay
-    set pin [get_pins $pin_name]
-    set iterm [sta::sta_to_db_pin $pin]
-    set buffer [insert_buffer -load_pins $pin -buffer_cell $cell -location [niu_centre $iterm] \
-      -buffer_name niu_eco_macro_clock_$lead_cells -net_name niu_eco_macro_clock_net_$lead_cells]
-    set_dont_touch $buffer
-    [$iterm getNet] setSigType CLOCK
-    lappend cells $cell
-    incr lead_cells
-    set ahead [expr { $ahead - $delay }]
+  if { $ahead <= $::env(NIU_MACRO_LEAD_MAX) } {
+    continue
   }
-  if { $cells != {} } {
-    lappend report_lines [format "NIU eco: macro %s %.1f ps ahead, %s put in front, about %.1f ps expected" \
-      $pin_name $before_ahead [join $cells ", "] $ahead]
+  set clock_iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set register ""
+  set register_latency ""
+  foreach candidate [niu_macro_registers $clock_iterm] {
+    set candidate_latency [niu_clock_latency [niu_sta_pin [niu_clock_input $candidate]] slow]
+    if { $register == "" || $candidate_latency > $register_latency } {
+      set register $candidate
+      set register_latency $candidate_latency
+    }
+  }
+  set net [[niu_clock_input $register] getNet]
+  set driver [$net getFirstOutput]
+  while { $driver != "NULL" && [string match "ICG*" [[[$driver getInst] getMaster] getName]] } {
+    set net [[niu_clock_input [$driver getInst]] getNet]
+    set driver [$net getFirstOutput]
+  }
+  if { $driver == "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]] } {
+    lappend report_lines [format "NIU eco: macro %s %.1f ps ahead, left as it is: no buffered tree net found" \
+      $pin_name $ahead]
+    continue
+  }
+  set old_net [$clock_iterm getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  lappend report_lines [format "NIU eco: macro %s %.1f ps ahead, moved from %s to %s (%s, %.1f ps)" \
+    $pin_name $ahead [$old_net getName] [$net getName] [[$register getMaster] getName] $register_latency]
+  incr retapped
+  # the tap buffer, once it drives nothing
+  set old_driver [$old_net getFirstOutput]
+  if { $old_driver != "NULL" && [llength [$old_net getITerms]] == 1 } {
+    set tap [$old_driver getInst]
+    lappend report_lines "NIU eco: tap buffer [$tap getName] removed"
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $old_net
   }
 }
-lappend report_lines "NIU eco: $lead_cells delay cells on macro clock pins"
+lappend report_lines "NIU eco: $retapped macro clock pins moved to their registers' tree nets"
 
 # shift-mode hold pins, each behind a delay cell
 set shift_cells 0
@@ -156,7 +169,11 @@ foreach port [$block getBTerms] {
   if { $loads == {} } {
     continue
   }
+  # a port that meets one buffer or hold buffer already has its buffer
   if { [llength $loads] == 1 && [string match "BUF*" [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  if { [llength $loads] == 1 && [string match "HB*" [[[[lindex $loads 0] getInst] getMaster] getName]] } {
     continue
   }
   set box [[lindex [$port getBPins] 0] getBBox]
@@ -182,20 +199,23 @@ repair_timing -hold -hold_margin $margin -verbose
 repair_timing -setup -verbose
 
 # legalize only new and resized cells: every other cell is locked meanwhile
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc niu_eco_legalize { before } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+niu_eco_legalize $before
 
 # wires of every net on a new, moved or resized cell
 set touched [dict create]
@@ -214,7 +234,17 @@ foreach inst [$block getInsts] {
 }
 lappend report_lines "NIU eco: [dict size $touched] nets on new, moved or resized cells"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco.rpt
+estimate_parasitics -global_routing
+set report_lines [concat $report_lines [niu_eco_slack "first round"]]
 
+# second round on the new global route
+# The first round judged the new cells' nets before they had a global route
+# (r08: setup +0.3 ps at the end of its repair, -18.6 ps once routed).
+global_route -start_incremental
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $margin -verbose
+niu_eco_legalize $before
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco_2.rpt
 estimate_parasitics -global_routing
 source $::env(NIU_FLOW)/supply_connect.tcl
 lappend report_lines "NIU eco: supplies connected, [niu_supply_connect] dont_touch cells among them"
