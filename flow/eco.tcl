@@ -70,59 +70,15 @@ global_route -start_incremental
 detailed_placement
 
 # macro clock leads
-# The taps were chosen on estimated wires, and the long tap wires came out
-# faster once routed (r06: four read clocks of the injection macros 27 to
-# 82 ps ahead at global route, against DR-12's 25). Delay cells at the pin
-# did not serve: fed by the tap's 100 um wire, an HB4xp67 at SS added about
-# 277 ps where its Liberty gives 63 (r08). A pin more than
-# NIU_MACRO_LEAD_MAX ahead is moved instead onto the tree net that clocks the
-# latest of its registers, ahead of that register's clock gate if it has
-# one, and a tap buffer left without loads is removed.
+# The taps were chosen on estimated wires, and some came out further ahead
+# (r08 at global route: the injection read clocks 29.7 to 74.8 ps ahead of
+# their registers, against DR-12's 25). Two repairs here failed and are not
+# run. HB delay cells at the pin, fed by the tap's 100 um wire, added about
+# 277 ps at SS where their Liberty gives 63. Moving each pin onto its latest
+# register's tree net put all four read clocks on one leaf net, whose
+# estimated latency then rose from 291 to 549 ps, and the edits left the
+# timer's wires inconsistent (EST-0104). The leads are reported as they are.
 source $::env(NIU_FLOW)/cts_util.tcl
-set retapped 0
-foreach lead [niu_macro_leads slow] {
-  lassign $lead pin_name latency latest
-  set ahead [expr { $latest - $latency }]
-  if { $ahead <= $::env(NIU_MACRO_LEAD_MAX) } {
-    continue
-  }
-  set clock_iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-  set register ""
-  set register_latency ""
-  foreach candidate [niu_macro_registers $clock_iterm] {
-    set candidate_latency [niu_clock_latency [niu_sta_pin [niu_clock_input $candidate]] slow]
-    if { $register == "" || $candidate_latency > $register_latency } {
-      set register $candidate
-      set register_latency $candidate_latency
-    }
-  }
-  set net [[niu_clock_input $register] getNet]
-  set driver [$net getFirstOutput]
-  while { $driver != "NULL" && [string match "ICG*" [[[$driver getInst] getMaster] getName]] } {
-    set net [[niu_clock_input [$driver getInst]] getNet]
-    set driver [$net getFirstOutput]
-  }
-  if { $driver == "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]] } {
-    lappend report_lines [format "NIU eco: macro %s %.1f ps ahead, left as it is: no buffered tree net found" \
-      $pin_name $ahead]
-    continue
-  }
-  set old_net [$clock_iterm getNet]
-  $clock_iterm disconnect
-  $clock_iterm connect $net
-  lappend report_lines [format "NIU eco: macro %s %.1f ps ahead, moved from %s to %s (%s, %.1f ps)" \
-    $pin_name $ahead [$old_net getName] [$net getName] [[$register getMaster] getName] $register_latency]
-  incr retapped
-  # the tap buffer, once it drives nothing
-  set old_driver [$old_net getFirstOutput]
-  if { $old_driver != "NULL" && [llength [$old_net getITerms]] == 1 } {
-    set tap [$old_driver getInst]
-    lappend report_lines "NIU eco: tap buffer [$tap getName] removed"
-    odb::dbInst_destroy $tap
-    odb::dbNet_destroy $old_net
-  }
-}
-lappend report_lines "NIU eco: $retapped macro clock pins moved to their registers' tree nets"
 
 # shift-mode hold pins, each behind a delay cell
 set shift_cells 0
