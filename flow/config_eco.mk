@@ -17,6 +17,8 @@ export NIU_ECO_HOLD_MARGIN  = 5
 export NIU_ECO_SHIFT_MARGIN = 5
 export NIU_ECO_SLEW_MARGIN  = 30
 export NIU_ECO_PORT_BUFFER  = BUFx2_ASAP7_75t_L
+# A hold buffer closer than this (um) to its port serves as the port's buffer.
+export NIU_ECO_PORT_HOLD_DISTANCE = 20
 export NIU_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_L 14 HB2xp67_ASAP7_75t_L 20 \
   HB3xp67_ASAP7_75t_L 27 HB4xp67_ASAP7_75t_L 34
 

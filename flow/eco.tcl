@@ -111,8 +111,11 @@ lappend report_lines "NIU eco: $shift_cells delay cells on shift-mode hold pins"
 # The scan chains are stitched after placement, past the flow's port
 # buffering, so each scan_in port met its chain's first flop directly (16
 # ports on r06, found by signoff's electrical check). Every input port whose
-# net reaches more than one pin, or a pin of anything but a buffer, gets one
-# next to the port. Clock ports keep their trees' roots as they are.
+# net reaches more than one pin, or a pin of anything but a buffer or a hold
+# buffer near the port, gets one next to the port. Clock ports keep their
+# trees' roots as they are. The shift-mode delay cells above sit at their
+# flops, so a scan_in port that meets one still drives the whole wire (r08:
+# 346 ps of slew at scan_in[0]).
 set clock_ports [concat $::env(NIU_CLOCK_PORTS) $::env(NIU_TEST_CLOCK_PORT)]
 set port_buffers 0
 foreach port [$block getBTerms] {
@@ -125,17 +128,20 @@ foreach port [$block getBTerms] {
   if { $loads == {} } {
     continue
   }
-  # a port that meets one buffer or hold buffer already has its buffer
-  if { [llength $loads] == 1 && [string match "BUF*" [[[[lindex $loads 0] getInst] getMaster] getName]] } {
-    continue
-  }
-  if { [llength $loads] == 1 && [string match "HB*" [[[[lindex $loads 0] getInst] getMaster] getName]] } {
-    continue
-  }
   set box [[lindex [$port getBPins] 0] getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set dbu [$block getDbUnitsPerMicron]
+  if { [llength $loads] == 1 } {
+    set load [[lindex $loads 0] getInst]
+    set master [[$load getMaster] getName]
+    lassign [$load getLocation] load_x load_y
+    set distance [expr { double(abs($load_x - $x) + abs($load_y - $y)) / $dbu }]
+    if { [string match "BUF*" $master]
+         || ([string match "HB*" $master] && $distance < $::env(NIU_ECO_PORT_HOLD_DISTANCE)) } {
+      continue
+    }
+  }
   insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(NIU_ECO_PORT_BUFFER) \
     -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
     -buffer_name niu_eco_port_buffer_$port_buffers -net_name niu_eco_port_net_$port_buffers
@@ -147,7 +153,20 @@ lappend report_lines "NIU eco: $port_buffers input ports given a buffer"
 # After r06's route, one high-fanout net in u_axi_mgr gave 52 pins up to
 # 405 ps of slew at the slow corner against 320 (5 misses at global route),
 # hence the margin.
+# r08's first ECO left 432 ps of slew at the input of one shift-mode delay
+# cell in u_axi_mgr. The resizer may pass over the nets of dont_touch cells,
+# so the delay cells lose the flag for this step.
+set delay_cells {}
+foreach inst [$block getInsts] {
+  if { [string match "*niu_eco_shift_hold_*" [$inst getName]] } {
+    $inst setDoNotTouch 0
+    lappend delay_cells $inst
+  }
+}
 repair_design -slew_margin $::env(NIU_ECO_SLEW_MARGIN) -cap_margin $::env(NIU_ECO_SLEW_MARGIN) -verbose
+foreach inst $delay_cells {
+  $inst setDoNotTouch 1
+}
 
 # functional repair: hold first at the fast corner, then setup
 set margin [expr { [info exists ::env(NIU_ECO_HOLD_MARGIN)] ? $::env(NIU_ECO_HOLD_MARGIN) : 2 }]
