@@ -153,20 +153,22 @@ lappend report_lines "NIU eco: $port_buffers input ports given a buffer"
 # After r06's route, one high-fanout net in u_axi_mgr gave 52 pins up to
 # 405 ps of slew at the slow corner against 320 (5 misses at global route),
 # hence the margin.
-# r08's first ECO left 432 ps of slew at the input of one shift-mode delay
-# cell in u_axi_mgr. The resizer may pass over the nets of dont_touch cells,
-# so the delay cells lose the flag for this step.
-set delay_cells {}
-foreach inst [$block getInsts] {
-  if { [string match "*niu_eco_shift_hold_*" [$inst getName]] } {
-    $inst setDoNotTouch 0
-    lappend delay_cells $inst
+# The resizer may pass over the nets of dont_touch cells, so the delay cells
+# lose the flag while it runs.
+proc niu_eco_repair_design { } {
+  set delay_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match "*niu_eco_shift_hold_*" [$inst getName]] } {
+      $inst setDoNotTouch 0
+      lappend delay_cells $inst
+    }
+  }
+  repair_design -slew_margin $::env(NIU_ECO_SLEW_MARGIN) -cap_margin $::env(NIU_ECO_SLEW_MARGIN) -verbose
+  foreach inst $delay_cells {
+    $inst setDoNotTouch 1
   }
 }
-repair_design -slew_margin $::env(NIU_ECO_SLEW_MARGIN) -cap_margin $::env(NIU_ECO_SLEW_MARGIN) -verbose
-foreach inst $delay_cells {
-  $inst setDoNotTouch 1
-}
+niu_eco_repair_design
 
 # functional repair: hold first at the fast corner, then setup
 set margin [expr { [info exists ::env(NIU_ECO_HOLD_MARGIN)] ? $::env(NIU_ECO_HOLD_MARGIN) : 2 }]
@@ -213,9 +215,12 @@ estimate_parasitics -global_routing
 set report_lines [concat $report_lines [niu_eco_slack "first round"]]
 
 # second round on the new global route
-# The first round judged the new cells' nets before they had a global route
-# (r08: setup +0.3 ps at the end of its repair, -18.6 ps once routed).
+# The first round judged the new cells' nets before they had a global route,
+# and a net without one has no estimated wire. r08: setup +0.3 ps at the end
+# of the repair, -18.6 ps once routed; scan_in[0]'s port buffer on the north
+# edge, 230 um from its delay cell, left 358.8 ps of slew there.
 global_route -start_incremental
+niu_eco_repair_design
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $margin -verbose
 niu_eco_legalize $before
