@@ -24,7 +24,7 @@ IN_cts       = flow/cts_roots.tcl flow/cts_util.tcl flow/cts_macro_taps.tcl \
 IN_grt       = flow/route_prepare.tcl flow/route_global_repair.tcl flow/route_check.tcl
 IN_route     = flow/route_detail_prepare.tcl
 IN_eco       = flow/config_eco.mk flow/eco.tcl flow/eco_shift_pins.tcl flow/supply_connect.tcl
-IN_eco_vt    = flow/eco_vt.tcl flow/supply_connect.tcl
+IN_eco_vt    = flow/eco_vt_extract.tcl flow/eco_vt.tcl flow/supply_connect.tcl
 IN_finish    = flow/config_eco.mk flow/final_rc.tcl flow/final_report.tcl \
 	flow/final_shift_report.tcl flow/final_image.tcl flow/layout_image.py
 FIRST_synth     = 1_1_yosys_canonicalize.rtlil
@@ -157,6 +157,7 @@ eco-vt:
 	$(call stage_record,eco_vt)
 
 $(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_3_fillcell.odb
+	$(call orfs_run,eco_vt_extract,5_5_eco_vt_extract,)
 	$(call orfs_run,eco_vt,5_5_eco_vt,CORNERS='slow typical fast')
 
 final:
