@@ -136,9 +136,14 @@ First review
        On r06's detailed route, extracted (``make checks``, SS), six pins
        lead by more than 25 ps: the injection read clocks by 79.0, 77.0,
        54.3 and 32.0 ps, an ejection write clock by 33.4 ps and an
-       injection write clock by 28.8 ps; at FF one, by 36.6 ps. Open: the
-       ECO stage that gives those pins delay cells routed to 0 violations
-       but lost its database (runs/r06-full-pass.rst)
+       injection write clock by 28.8 ps; at FF one, by 36.6 ps. r08 (clean
+       checkout, ECO at global route): delay cells at those pins, fed by
+       the tap's 100 um wire, made the read clocks up to 203 ps late, and
+       moving each pin onto its latest register's tree net stacked all four
+       on one leaf net, so both were dropped (runs/r08-clean-checkout.rst).
+       On r08's final database, extracted, six pins lead by more than 25 ps
+       at SS: the injection read clocks by 62.8, 49.1, 31.8 and 28.1 ps and
+       two ejection write clocks by 25.3 ps; FF passes (23.8 ps). Open
    * - DR-13
      - The injection write pointer moved by whole packets, so three Gray bits
        could change on one edge and fclk could read past the last flit.
@@ -210,7 +215,8 @@ First review
      - r06: shift-mode means from tclk 718.5, 723.8 and 731.2 ps at SS, a
        12.7 ps spread, and 13.1 ps at FF (global route, flow report). On
        the final database's extracted wires (``make checks``): 18.4 ps at
-       SS and 19.2 ps at FF
+       SS and 19.2 ps at FF. r08's final database: 20.3 ps at SS and
+       22.9 ps at FF (flow report)
    * - DR-21
      - The unit estimates summed to 46,700 cells against 48,000, and the
        parameter moves the count by only 3.6%.

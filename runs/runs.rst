@@ -16,13 +16,20 @@ r05   global route             \-           \-        \-       0         \-     
 r06   detailed route, new core +1.5 (grt)   0         +5.0     0         0        64326 12500
 r06   final, VT ECO, sign-off  +9.1         0         -7.6     0         0        72918 12500
 r07   clean checkout, to grt   +0.2 (grt)   0         +5.0     0         \-       \-    12651
+r08   clean checkout, ECO grt  +0.3 (grt)   0         +5.0     0         \-       \-    \-
+r08   final, sign-off          +4.8         0         +0.5     0         0 (drt)  74974 12716
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
 The r06 final row is the recorded sign-off run on r06's route after the
 threshold-voltage ECO (hold at FF by sign-off, the rest from the flow's
 final report on extracted wires; DRC is sign-off's drc check on the GDS;
 runs/r06-full-pass.rst). r07 is ``make signoff`` from a clean checkout,
-stopped in detailed route (runs/r07-clean-checkout.rst).
+stopped in detailed route (runs/r07-clean-checkout.rst). r08 is ``make
+signoff`` from a clean checkout on a new machine, with the ECO at global
+route (runs/r08-clean-checkout.rst); its final row is the flow's final
+report (hold at FF in func), and its DRC column the detailed router's,
+since sign-off's deck failed on patches that the threshold-voltage ECO's
+extraction had taken out.
 
 r05's slack was not reported (its report hook stopped); its trial on the
 earlier placement gave -17.1 ps setup at SS and +4.8 ps hold at FF at global

@@ -8,9 +8,9 @@ fabric, aclk up to 1 GHz from the cluster, rclk 100 MHz for the register ring)
 plus a scan clock, and holds eight two-clock 128 x 64 register-file macros. It
 is hardened once in ASAP7 and placed 64 times.
 
-![routed layout](runs/r06-routed.png)
+![routed layout](runs/r08-routed.png)
 
-The picture is r06's final database (made by flow/final_image.tcl, reduced
+The picture is r08's final database (made by flow/final_image.tcl, reduced
 with ImageMagick): routed, filled, adapter west of the macro rows, engine
 east of them, injection macros on the north edge and ejection macros on the
 south edge. The placement picture is [runs/r06-place.png](runs/r06-place.png).
@@ -21,50 +21,54 @@ resets); the review of the plan is [doc/design_review.rst](doc/design_review.rst
 and the runs are in [runs/](runs/runs.rst).
 
 **Status: not signed off.** The RTL passes its bench, coverage and mutants,
-and is frozen. r06 took it from a clean synthesis to a detailed route with 0
-violations on the final outline. The ECO stage that repairs it on extracted
-wires routed again to 0 violations but stopped before writing its database
-(runs/r06-full-pass.rst), so the final database is r06's route with the
-threshold-voltage ECO (329 cells one step slower for hold) and its supplies
-connected. The first whole `signoff run` with `--record` on it, in both
-modes at SS, TT and FF, fails on hold (func FF -7.6 ps on 27 endpoints;
-shift -110.3 ps at SS), slew on one net (52 pins), 16 unbuffered scan_in
-ports and IR drop (3.58% on VDD, 3.04% on VSS against 3%); the own clock
-check fails on six macro clock pins up to 79.0 ps ahead of their registers.
-`make signoff` from a clean checkout has run only as far as detailed route
-(runs/r07-clean-checkout.rst). `signoff/pending` and `tb/pending` (none
-open) list every open item with its figure.
+and is frozen. r08 ran `make signoff` from a clean checkout on a new
+machine, through synthesis, the trees, an ECO at global route, one detailed
+route with 0 violations, threshold-voltage swaps, GDS, the whole recorded
+`signoff run` in both modes at SS, TT and FF, and the own checks
+(runs/r08-clean-checkout.rst). Setup and hold pass in func at every corner,
+and setup in shift. Still failing: hold in shift at SS (-9.4 ps on 3
+endpoints, ring_in_valid to its register's D pin), slew on 3 pins and one
+scan_out port without a buffer, IR drop (3.58% on VDD, 3.18% on VSS against
+3%), and, new in r08, the layout deck (corner spacing on M2 and M3 and V1
+enclosure, about 17,000 markers in the sampled windows) and 25 M2 shapes of
+the database missing from the GDS, whose cause is not found yet. The own
+clock check fails on six macro clock pins up to 62.8 ps ahead of their
+registers. `signoff/pending` and `tb/pending` (none open) list every open
+item with its figure.
 
 ## Targets
 
-Sign-off figures come from the recorded `signoff run` on r06's final
-database (after the threshold-voltage ECO, 9eafdf8); flow figures from the
-flow's final report on the same extracted wires; own-check figures from
-`make checks` on it.
+Sign-off figures come from the recorded `signoff run` of r08 (`make signoff`
+from a clean checkout at 46147bf); flow figures from the flow's final report
+on extracted wires; own-check figures from `make checks` on the same final
+database.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, func, SS | 0 ps | +9.1 ps (flow, extracted) | r06, RTL f0e4ec6 |
-| hold, func, FF | 0 ps | -7.6 ps, 27 of 40,412 endpoints (sign-off); TT passes | r06 final, 9eafdf8 |
-| hold, shift | 0 ps | -110.3 ps at SS (291 endpoints), -80.4 ps at TT (761), -63.5 ps at FF (1,071), the worst scan_in[13] to its chain's first flop (sign-off) | r06 final |
-| placed setup, func, SS | within 5% of the period | +17.6 ps, ideal clocks | r06 |
+| setup, func, SS | 0 ps | +4.8 ps (flow, extracted); passes in sign-off, both modes | r08, 46147bf |
+| hold, func | 0 ps | passes at SS, TT and FF (sign-off); +0.5 ps at FF (flow) | r08 |
+| hold, shift | 0 ps | -9.4 ps at SS on 3 of 40,455 endpoints, ring_in_valid to u_ring_node/cfg_req (sign-off); TT and FF pass | r08 |
+| placed setup, func, SS | within 5% of the period | +17.6 ps, ideal clocks | r06, r08 |
 | link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000 | bench test=workload, f0e4ec6 |
 | AXI throughput each way, both ports | 1000 beats / 1000 aclk | 1000 and 1000 | bench test=workload, f0e4ec6 |
 | request latency | 9,622 ps | 8,586 ps | bench test=latency, f0e4ec6 |
 | response latency | 10,685 ps | 6,850 ps | bench test=latency, f0e4ec6 |
-| hold buffers | 8% of cell area | 5.21% (chain 3.65, macro 0.30, functional 1.26) | make checks, r06 final |
-| clock skew, SS | 80 ps per domain | fclk 61.2, aclk 70.7, rclk 11.0 ps | make checks, r06 final |
-| insertion, SS | 350 ps on fclk, aclk | 285.0 and 315.7 ps | make checks, r06 final |
-| shift insertion spread, SS | 100 ps | 18.4 ps (19.2 at FF) | make checks, r06 final |
-| macro clock lead (DR-12) | 25 ps ahead at most | up to 79.0 ps: six pins over at SS, one at FF | make checks, r06 final |
-| SLVT share | 28% of cells | 14.93% | make checks, r06 final |
-| static IR drop | 3% per rail | 3.58% VDD, 3.04% VSS, fed at the bump sites | sign-off ir, r06 final |
-| slew | Liberty and SDC limits | 52 pins over at SS, to 405 ps against 320 (one net in u_axi_mgr) | sign-off electrical, r06 final |
-| global route overflow | 0 | 0 | r06 |
-| cells | 96,000 locked ceiling; planned 48,000, corrected to 65,000 | 64,326 after synthesis; 72,918 standard cells in the final database | r06 |
-| starting utilization, outline | 53%, 2:1 | 52.3%, 224.64 x 114.48 um; 57.35% at the end | r06 |
-| placed density beside the macro rows (DR-10) | | 48.8% west, 48.3% east | r06 |
-| scan | 16 chains | 16 chains of 1,188 to 1,189 flops, 2 lockup latches; all 16 shift through in simulation of the final netlist | make checks, r06 final |
+| hold buffers | 8% of cell area | 6.37% (chain 3.79, macro 0.33, functional 2.25) | make checks, r08 |
+| clock skew, SS | 80 ps per domain | fclk 61.0, aclk 72.3, rclk 11.9 ps | make checks, r08 |
+| insertion, SS | 350 ps on fclk, aclk | 286.8 and 315.2 ps | make checks, r08 |
+| shift insertion spread, SS | 100 ps | 20.3 ps (22.9 at FF) | make checks, r08 |
+| macro clock lead (DR-12) | 25 ps ahead at most | up to 62.8 ps: six pins over at SS; FF passes (23.8 ps) | make checks, r08 |
+| SLVT share | 28% of cells | 14.63% | make checks, r08 |
+| static IR drop | 3% per rail | 3.58% VDD, 3.18% VSS, fed at the bump sites | sign-off ir, r08 |
+| slew | Liberty and SDC limits | 3 pins over at SS, to 393.9 ps against 320 (hold buffers on one u_axi_mgr net) | sign-off electrical, r08 |
+| layout rules (DRC) | no class beyond a stock block's | 189 M2.S.6, 1,464 M3.S.6, 15,227 V1.M2.EN.2 and 18 V1.S.3 markers in 56 of 276 windows | sign-off drc, r08 |
+| GDS against the database | every wire, via and pin | 25 M2 shapes missing | sign-off lvs and drc, r08 |
+| detailed route | 0 violations | 0 | r08 |
+| global route overflow | 0 | 0, after the ECO too | r08 |
+| cells | 96,000 locked ceiling; planned 48,000, corrected to 65,000 | 64,326 after synthesis; 74,974 standard cells in the final database | r08 |
+| starting utilization, outline | 53%, 2:1 | 52.5%, 224.64 x 114.48 um; 58.18% at the end | r08 |
+| placed density beside the macro rows (DR-10) | | 48.8% west, 48.3% east | r08 |
+| scan | 16 chains | 16 chains of 1,188 to 1,189 flops, 2 lockup latches; all 16 shift through in simulation of the final netlist | make checks, r08 |
 | coverage | 90% lines and branches | 99.5% and 99.3% | signoff coverage, 917e0d9 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, 917e0d9 |
 
