@@ -123,7 +123,8 @@ First review
        macro rows, to be judged by a run. The first sign-off run could not
        count the current at all, since 45 test-clock trunk cells set
        dont_touch had their supply pins on no net; the ECO stages now
-       connect them
+       connect them. r08's final database: 3.58% on VDD and 3.18% on VSS
+       (22.3 mV) at 93.07 mW. Open
    * - DR-12
      - A 60 ps macro clock lead plus the registers' spread gave 85 to 144 ps of
        skew against 80 ps.

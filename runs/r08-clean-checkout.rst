@@ -157,10 +157,16 @@ The recorded sign-off run
 (``build/signoff/niu``, from 16:45 UTC), both modes at SS, TT and FF, with
 the pending rows of r06 in place:
 
+- Verdict: SIGNOFF FAIL, 21 checks passed; failed routing, drc and lvs;
+  open (failing only on pending rows) ir, slack and electrical. The run
+  took 68 minutes; ``--record`` wrote its 19 figures to runs/signoff.csv
+  (setup +4.4 ps, hold -9.4 ps, 93.07 mW, 12,715.6 um2).
 - Passed: design, bench, placement, size, structure, coverage, mutants,
-  grid, crossings, equiv, macros, parasitics, corners, power, gatesim, rtl.
-- Not applicable: rebuilt and frozen (nothing listed), antenna (the kit has
-  no rules), and lock, since the clone stood where no lock folder is.
+  grid, crossings, equiv, macros, parasitics, corners, power, gatesim, rtl,
+  clocks, constrained, sdc, goals.
+- Not applicable: rebuilt, frozen and faults (nothing listed), levels (no
+  hardened macro), antenna (the kit has no rules), and lock, since the
+  clone stood where no lock folder is.
 - slack: func passes setup and hold at every corner and shift passes setup;
   hold in shift at SS misses by 9.4 ps on 3 of 40,455 endpoints, the worst
   ring_in_valid to ``u_ring_node/cfg_req``'s D pin.
@@ -179,3 +185,20 @@ the pending rows of r06 in place:
   extracted the route in the session that then wrote its result, where
   r06's read an extraction made elsewhere. The extraction now runs in a
   session of its own (``flow/eco_vt_extract.tcl``, f4fa821).
+
+After the command, ``make signoff`` went on to its own checks; that make
+was stopped in them, since the same targets had already run beside the
+command (above) and the cores were needed for the check below.
+
+The extraction fix, checked
+---------------------------
+
+A second clone at f4fa821, with a copy of r08's build folder, ran ``make
+final NUM_CORES=10``: by the stage records only the threshold-voltage ECO
+and the final stage ran again, and the swaps came out the same (58 faster,
+4 slower, setup +4.8 ps, hold +0.5 ps). ``signoff run signoff/niu.toml
+--only drc,lvs,routing -j 10`` on its database (SIGNOFF PARTIAL, 15
+minutes): lvs passed (7 of 7), routing passed (5 of 5) and drc passed (3
+of 3), so the patches were the whole cause. The other checks were not run
+on that database; its timing is the same by the ECO's report, since the
+swaps and the extraction are the same.

@@ -27,9 +27,10 @@ runs/r06-full-pass.rst). r07 is ``make signoff`` from a clean checkout,
 stopped in detailed route (runs/r07-clean-checkout.rst). r08 is ``make
 signoff`` from a clean checkout on a new machine, with the ECO at global
 route (runs/r08-clean-checkout.rst); its final row is the flow's final
-report (hold at FF in func), and its DRC column the detailed router's,
-since sign-off's deck failed on patches that the threshold-voltage ECO's
-extraction had taken out.
+report (hold at FF in func), and its DRC column the detailed router's.
+Sign-off's deck failed on that database, whose patches the
+threshold-voltage ECO's extraction had taken out, and passed once the
+extraction ran in a session of its own.
 
 r05's slack was not reported (its report hook stopped); its trial on the
 earlier placement gave -17.1 ps setup at SS and +4.8 ps hold at FF at global

@@ -25,13 +25,16 @@ and is frozen. r08 ran `make signoff` from a clean checkout on a new
 machine, through synthesis, the trees, an ECO at global route, one detailed
 route with 0 violations, threshold-voltage swaps, GDS, the whole recorded
 `signoff run` in both modes at SS, TT and FF, and the own checks
-(runs/r08-clean-checkout.rst). Setup and hold pass in func at every corner,
-and setup in shift. Still failing: hold in shift at SS (-9.4 ps on 3
-endpoints, ring_in_valid to its register's D pin), slew on 3 pins and one
-scan_out port without a buffer, IR drop (3.58% on VDD, 3.18% on VSS against
-3%), and, new in r08, the layout deck (corner spacing on M2 and M3 and V1
-enclosure, about 17,000 markers in the sampled windows) and 25 M2 shapes of
-the database missing from the GDS, whose cause is not found yet. The own
+(runs/r08-clean-checkout.rst). Its verdict is SIGNOFF FAIL with 21
+checks passed. Setup and hold pass in func at every corner, and setup in
+shift. Still failing: hold in shift at SS (-9.4 ps on 3 endpoints,
+ring_in_valid to its register's D pin), slew on 3 pins and one scan_out
+port without a buffer, and IR drop (3.58% on VDD, 3.18% on VSS against 3%).
+drc, lvs and routing also failed in that run, because the
+threshold-voltage ECO extracted the route in the session that wrote its
+database, and extraction drops the router's patches. With the extraction
+in a session of its own (f4fa821), drc, lvs and routing pass on the rebuilt
+final database (`signoff run --only drc,lvs,routing`, not recorded). The own
 clock check fails on six macro clock pins up to 62.8 ps ahead of their
 registers. `signoff/pending` and `tb/pending` (none open) list every open
 item with its figure.
@@ -61,8 +64,8 @@ database.
 | SLVT share | 28% of cells | 14.63% | make checks, r08 |
 | static IR drop | 3% per rail | 3.58% VDD, 3.18% VSS, fed at the bump sites | sign-off ir, r08 |
 | slew | Liberty and SDC limits | 3 pins over at SS, to 393.9 ps against 320 (hold buffers on one u_axi_mgr net) | sign-off electrical, r08 |
-| layout rules (DRC) | no class beyond a stock block's | 189 M2.S.6, 1,464 M3.S.6, 15,227 V1.M2.EN.2 and 18 V1.S.3 markers in 56 of 276 windows | sign-off drc, r08 |
-| GDS against the database | every wire, via and pin | 25 M2 shapes missing | sign-off lvs and drc, r08 |
+| layout rules (DRC) | no class beyond a stock block's | recorded run: 189 M2.S.6, 1,464 M3.S.6, 15,227 V1.M2.EN.2 and 18 V1.S.3 markers in 56 of 276 windows; passes after f4fa821 | sign-off drc, r08 |
+| GDS against the database | every wire, via and pin | recorded run: 25 M2 shapes missing; passes after f4fa821 (lvs) | sign-off lvs, r08 |
 | detailed route | 0 violations | 0 | r08 |
 | global route overflow | 0 | 0, after the ECO too | r08 |
 | cells | 96,000 locked ceiling; planned 48,000, corrected to 65,000 | 64,326 after synthesis; 74,974 standard cells in the final database | r08 |
