@@ -129,9 +129,8 @@ The final report (``6_report.log``, extracted, SS and FF loaded together)::
 
 The own checks ran beside the sign-off command, from a make of their own in
 the same checkout (``make -k checks CHECK_THREADS=3
-CHECK_BUILD=build/checks-r08``, 21 minutes), so that they would end before
-the working day ended; ``make signoff`` runs the same targets after the
-command. All passed except the clock check at SS in both modes:
+CHECK_BUILD=build/checks-r08``, 21 minutes), to save the time that they
+take after it; ``make signoff`` runs the same targets after the command. All passed except the clock check at SS in both modes:
 
 ============================ ===============================================
 check                        result
