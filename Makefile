@@ -24,6 +24,8 @@ IN_cts       = flow/cts_roots.tcl flow/cts_util.tcl flow/cts_macro_taps.tcl \
 IN_grt       = flow/route_prepare.tcl flow/route_global_repair.tcl flow/route_check.tcl
 IN_route     = flow/route_detail_prepare.tcl
 IN_eco       = flow/config_eco.mk flow/eco.tcl flow/eco_shift_pins.tcl flow/supply_connect.tcl
+IN_eco_route = flow/eco_vt_extract.tcl flow/eco_route.tcl flow/route_prepare.tcl \
+	flow/route_detail_prepare.tcl flow/supply_connect.tcl
 IN_eco_vt    = flow/eco_vt_extract.tcl flow/eco_vt.tcl flow/supply_connect.tcl
 IN_finish    = flow/config_eco.mk flow/final_rc.tcl flow/final_report.tcl \
 	flow/final_shift_report.tcl flow/final_image.tcl flow/layout_image.py
@@ -34,6 +36,7 @@ FIRST_cts       = 4_1_cts.odb
 FIRST_grt       = 5_1_grt.odb
 FIRST_route     = 5_2_route.odb
 FIRST_eco       = 5_1_grt_eco.odb
+FIRST_eco_route = 5_4_eco_route.odb
 FIRST_eco_vt    = 5_5_eco_vt.odb
 FIRST_finish    = 6_1_fill.odb
 stage_check  = $(STAGE_INPUTS) check $(1) $(RESULTS)/$(FIRST_$(1)) $(IN_$(1))
@@ -55,9 +58,10 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # platform's *xp* bars, so the later stages name the other xp families instead.
 DONT_USE_CELLS_LATE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* \
 	MAJ*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-cts shift-hold grt route eco eco-vt final: DONT_USE_CELLS = $(DONT_USE_CELLS_LATE)
+cts shift-hold grt route eco eco-route eco-vt final: DONT_USE_CELLS = $(DONT_USE_CELLS_LATE)
 # the stages' own file targets, which a make of their own builds
-$(RESULTS)/4_2_cts_shift_hold.odb $(RESULTS)/5_1_grt_eco.odb $(RESULTS)/5_5_eco_vt.odb: DONT_USE_CELLS = $(DONT_USE_CELLS_LATE)
+$(RESULTS)/4_2_cts_shift_hold.odb $(RESULTS)/5_1_grt_eco.odb $(RESULTS)/5_4_eco_route.odb \
+	$(RESULTS)/5_5_eco_vt.odb: DONT_USE_CELLS = $(DONT_USE_CELLS_LATE)
 
 # ORFS runs serially: its 2_1_floorplan.sdc comes out of the floorplan step
 # without a rule of its own, so a parallel make (make -j3 ci) asks for it
@@ -68,7 +72,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place shift-hold cts grt route route-check eco eco-vt final final-shift final-image place-report bumps
+.PHONY: synth floorplan place shift-hold cts grt route route-check eco eco-route eco-vt final final-shift final-image place-report bumps
 
 # Each stage makes the one before it first, by a make of its own, so that the
 # stage's cell list does not pass to the earlier ones. ORFS then redoes only
@@ -149,19 +153,31 @@ route:
 route-check:
 	$(call orfs_run,route_check,5_1_route_check,)
 
-# threshold-voltage swaps on the routed database, which need no new route
-# (flow/eco_vt.tcl); the result goes over 5_route.odb for the final stage
+# ECO on the routed database: output port buffers, slew and shift-mode hold
+# on extracted wires, then an incremental route (flow/eco_route.tcl)
+eco-route:
+	$(call stage_check,eco_route)
+	$(MAKE) $(RESULTS)/5_4_eco_route.odb
+	$(call stage_record,eco_route)
+
+$(RESULTS)/5_4_eco_route.odb: $(RESULTS)/5_3_fillcell.odb
+	$(call orfs_run,eco_vt_extract,5_4_eco_route_extract,NIU_EXTRACT_DB=5_3_fillcell.odb NIU_EXTRACT_SPEF=5_4_eco_route.spef)
+	$(call orfs_run,eco_route,5_4_eco_route,CORNERS='slow typical fast')
+
+# threshold-voltage swaps on the routed ECO's database, which need no new
+# route (flow/eco_vt.tcl); the result goes over 5_route.odb for the final stage
 eco-vt:
 	$(call stage_check,eco_vt)
 	$(MAKE) $(RESULTS)/5_5_eco_vt.odb
 	$(call stage_record,eco_vt)
 
-$(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_3_fillcell.odb
-	$(call orfs_run,eco_vt_extract,5_5_eco_vt_extract,)
+$(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_4_eco_route.odb
+	$(call orfs_run,eco_vt_extract,5_5_eco_vt_extract,NIU_EXTRACT_DB=5_4_eco_route.odb NIU_EXTRACT_SPEF=5_5_eco_vt.spef)
 	$(call orfs_run,eco_vt,5_5_eco_vt,CORNERS='slow typical fast')
 
 final:
 	$(MAKE) route
+	$(MAKE) eco-route
 	$(MAKE) eco-vt
 	$(call stage_check,finish)
 	$(ORFS) finish
