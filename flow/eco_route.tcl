@@ -79,8 +79,9 @@ global_route -start_incremental
 niu_eco_legalize $before
 
 # output ports
-# An output port whose driver is no buffer, or whose net also feeds logic,
-# gets a buffer of its own beside the port.
+# An output port whose driver is no buffer gets one beside the port. Scan
+# chains are stitched after the flow's port buffering, so a chain's last flop
+# can drive its scan_out port directly (scan_out[9] on r08).
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $::env(NIU_ECO_PORT_BUFFER)]
 set output_buffers 0
@@ -98,8 +99,7 @@ foreach port [$block getBTerms] {
       incr logic_loads
     }
   }
-  if { $driver == "" || [string match "TIE*" $driver]
-       || ([regexp {^(BUF|HB)} $driver] && $logic_loads == 0) } {
+  if { $driver == "" || [regexp {^(TIE|BUF|HB)} $driver] } {
     continue
   }
   set box [[lindex [$port getBPins] 0] getBBox]
@@ -119,8 +119,20 @@ niu_eco_legalize $before
 # slew and capacitance on the extracted wires
 # The resizer sizes its new wires by the platform's layer RC.
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The global-route ECO's delay cells are dont_touch, and the resizer can't
+# buffer a net that drives one (RSZ-3006), so they lose the flag meanwhile.
+set delay_cells {}
+foreach inst [$block getInsts] {
+  if { [string match "*niu_eco_shift_hold_*" [$inst getName]] } {
+    $inst setDoNotTouch 0
+    lappend delay_cells $inst
+  }
+}
 set slew_margin [expr { [info exists ::env(NIU_ECO_ROUTE_SLEW_MARGIN)] ? $::env(NIU_ECO_ROUTE_SLEW_MARGIN) : 10 }]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+foreach inst $delay_cells {
+  $inst setDoNotTouch 1
+}
 niu_eco_state "after slew repair"
 
 # shift-mode hold
