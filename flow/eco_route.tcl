@@ -140,7 +140,11 @@ niu_eco_state "after slew repair"
 # no wire in the timer, which makes its paths faster, and hold pessimistic.
 # The cells are chosen as in eco_shift_pins.tcl, from NIU_ECO_DELAY_CELLS,
 # whose delays are the fast corner's and so the smallest of any corner.
-set margin $::env(NIU_ECO_SHIFT_MARGIN)
+# The margin is smaller than at global route, since these wires are
+# extracted: r08's flow put the worst endpoint 0.9 ps below sign-off's. At
+# the global route's 5 ps, 401 endpoints took a cell here, and the detailed
+# router then stopped on a neighbour's pin (DRT-1231).
+set margin [expr { [info exists ::env(NIU_ECO_ROUTE_HOLD_MARGIN)] ? $::env(NIU_ECO_ROUTE_HOLD_MARGIN) : 2 }]
 set worst [dict create]
 foreach corner $::env(CORNERS) {
   foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
@@ -204,23 +208,83 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set changed_nets [dict size $touched]
+
+# The detailed router takes its pin access from each cell's neighbours in
+# the row, and on a routed neighbour whose access changed it stops
+# (DRT-1231). The nets of every cell beside a new, moved or resized one are
+# routed again as well.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  dict lappend rows [lindex [$inst getLocation] 1] $inst
+}
+set site_gap [expr { 2 * [[lindex [$block getRows] 0] getSpacing] }]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if { [dict exists $before $name] && [dict get $before $name] == $now } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach other [dict get $rows [lindex [$inst getLocation] 1]] {
+    set other_box [$other getBBox]
+    if { $other == $inst || [$other_box xMax] < [$box xMin] - $site_gap
+         || [$other_box xMin] > [$box xMax] + $site_gap } {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-niu_eco_note "NIU eco route: [dict size $touched] nets on new, moved or resized cells routed again"
+niu_eco_note "NIU eco route: $changed_nets nets on new, moved or resized cells and\
+  [expr { [dict size $touched] - $changed_nets }] more on their $neighbours row neighbours routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
 
 # detailed route with ORFS's settings, then antennas as ORFS repairs them
 source $::env(NIU_FLOW)/route_detail_prepare.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco_route.log -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
+# A pin that still finds no access point stops the router (DRT-1231) with
+# the pin named only in the log. Its net's wire goes, and the route runs
+# again, three times at most.
+proc niu_eco_detailed_route { route_args } {
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { detailed_route {*}$route_args } message] } {
+      return
+    }
+    set log [open $::env(LOG_DIR)/5_4_eco_route.log]
+    set pin_name ""
+    regexp {.*DRT-1231\] Pin (\S+) does not have access point} [read $log] -> pin_name
+    close $log
+    if { $attempt > 3 || $pin_name == "" } {
+      error "NIU eco route: detailed route stopped: $message"
+    }
+    set slash [string last / $pin_name]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+    set net [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet]
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    niu_eco_note "NIU eco route: $pin_name had no access point, its net [$net getName] routed again"
+  }
+}
+niu_eco_detailed_route $route_args
 for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
   repair_antennas
-  detailed_route {*}$route_args
+  niu_eco_detailed_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
 if { ![design_is_routed] } {

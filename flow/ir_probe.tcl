@@ -12,9 +12,18 @@ load_design 6_final.odb 6_final.sdc
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
-source $::env(NIU_FLOW)/final_rc.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# The kit's sheet resistance of each layer (ohm a square) and each cut (ohm),
+# as sign-off's ir check reads them; the flow's set_layer_rc values are for
+# minimum-width signal wires.
+foreach {layer ohms} {
+  M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
+  M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3
+} {
+  [$tech findLayer $layer] setResistance $ohms
+}
 
 if { $::env(NIU_PROBE_PDN) != "" } {
   pdngen -ripup
@@ -25,8 +34,30 @@ if { $::env(NIU_PROBE_PDN) != "" } {
 
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
-    psm::set_inst_power $inst [sta::cmd_scene] 0.003
+    psm::set_inst_power $inst [sta::find_scene typical] 0.003
   }
+}
+
+# NIU_PROBE_POWER may name a table of each instance's power in watts
+# (instance, cell, three parts, total), such as sign-off's from its workload.
+if { [info exists ::env(NIU_PROBE_POWER)] && $::env(NIU_PROBE_POWER) != "" } {
+  # the table's names carry no escapes
+  set by_name [dict create]
+  foreach inst [$block getInsts] {
+    dict set by_name [string map {\\ {}} [$inst getName]] $inst
+  }
+  set stream [open $::env(NIU_PROBE_POWER)]
+  gets $stream
+  set annotated 0
+  while { [gets $stream line] >= 0 } {
+    set fields [split $line \t]
+    if { [dict exists $by_name [lindex $fields 0]] } {
+      psm::set_inst_power [dict get $by_name [lindex $fields 0]] [sta::find_scene typical] [lindex $fields end]
+      incr annotated
+    }
+  }
+  close $stream
+  puts "NIU ir probe: $annotated instances given their power from $::env(NIU_PROBE_POWER)"
 }
 
 # bump sites
