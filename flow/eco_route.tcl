@@ -145,49 +145,59 @@ niu_eco_state "after slew repair"
 # the global route's 5 ps, 401 endpoints took a cell here, and the detailed
 # router then stopped on a neighbour's pin (DRT-1231).
 set margin [expr { [info exists ::env(NIU_ECO_ROUTE_HOLD_MARGIN)] ? $::env(NIU_ECO_ROUTE_HOLD_MARGIN) : 2 }]
-set worst [dict create]
-foreach corner $::env(CORNERS) {
-  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
-                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_full_name [get_property $path endpoint]]
-    set slack [get_property $path slack]
-    if { ![dict exists $worst $pin] || $slack < [lindex [dict get $worst $pin] 0] } {
-      dict set worst $pin [list $slack $corner]
-    }
-  }
-}
+# A cell's delay here depends on its slew and load, so an endpoint that is
+# still short after a round gets another cell, for three rounds at most.
 set cells $::env(NIU_ECO_DELAY_CELLS)
 set largest [lindex $cells end-1]
 set largest_delay [lindex $cells end]
 set shift_cells 0
-foreach pin_name [lsort [dict keys $worst]] {
-  lassign [dict get $worst $pin_name] slack corner
-  set pin [get_pins -quiet $pin_name]
-  if { $pin == "" } {
-    niu_eco_note "NIU eco route: $pin_name misses hold by [format %.1f $slack] ps at $corner and is no cell pin"
-    continue
-  }
-  set need [expr { $margin - $slack }]
-  set chosen {}
-  while { $need > $largest_delay } {
-    lappend chosen $largest
-    set need [expr { $need - $largest_delay }]
-  }
-  foreach {cell delay} $cells {
-    if { $delay >= $need } {
-      lappend chosen $cell
-      break
+set shift_pins [dict create]
+for { set round 1 } { $round <= 3 } { incr round } {
+  set worst [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if { ![dict exists $worst $pin] || $slack < [lindex [dict get $worst $pin] 0] } {
+        dict set worst $pin [list $slack $corner]
+      }
     }
   }
-  foreach cell $chosen {
-    set buffer [insert_buffer -load_pins $pin -buffer_cell $cell \
-      -buffer_name niu_eco_route_hold_$shift_cells -net_name niu_eco_route_hold_net_$shift_cells]
-    set_dont_touch $buffer
-    incr shift_cells
+  if { [dict size $worst] == 0 } {
+    break
   }
-  niu_eco_note [format "NIU eco route: %s %.1f ps at %s, given %s" $pin_name $slack $corner [join $chosen]]
+  foreach pin_name [lsort [dict keys $worst]] {
+    lassign [dict get $worst $pin_name] slack corner
+    set pin [get_pins -quiet $pin_name]
+    if { $pin == "" } {
+      niu_eco_note "NIU eco route: $pin_name misses hold by [format %.1f $slack] ps at $corner and is no cell pin"
+      continue
+    }
+    set need [expr { $margin - $slack }]
+    set chosen {}
+    while { $need > $largest_delay } {
+      lappend chosen $largest
+      set need [expr { $need - $largest_delay }]
+    }
+    foreach {cell delay} $cells {
+      if { $delay >= $need } {
+        lappend chosen $cell
+        break
+      }
+    }
+    foreach cell $chosen {
+      set buffer [insert_buffer -load_pins $pin -buffer_cell $cell \
+        -buffer_name niu_eco_route_hold_$shift_cells -net_name niu_eco_route_hold_net_$shift_cells]
+      set_dont_touch $buffer
+      incr shift_cells
+    }
+    dict set shift_pins $pin_name 1
+    niu_eco_note [format "NIU eco route: round %d, %s %.1f ps at %s, given %s" $round $pin_name \
+      $slack $corner [join $chosen]]
+  }
 }
-niu_eco_note "NIU eco route: $shift_cells delay cells on [dict size $worst] shift-mode hold pins"
+niu_eco_note "NIU eco route: $shift_cells delay cells on [dict size $shift_pins] shift-mode hold pins"
 niu_eco_state "after delay cells"
 
 niu_eco_legalize $before
