@@ -191,6 +191,27 @@ final-shift:
 final-image:
 	$(call orfs_run,final_image,6_final_image,)
 
+# Static drop of a grid variant on the final database (flow/ir_probe.tcl),
+# to judge a grid change before a run. IR_PROBE_PDN names the variant's grid
+# script (empty keeps the database's grid), IR_PROBE_POWER a table of each
+# instance's power, and IR_PROBE_SETTINGS any other setting, such as
+# NIU_PIN_BAND. Each node's voltage goes to $(REPORTS)/ir_probe_NAME.txt.*.csv.
+IR_PROBE_NAME     ?= grid
+IR_PROBE_PDN      ?=
+IR_PROBE_POWER    ?= build/signoff/niu/power/instances.tsv
+IR_PROBE_SETTINGS ?=
+
+.PHONY: ir-probe
+ir-probe:
+	python3 scripts/bump_points.py signoff/niu.bumps.toml >$(REPORTS)/ir_probe_bumps.txt
+	$(call orfs_run,ir_probe,7_3_ir_probe_$(IR_PROBE_NAME),CORNERS='slow typical fast' \
+	  NUM_CORES=2 $(IR_PROBE_SETTINGS) NIU_PROBE_PDN=$(if $(IR_PROBE_PDN),$(abspath $(IR_PROBE_PDN))) \
+	  NIU_PROBE_BUMPS=$(abspath $(REPORTS))/ir_probe_bumps.txt \
+	  NIU_PROBE_POWER=$(if $(IR_PROBE_POWER),$(abspath $(IR_PROBE_POWER))) \
+	  NIU_PROBE_REPORT=$(abspath $(REPORTS))/ir_probe_$(IR_PROBE_NAME).txt)
+	grep -E "^(Net|Supply voltage|Worstcase IR drop|Percentage drop)" \
+	  $(FLOW_BUILD)/logs/asap7/niu/base/7_3_ir_probe_$(IR_PROBE_NAME).log >>$(REPORTS)/ir_probe_$(IR_PROBE_NAME).txt
+
 bumps:
 	$(call orfs_run,bumps,2_5_bumps,)
 	cp $(FLOW_BUILD)/reports/asap7/niu/base/niu_power_sources.toml signoff/niu.bumps.toml

@@ -6,7 +6,9 @@
 # net, layer, x, y) with each macro at 3 mW. The new
 # stripes are not checked against the signal wires. Power is OpenSTA's at
 # the typical corner with default activity, not sign-off's, so only the
-# difference between variants counts.
+# difference between variants counts. On r08's database, with sign-off's
+# power table, the probe found the worst macro's drop within 2 mV of
+# sign-off's, and the east pin band's about twice sign-off's.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 foreach corner $::env(CORNERS) {
@@ -94,7 +96,7 @@ foreach net_name {VDD VSS} {
   }
   $pin setPlacementStatus FIRM
   set voltage [expr { $net_name == "VDD" ? 0.7 : 0.0 }]
-  set_pdnsim_net_voltage -net $net_name -voltage $voltage
+  set_pdnsim_net_voltage -net $net_name -voltage $voltage -corner typical
   analyze_power_grid -net $net_name -corner typical \
     -voltage_file $::env(NIU_PROBE_REPORT).$net_name.csv
   puts $report "$net_name: $count bump points"
