@@ -1,5 +1,7 @@
 include = ["signoff/niu.limits.toml", "signoff/niu.bumps.toml"]
 design = "design.json"
+# The timing audit of func at SS ran past its 60 minutes on a loaded machine.
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/niu/base/1_2_yosys.v"
