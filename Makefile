@@ -24,7 +24,7 @@ IN_cts       = flow/cts_roots.tcl flow/cts_util.tcl flow/cts_macro_taps.tcl \
 IN_grt       = flow/route_prepare.tcl flow/route_global_repair.tcl flow/route_check.tcl
 IN_route     = flow/route_detail_prepare.tcl
 IN_eco       = flow/config_eco.mk flow/eco.tcl flow/eco_shift_pins.tcl flow/supply_connect.tcl
-IN_eco_route = flow/eco_vt_extract.tcl flow/eco_route.tcl flow/route_prepare.tcl \
+IN_eco_route = flow/eco_route_extract.tcl flow/eco_route.tcl flow/route_prepare.tcl \
 	flow/route_detail_prepare.tcl flow/supply_connect.tcl
 IN_eco_vt    = flow/eco_vt_extract.tcl flow/eco_vt.tcl flow/supply_connect.tcl
 IN_finish    = flow/config_eco.mk flow/final_rc.tcl flow/final_report.tcl \
@@ -154,30 +154,33 @@ route-check:
 	$(call orfs_run,route_check,5_1_route_check,)
 
 # ECO on the routed database: output port buffers, slew and shift-mode hold
-# on extracted wires, then an incremental route (flow/eco_route.tcl)
+# on extracted wires, then an incremental route (flow/eco_route.tcl). It is
+# not part of make final yet: on r08's route its detailed route stopped
+# twice on pins without access points (DRT-1231) and ended with 742
+# violations (runs/r09-routed-eco.rst). Its result is 5_4_eco_route.odb,
+# which no later stage reads.
 eco-route:
 	$(call stage_check,eco_route)
 	$(MAKE) $(RESULTS)/5_4_eco_route.odb
 	$(call stage_record,eco_route)
 
 $(RESULTS)/5_4_eco_route.odb: $(RESULTS)/5_3_fillcell.odb
-	$(call orfs_run,eco_vt_extract,5_4_eco_route_extract,NIU_EXTRACT_DB=5_3_fillcell.odb NIU_EXTRACT_SPEF=5_4_eco_route.spef)
+	$(call orfs_run,eco_route_extract,5_4_eco_route_extract,NIU_EXTRACT_DB=5_3_fillcell.odb NIU_EXTRACT_SPEF=5_4_eco_route.spef)
 	$(call orfs_run,eco_route,5_4_eco_route,CORNERS='slow typical fast')
 
-# threshold-voltage swaps on the routed ECO's database, which need no new
-# route (flow/eco_vt.tcl); the result goes over 5_route.odb for the final stage
+# threshold-voltage swaps on the routed database, which need no new route
+# (flow/eco_vt.tcl); the result goes over 5_route.odb for the final stage
 eco-vt:
 	$(call stage_check,eco_vt)
 	$(MAKE) $(RESULTS)/5_5_eco_vt.odb
 	$(call stage_record,eco_vt)
 
-$(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_4_eco_route.odb
-	$(call orfs_run,eco_vt_extract,5_5_eco_vt_extract,NIU_EXTRACT_DB=5_4_eco_route.odb NIU_EXTRACT_SPEF=5_5_eco_vt.spef)
+$(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_3_fillcell.odb
+	$(call orfs_run,eco_vt_extract,5_5_eco_vt_extract,)
 	$(call orfs_run,eco_vt,5_5_eco_vt,CORNERS='slow typical fast')
 
 final:
 	$(MAKE) route
-	$(MAKE) eco-route
 	$(MAKE) eco-vt
 	$(call stage_check,finish)
 	$(ORFS) finish

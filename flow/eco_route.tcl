@@ -283,13 +283,40 @@ proc niu_eco_detailed_route { route_args } {
     }
     set slash [string last / $pin_name]
     set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
-    set net [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet]
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    niu_eco_note "NIU eco route: $pin_name had no access point, its net [$net getName] routed again"
+    set freed [niu_eco_free_around $inst]
+    niu_eco_note "NIU eco route: $pin_name had no access point, $freed nets within a row of it routed again"
   }
+}
+
+# Wires of every net on the cells within one row and a few sites of a cell,
+# which leaves the cell's pins free of other nets' wires. On r09 the first
+# pin without an access point was on a net whose wire was already gone, so
+# removing that net's wire alone changed nothing.
+proc niu_eco_free_around { inst } {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set height [expr { [$box yMax] - [$box yMin] }]
+  set reach [expr { 4 * [[lindex [$block getRows] 0] getSpacing] }]
+  set freed 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if { [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+         || [$other_box yMax] < [$box yMin] - $height || [$other_box yMin] > [$box yMax] + $height } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+        incr freed
+      }
+    }
+  }
+  return $freed
 }
 niu_eco_detailed_route $route_args
 for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {

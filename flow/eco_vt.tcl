@@ -11,14 +11,14 @@
 # step that brings the slow corner's worst setup slack under the setup margin
 # is taken back. Clock cells, registers, macros and cells set dont_touch
 # (the ECO's delay cells on macro clock pins) are left as they are.
-# Reads the routed ECO's 5_4_eco_route.odb and its extraction
-# 5_5_eco_vt.spef, writes 5_5_eco_vt.odb and copies it over 5_route.odb for
-# the final stage.
+# Reads 5_3_fillcell.odb (ORFS's detailed route with its fill) and its
+# extraction 5_5_eco_vt.spef, writes 5_5_eco_vt.odb and copies it over
+# 5_route.odb for the final stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 # NIU_ECO_VT_DB and NIU_ECO_VT_SPEF name another routed database and an
 # extraction of it. The extraction comes from a session of its own
 # (eco_vt_extract.tcl), since extract_parasitics drops the router's patches.
-set vt_db [expr { [info exists ::env(NIU_ECO_VT_DB)] ? $::env(NIU_ECO_VT_DB) : "5_4_eco_route.odb" }]
+set vt_db [expr { [info exists ::env(NIU_ECO_VT_DB)] ? $::env(NIU_ECO_VT_DB) : "5_3_fillcell.odb" }]
 set vt_spef [expr { [info exists ::env(NIU_ECO_VT_SPEF)] ? $::env(NIU_ECO_VT_SPEF) : "5_5_eco_vt.spef" }]
 load_design $vt_db 5_route.sdc
 set_propagated_clock [all_clocks]
