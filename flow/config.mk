@@ -79,7 +79,10 @@ export POST_FLOORPLAN_TCL = $(NIU_FLOW)/scan_swap.tcl
 # floorplan: power grid
 export PDN_TCL      = $(NIU_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(NIU_FLOW)/pdn_check.tcl
-export NIU_PIN_BAND = 10.8
+# The band's rails are fed only along the rows. At 10.8 um r08 lost 19 to
+# 20 mV across it at the east edge; at 5.4 um a probe of the same database
+# gave about half that.
+export NIU_PIN_BAND = 5.4
 
 # bumps
 # 40 um on each rail. In signoff's ASAP7 notes a mesh to M9 dropped 1.3% at
