@@ -716,6 +716,16 @@ M9 straps (``flow/bumps.tcl`` writes them to ``signoff/niu.bumps.toml``). That
 pitch must be confirmed against the chip's bump map. Each macro counts 3 mW in the drop
 analysis.
 
+Two places drew most of the drop on r08 (3.58% on VDD, 3.18% on VSS). A
+macro's 3 mW enters its M4 rails, which the core grid's M5 stripes at 5.4 um
+cross only once or twice over an 8.36 um macro, so the worst macro sat 23 mV
+below the grid around it. Each macro now has its own M5 stripes at 2.16 um,
+joined to the M6 stripes above. In the west and east pin bands the rails are
+fed only along the rows, from the last M5 stripe, and the fclk input buffer
+and a macro's clock tap stand at the east edge, 19 to 20 mV down. The bands
+are 5.4 um wide, half r08's. ``make ir-probe`` judged both changes on r08's
+database (runs/r09-routed-eco.rst).
+
 Macro clock
 -----------
 

@@ -133,8 +133,8 @@ The flow's stages and their hooks (`flow/`):
 | grt | slew and timing repair on global-route wires; detailed route only with no overflow and slack near the limits |
 | eco | on the global route's wires, before the one detailed route: delay cells on shift-mode hold pins, a buffer at each input port that meets logic, slew, hold and setup repair, then an incremental global route; macro clock leads are reported |
 | route | clock rule widths set legal, then ORFS's detailed route of the ECO's global route |
-| eco-route | on the routed database with extracted wires, in shift mode: a buffer at each output port driven by no buffer, slew repair, delay cells on hold pins within 2 ps, then an incremental global and detailed route of the touched nets and their row neighbours' |
-| eco-vt | threshold-voltage swaps on the routed ECO's database, which need no new route: faster cells on setup misses at SS, slower ones on hold misses at TT and FF |
+| eco-vt | threshold-voltage swaps on the routed database, which need no new route: faster cells on setup misses at SS, slower ones on hold misses at TT and FF |
+| eco-route | not part of `make final` yet: on the routed database with extracted wires, in shift mode, a buffer at each output port driven by no buffer, slew repair, delay cells on hold pins within 2 ps, then an incremental global and detailed route; on r08's route that route ended with 742 violations (r09) |
 | finish | fill, extraction, GDS, the shift-mode report and the layout picture |
 
 Content, not dates, decides what make redoes (`scripts/stage_inputs.py`).
@@ -142,7 +142,7 @@ Each make first gives every committed file whose content has not changed
 since the last make the date that it had then (table
 `build/source_dates.tsv`), so that a new checkout of the same sources does not
 look newer than the build beside it. Each stage (synth, floorplan, place,
-cts, grt, eco, route, eco-route, eco-vt, finish) keeps the SHA-256 of its input files in
+cts, grt, eco, route, eco-vt, finish, and eco-route) keeps the SHA-256 of its input files in
 `build/stages/`; when they differ, the stage's first result is removed, so
 that ORFS redoes the stage and, by its date rules, every later one. Settings
 that only the ECO and the final stage read are in `flow/config_eco.mk`; a
