@@ -124,7 +124,14 @@ First review
        count the current at all, since 45 test-clock trunk cells set
        dont_touch had their supply pins on no net; the ECO stages now
        connect them. r08's final database: 3.58% on VDD and 3.18% on VSS
-       (22.3 mV) at 93.07 mW. Open
+       (22.3 mV) at 93.07 mW. Two places draw it: the worst macro sits
+       23 mV below the grid around it, since the core's M5 stripes cross
+       each macro's M4 rails only once or twice, and the east pin band,
+       whose rails are fed only along the rows, is 19 to 20 mV down. On
+       r08's database ``make ir-probe`` took the macro's own drop from 23
+       to 16 mV with M5 at 2.16 um over each macro, and the band's to 55%
+       with bands of 5.4 um (runs/r09-routed-eco.rst). Both are in the grid
+       since 1b718df, not yet built through to sign-off. Open
    * - DR-12
      - A 60 ps macro clock lead plus the registers' spread gave 85 to 144 ps of
        skew against 80 ps.

@@ -1,5 +1,5 @@
 r09: sign-off of r08's rebuilt database, a routed ECO and a grid probe
-=====================================================================
+======================================================================
 
 r08's sign-off left three timing and electrical misses that each sat on a
 few nets of the route: hold in shift at SS on three ring_in_valid paths
@@ -12,17 +12,58 @@ converge, so the stage is left out of ``make final``, and the recorded
 sign-off run of r09 is on r08's rebuilt database. r08's IR miss was judged
 with a probe of grid variants on the same database.
 
-The r08 database with the extraction fix
-----------------------------------------
+The recorded sign-off run
+-------------------------
 
-``make signoff NUM_CORES=7`` first ran on r08's rebuilt final database
-(f4fa821's extraction fix, in the clone ``/var/cache/niu-fix``) at f1fb7e8.
-drc, lvs and routing passed in that whole run, and slack, electrical and ir
-gave r08's figures again. It ended SIGNOFF FAIL all the same, because the
-timing audit of func at SS, which feeds clocks, sdc, constrained and
-exceptions, ran past its 60 minutes on a machine that was also routing and
-probing the grid. ``signoff/niu.toml`` now sets ``patience = 3``, and the
-record is the second run, below. The first run's own checks were stopped.
+The clone ``/var/cache/niu-fix`` holds r08's build with the
+threshold-voltage ECO and the final stage redone at f4fa821, the extraction
+in a session of its own. ``make signoff NUM_CORES=7`` first ran there at
+f1fb7e8. drc, lvs and routing passed, and slack, electrical and ir gave
+r08's figures again, but the run ended SIGNOFF FAIL: the timing audit of
+func at SS, which feeds clocks, sdc, constrained and exceptions, ran past
+its 60 minutes on a machine that was also routing and probing the grid.
+``signoff/niu.toml`` now sets ``patience = 3``, and ``make signoff
+NUM_CORES=14`` ran again at 125edd8, with only ``make ir-probe``, a
+floorplan check of another build and, near its end, ``make views`` beside
+it. Every stage's record matched, so only the shift report, the picture,
+the command and the own checks ran.
+
+::
+
+    SIGNOFF OPEN niu (not signed off): 25 passed; open: ir, slack, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      5 of 5 items passed
+    OPEN  slack        38 of 39 items passed
+    OPEN  electrical   10 of 13 items passed
+    OPEN  ir           0 of 2 items passed
+
+========================= =================== ====================
+check                     r08 (46147bf)       r09 (125edd8)
+========================= =================== ====================
+verdict                   FAIL, 21 passed     OPEN, 25 passed
+drc                       fail: 25 M2 shapes  pass
+                          missing, 15,227
+                          V1.M2.EN.2 markers
+lvs                       fail                pass
+routing                   fail: 20,466 M2     pass
+                          min-area
+setup, func, SS           +4.4 ps             +4.4 ps
+hold, func, FF            passes              +0.5 ps
+hold, shift, SS           -9.4 ps, 3 ends     -9.4 ps, 3 ends
+slew                      3 pins, 393.9 ps    3 pins, 393.9 ps
+port buffers              scan_out[9]         scan_out[9]
+IR, VDD and VSS           3.58%, 3.18%        3.58%, 3.18%
+========================= =================== ====================
+
+The database is r08's but for the VT ECO's extraction, so every figure
+that does not depend on the patches is unchanged. The hand-off views were
+made from it afterwards (``make views VIEWS_THREADS=4``, 11 minutes): GDS,
+LEF, netlist, SPEF and a timing model for each corner, each corner in a
+session of its own, so the fast model's clock-to-output stays the fast
+corner's (noc_tx_valid rises 224 ps after fclk in niu_fast.lib, 370 ps in
+niu_slow.lib). The views are in the build folder and are not committed.
 
 The routed ECO
 --------------
@@ -80,12 +121,13 @@ r08's IR miss (3.58% on VDD, 3.18% on VSS against 3%) needs a new grid, and
 with it every stage again, so grid changes were judged first on r08's final
 database by ``make ir-probe`` (``flow/ir_probe.tcl``): the variant's grid is
 built over the routed cells, fed at the same bump points, with sign-off's own
-power table from r08 (69.07 mW of cells, and 3 mW for each macro). The probe
-runs at the typical corner's supply, 0.63 V in the tool, so its percentages
-are not sign-off's, and its drop at the east pin band came out about twice
-sign-off's. The figures below are each node's drop below the median node of
-its net (VDD in the probe, both nets in sign-off), which takes out the
-common part.
+power table from r08 (69.07 mW of cells, and 3 mW for each macro). The
+variants below ran before the probe set its supply for the corner that it
+analyses, so VDD stood at 0.63 V in them. The figures are therefore each
+node's drop below the median node of its net, which takes out the common
+part. Once fixed (``make ir-probe`` at 08f9e1d), the probe gave r08's worst
+macro 24.4 mV on VDD against sign-off's 25.1, but the east band 35.4 mV
+against 20.5: the band's drop in the probe is about twice sign-off's.
 
 =================================== ============ ============ ============
 grid                                worst macro  east band    VSS band
@@ -111,4 +153,13 @@ when the session ended. It is not signed off.
 What failed or went unchecked
 -----------------------------
 
-RESULTS-MISSES
+- The routed ECO's database has 742 routing violations and was not signed
+  off, so shift hold, slew and scan_out[9] stay open on the recorded one.
+- The new grid was only probed, on r08's cells. A clean build of it
+  (``/var/cache/niu-next``, 7 threads) reached the ECO at global route with
+  no overflow (setup +2.5 ps at SS, hold +5.0 ps at FF, 5 slew misses), and
+  ``make check-floorplan`` and ``signoff run --early`` were run on its
+  placement. Its detailed route was stopped to give the record the machine.
+- The macro clock leads (DR-12) were not worked on.
+- The probe's drop in the pin bands is about twice sign-off's, and the cause
+  was not found.

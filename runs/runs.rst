@@ -18,6 +18,8 @@ r06   final, VT ECO, sign-off  +9.1         0         -7.6     0         0      
 r07   clean checkout, to grt   +0.2 (grt)   0         +5.0     0         \-       \-    12651
 r08   clean checkout, ECO grt  +0.3 (grt)   0         +5.0     0         \-       \-    \-
 r08   final, sign-off          +4.8         0         +0.5     0         0 (drt)  74974 12716
+r09   routed ECO (not used)    \-           \-        +2.1 sh  \-        742 drt  \-    \-
+r09   r08 final, sign-off      +4.8         0         +0.5     0         0        74974 12716
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
 The r06 final row is the recorded sign-off run on r06's route after the
@@ -35,3 +37,9 @@ extraction ran in a session of its own.
 r05's slack was not reported (its report hook stopped); its trial on the
 earlier placement gave -17.1 ps setup at SS and +4.8 ps hold at FF at global
 route.
+
+r09's first row is the ECO on r08's routed database (shift-mode hold at FF on
+estimated new wires before its detailed route, whose 742 violations kept the
+result out of the flow); its second is the recorded sign-off run on r08's
+rebuilt final database, with the figures of r08's final report and sign-off's
+drc check (runs/r09-routed-eco.rst).

@@ -21,36 +21,34 @@ resets); the review of the plan is [doc/design_review.rst](doc/design_review.rst
 and the runs are in [runs/](runs/runs.rst).
 
 **Status: not signed off.** The RTL passes its bench, coverage and mutants,
-and is frozen. r08 ran `make signoff` from a clean checkout on a new
-machine, through synthesis, the trees, an ECO at global route, one detailed
-route with 0 violations, threshold-voltage swaps, GDS, the whole recorded
-`signoff run` in both modes at SS, TT and FF, and the own checks
-(runs/r08-clean-checkout.rst). Its verdict is SIGNOFF FAIL with 21
-checks passed. Setup and hold pass in func at every corner, and setup in
-shift. Still failing: hold in shift at SS (-9.4 ps on 3 endpoints,
-ring_in_valid to its register's D pin), slew on 3 pins and one scan_out
-port without a buffer, and IR drop (3.58% on VDD, 3.18% on VSS against 3%).
-drc, lvs and routing also failed in that run, because the
-threshold-voltage ECO extracted the route in the session that wrote its
-database, and extraction drops the router's patches. With the extraction
-in a session of its own (f4fa821), drc, lvs and routing pass on the rebuilt
-final database (`signoff run --only drc,lvs,routing`, not recorded). The own
-clock check fails on six macro clock pins up to 62.8 ps ahead of their
-registers. `signoff/pending` and `tb/pending` (none open) list every open
-item with its figure.
+and is frozen. The recorded sign-off run is r09 (runs/r09-routed-eco.rst):
+`make signoff` at 125edd8 on the final database that r08 built from a clean
+checkout (runs/r08-clean-checkout.rst), with the threshold-voltage ECO's
+extraction in a session of its own. Its verdict is SIGNOFF OPEN: 25 checks
+pass, drc, lvs and routing among them, and every miss is on the pending list.
+Setup and hold pass in func at every corner, and setup in shift. Open: hold
+in shift at SS (-9.4 ps on 3 endpoints, ring_in_valid to its register's D
+pin), slew on 3 pins and one scan_out port without a buffer, and IR drop
+(3.58% on VDD, 3.18% on VSS against 3%). The own clock check fails on six
+macro clock pins up to 62.8 ps ahead of their registers. The committed grid
+(1b718df) has M5 stripes over the macros and narrower pin bands for the IR
+miss, judged by `make ir-probe` on r08's database but not yet built through
+to sign-off, so the recorded database has the older grid. `signoff/pending`
+and `tb/pending` (none open) list every open item with its figure.
 
 ## Targets
 
-Sign-off figures come from the recorded `signoff run` of r08 (`make signoff`
-from a clean checkout at 46147bf); flow figures from the flow's final report
+Sign-off figures come from the recorded `signoff run` of r09 (`make signoff`
+at 125edd8 on r08's final database, built from a clean checkout at 46147bf
+with f4fa821's VT ECO); flow figures from the flow's final report
 on extracted wires; own-check figures from `make checks` on the same final
 database.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, func, SS | 0 ps | +4.8 ps (flow, extracted); passes in sign-off, both modes | r08, 46147bf |
-| hold, func | 0 ps | passes at SS, TT and FF (sign-off); +0.5 ps at FF (flow) | r08 |
-| hold, shift | 0 ps | -9.4 ps at SS on 3 of 40,455 endpoints, ring_in_valid to u_ring_node/cfg_req (sign-off); TT and FF pass | r08 |
+| setup, func, SS | 0 ps | +4.4 ps (sign-off), +4.8 ps (flow, extracted); shift +4,470 ps | r09, 125edd8 |
+| hold, func | 0 ps | +14.2, +6.9 and +0.5 ps at SS, TT and FF (sign-off) | r09 |
+| hold, shift | 0 ps | -9.4 ps at SS on 3 of 40,455 endpoints, ring_in_valid to u_ring_node/cfg_req (sign-off); +3.3 at TT, +0.5 at FF | r09 |
 | placed setup, func, SS | within 5% of the period | +17.6 ps, ideal clocks | r06, r08 |
 | link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000 | bench test=workload, f0e4ec6 |
 | AXI throughput each way, both ports | 1000 beats / 1000 aclk | 1000 and 1000 | bench test=workload, f0e4ec6 |
@@ -62,10 +60,10 @@ database.
 | shift insertion spread, SS | 100 ps | 20.3 ps (22.9 at FF) | make checks, r08 |
 | macro clock lead (DR-12) | 25 ps ahead at most | up to 62.8 ps: six pins over at SS; FF passes (23.8 ps) | make checks, r08 |
 | SLVT share | 28% of cells | 14.63% | make checks, r08 |
-| static IR drop | 3% per rail | 3.58% VDD, 3.18% VSS, fed at the bump sites | sign-off ir, r08 |
-| slew | Liberty and SDC limits | 3 pins over at SS, to 393.9 ps against 320 (hold buffers on one u_axi_mgr net) | sign-off electrical, r08 |
-| layout rules (DRC) | no class beyond a stock block's | recorded run: 189 M2.S.6, 1,464 M3.S.6, 15,227 V1.M2.EN.2 and 18 V1.S.3 markers in 56 of 276 windows; passes after f4fa821 | sign-off drc, r08 |
-| GDS against the database | every wire, via and pin | recorded run: 25 M2 shapes missing; passes after f4fa821 (lvs) | sign-off lvs, r08 |
+| static IR drop | 3% per rail | 3.58% VDD, 3.18% VSS, fed at the bump sites, with the grid before 1b718df | sign-off ir, r09 |
+| slew | Liberty and SDC limits | 3 pins over at SS, to 393.9 ps against 320 (hold buffers on one u_axi_mgr net) | sign-off electrical, r09 |
+| layout rules (DRC) | no class beyond a stock block's | passes: markers only in the 18 rules that stock blocks break, in the 56 of 276 windows that the deck ran on | sign-off drc, r09 |
+| GDS against the database | every wire, via and pin | 0 missing, 0 shorts, 0 of 76,485 nets open | sign-off lvs, r09 |
 | detailed route | 0 violations | 0 | r08 |
 | global route overflow | 0 | 0, after the ECO too | r08 |
 | cells | 96,000 locked ceiling; planned 48,000, corrected to 65,000 | 64,326 after synthesis; 74,974 standard cells in the final database | r08 |
