@@ -58,7 +58,12 @@ IR, VDD and VSS           3.58%, 3.18%        3.58%, 3.18%
 ========================= =================== ====================
 
 The database is r08's but for the VT ECO's extraction, so every figure
-that does not depend on the patches is unchanged. The hand-off views were
+that does not depend on the patches is unchanged. The own checks that
+``make signoff`` runs after the command gave r08's figures too: the scan
+shift simulation passes all 16 chains of the final netlist, the four-state
+simulation, size, floorplan, SLVT share (14.63%) and hold area (6.37%)
+pass, and the clock check fails at SS on the six macro clock pins (up to
+62.8 ps ahead), so ``make signoff`` exits with an error. The hand-off views were
 made from it afterwards (``make views VIEWS_THREADS=4``, 11 minutes): GDS,
 LEF, netlist, SPEF and a timing model for each corner, each corner in a
 session of its own, so the fast model's clock-to-output stays the fast
@@ -145,10 +150,10 @@ band figures are read as ratios: halving the band took its drop to 55% in
 the probe. Scaled so, r08 would have had about 17.7 mV at its worst macro
 and 12 mV in the band on VDD, 2.5% and 1.7% of 0.7 V. The grid now has M5 at
 2.16 um over the macros, which keeps more of the M5 tracks that cross the
-macro rows than 1.08 um, and bands of 5.4 um (7d689c4). That needs every
-stage again: a clean build of it started in ``/var/cache/niu-next`` during
-this session and had reached global route without overflow (72,002 cells)
-when the session ended. It is not signed off.
+macro rows than 1.08 um, and bands of 5.4 um (1b718df). That needs every
+stage again: a clean build of it (``/var/cache/niu-next``, 7 threads)
+reached the ECO at global route without overflow and was stopped early in
+its detailed route, so the new grid is not signed off.
 
 What failed or went unchecked
 -----------------------------

@@ -54,12 +54,12 @@ database.
 | AXI throughput each way, both ports | 1000 beats / 1000 aclk | 1000 and 1000 | bench test=workload, f0e4ec6 |
 | request latency | 9,622 ps | 8,586 ps | bench test=latency, f0e4ec6 |
 | response latency | 10,685 ps | 6,850 ps | bench test=latency, f0e4ec6 |
-| hold buffers | 8% of cell area | 6.37% (chain 3.79, macro 0.33, functional 2.25) | make checks, r08 |
-| clock skew, SS | 80 ps per domain | fclk 61.0, aclk 72.3, rclk 11.9 ps | make checks, r08 |
-| insertion, SS | 350 ps on fclk, aclk | 286.8 and 315.2 ps | make checks, r08 |
-| shift insertion spread, SS | 100 ps | 20.3 ps (22.9 at FF) | make checks, r08 |
-| macro clock lead (DR-12) | 25 ps ahead at most | up to 62.8 ps: six pins over at SS; FF passes (23.8 ps) | make checks, r08 |
-| SLVT share | 28% of cells | 14.63% | make checks, r08 |
+| hold buffers | 8% of cell area | 6.37% (chain 3.79, macro 0.33, functional 2.25) | make checks, r09 (as r08) |
+| clock skew, SS | 80 ps per domain | fclk 61.0, aclk 72.3, rclk 11.9 ps | make checks, r09 (as r08) |
+| insertion, SS | 350 ps on fclk, aclk | 286.8 and 315.2 ps | make checks, r09 (as r08) |
+| shift insertion spread, SS | 100 ps | 20.3 ps (22.9 at FF) | make checks, r09 (as r08) |
+| macro clock lead (DR-12) | 25 ps ahead at most | up to 62.8 ps: six pins over at SS; FF passes (23.8 ps) | make checks, r09 (as r08) |
+| SLVT share | 28% of cells | 14.63% | make checks, r09 (as r08) |
 | static IR drop | 3% per rail | 3.58% VDD, 3.18% VSS, fed at the bump sites, with the grid before 1b718df | sign-off ir, r09 |
 | slew | Liberty and SDC limits | 3 pins over at SS, to 393.9 ps against 320 (hold buffers on one u_axi_mgr net) | sign-off electrical, r09 |
 | layout rules (DRC) | no class beyond a stock block's | passes: markers only in the 18 rules that stock blocks break, in the 56 of 276 windows that the deck ran on | sign-off drc, r09 |
@@ -69,7 +69,7 @@ database.
 | cells | 96,000 locked ceiling; planned 48,000, corrected to 65,000 | 64,326 after synthesis; 74,974 standard cells in the final database | r08 |
 | starting utilization, outline | 53%, 2:1 | 52.5%, 224.64 x 114.48 um; 58.18% at the end | r08 |
 | placed density beside the macro rows (DR-10) | | 48.8% west, 48.3% east | r08 |
-| scan | 16 chains | 16 chains of 1,188 to 1,189 flops, 2 lockup latches; all 16 shift through in simulation of the final netlist | make checks, r08 |
+| scan | 16 chains | 16 chains of 1,188 to 1,189 flops, 2 lockup latches; all 16 shift through in simulation of the final netlist | make checks, r09 (as r08) |
 | coverage | 90% lines and branches | 99.5% and 99.3% | signoff coverage, 917e0d9 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, 917e0d9 |
 
