@@ -92,3 +92,10 @@ max = 9622
 [[goal]]
 figure = "bench_response_latency_ps"
 max = 10685
+
+# outline at RTL freeze: 11,208.3 um2 of scan-netlist standard cells and
+# 2,247.2 um2 of macros at 53% starting utilization, 2:1, rounded to the row and
+# macro grid (core 224.64 x 114.48 um) with 2.16 um margins: die 228.96 x 118.824 um
+[[goal]]
+figure = "die_area_um2"
+max = 27206
