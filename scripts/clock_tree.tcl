@@ -117,7 +117,34 @@ run_check clock_tree {
     error "[expr { $registers - [dict size $latency_of] }] registers are not clocked in $mode mode"
   }
 
+  # macro clock pin latencies
+  set macro_inputs {}
+  set macro_clock_pins {}
+  foreach cell [dict values $macros] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if { [sta::is_clock $pin] } {
+        lappend macro_clock_pins $pin
+      } else {
+        lappend macro_inputs $pin
+      }
+    }
+  }
+  if { $macro_clock_pins == {} } {
+    error "no macro clock pins in $mode mode"
+  }
+  set macro_latencies [dict create]
+  foreach pin $macro_clock_pins {
+    set latency [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $latency] || abs($latency) > 1e6 } {
+      error "no rise clock edge reaches [get_full_name $pin] in $mode mode"
+    }
+    dict lappend macro_latencies [clock_tree_of [sta::sta_to_db_pin $pin]] $latency
+  }
+
   # insertion and skew by tree
+  # Skew is given over the registers and again with the macro clock pins,
+  # which are sinks of the same tree and share its limit.
+  set skew_limit 80.0
   set means [dict create]
   foreach tree [lsort $trees] {
     if { ![dict exists $latencies $tree] } {
@@ -133,8 +160,19 @@ run_check clock_tree {
     figure ${prefix}_${tree}_insertion_max_ps [format %.1f $high]
     figure ${prefix}_${tree}_insertion_mean_ps [format %.1f [mean $values]]
     figure ${prefix}_${tree}_skew_ps [format %.1f $skew]
-    if { $skew > 80.0 } {
-      miss [format "%s tree skew %.1f ps, over 80 ps" $tree $skew]
+    if { $skew > $skew_limit } {
+      miss [format "%s skew over its registers %.1f ps, above %.0f ps" $tree $skew $skew_limit]
+    }
+    set sinks $values
+    if { [dict exists $macro_latencies $tree] } {
+      lappend sinks {*}[dict get $macro_latencies $tree]
+    }
+    set sink_skew [expr { [tcl::mathfunc::max {*}$sinks] - [tcl::mathfunc::min {*}$sinks] }]
+    figure ${prefix}_${tree}_macro_pins [expr { [llength $sinks] - [llength $values] }]
+    figure ${prefix}_${tree}_skew_with_macros_ps [format %.1f $sink_skew]
+    if { $sink_skew > $skew_limit } {
+      miss [format "%s skew over its registers and macro clock pins %.1f ps, above %.0f ps" \
+        $tree $sink_skew $skew_limit]
     }
     if { $mode == "func" && $tree in {fclk aclk} && $high > 350.0 } {
       miss [format "%s insertion up to %.1f ps, over 350 ps" $tree $high]
@@ -153,20 +191,6 @@ run_check clock_tree {
   # macro clock pins
   # The registers behind a clock pin start the hold paths into the inputs that
   # the pin clocks. Lead is the latest of them minus the pin.
-  set macro_inputs {}
-  set macro_clock_pins {}
-  foreach cell [dict values $macros] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if { [sta::is_clock $pin] } {
-        lappend macro_clock_pins $pin
-      } else {
-        lappend macro_inputs $pin
-      }
-    }
-  }
-  if { $macro_clock_pins == {} } {
-    error "no macro clock pins in $mode mode"
-  }
   set drivers [dict create]
   foreach path_end [find_timing_paths -to $macro_inputs -path_delay min -endpoint_path_count 1 \
                       -group_path_count [llength $macro_inputs] -unique_paths_to_endpoint] {
