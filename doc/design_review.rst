@@ -124,7 +124,9 @@ First review
        count the current at all, since 45 test-clock trunk cells set
        dont_touch had their supply pins on no net; the ECO stages now
        connect them. r08's final database: 3.58% on VDD and 3.18% on VSS
-       (22.3 mV) at 93.07 mW. Two places draw it: the worst macro sits
+       (22.3 mV) at 93.07 mW (r09's record, on ``test=workload`` at TT:
+       macros 70.55 mW, clock tree 9.03, registers 9.04, the rest 4.45;
+       NIU specification, Power). Two places draw it: the worst macro sits
        23 mV below the grid around it, since the core's M5 stripes cross
        each macro's M4 rails only once or twice, and the east pin band,
        whose rails are fed only along the rows, is 19 to 20 mV down. On
@@ -151,7 +153,11 @@ First review
        on one leaf net, so both were dropped (runs/r08-clean-checkout.rst).
        On r08's final database, extracted, six pins lead by more than 25 ps
        at SS: the injection read clocks by 62.8, 49.1, 31.8 and 28.1 ps and
-       two ejection write clocks by 25.3 ps; FF passes (23.8 ps). Open
+       two ejection write clocks by 25.3 ps; FF passes (23.8 ps). With the
+       macro clock pins counted as sinks of their tree (df1f2fa, r09's
+       database), fclk's skew is 90.1 ps at SS against 80 ps, 61.0 ps over
+       its registers alone, since the first injection read clock arrives
+       29.1 ps before the earliest fclk register; 61.6 ps at FF. Open
    * - DR-13
      - The injection write pointer moved by whole packets, so three Gray bits
        could change on one edge and fclk could read past the last flit.

@@ -96,4 +96,19 @@ VDD and VSS are pins on the M9 straps. The drop analysis feeds the grid at the
 tile's bump sites, 40 um apart on each rail with 16 um pads
 (``signoff/niu.bumps.toml``), so the block's 3% drop limit covers the path
 from bump to cell and the chip's package and bump drop come on top. The bump
-map must be checked against these sites. Each macro counts 3 mW.
+map must be checked against these sites.
+
+The block draws 93.07 mW at TT on the bench's workload (r09's sign-off):
+
+===================== =====
+group                 mW
+===================== =====
+eight macros          70.55
+clock tree            9.03
+registers             9.04
+logic, hold buffers   4.45
+===================== =====
+
+Each macro counts its Liberty power (about 5.8 mW here) and 3 mW more. The
+workload is full-rate write traffic in both directions (NIU specification,
+Power), and no other workload has been measured.

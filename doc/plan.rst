@@ -705,6 +705,36 @@ registers are placed west of it and its read registers east of it. The ejection
 row is the other way round. The drawing's "read east" and "read west" mark the
 side toward which each row's read data goes.
 
+Power
+-----
+
+Sign-off measures power at TT in func mode, with extracted wires, on the
+bench's workload test (``test=workload``): sixteen-beat writes and then 32-beat
+writes in both directions, with fclk at 0.937 ns, aclk at 1 ns and rclk at
+10 ns. The activity comes from a simulation of the final netlist without cell
+delays, so glitches are not counted, and the figure is the average over the
+run's 9,765 ns. On r09 it is 93.07 mW, where the bump pitch was chosen for
+about 50 mW. The macros take three quarters of it. Their Liberty gives each
+about 5.8 mW on this workload, and sign-off adds 3 mW to each macro
+(``power.macro_mw`` in the limits), so each draws about 8.8 mW.
+
+=============================================== ====== ======== =====
+group                                           cells  mW       share
+=============================================== ====== ======== =====
+macros (fakeregfile_128x64)                     8      70.55    75.8%
+clock tree (buffers, inverters, gates, muxes)   2,625  9.03     9.7%
+registers (flip-flops, lockup latches)          19,022 9.04     9.7%
+rest (logic and 8,060 hold buffers)             53,327 4.45     4.8%
+total                                           74,982 93.07
+=============================================== ====== ======== =====
+
+The clock tree is every cell between a clock port and the clock pins, the
+test clock's trunk included. Sign-off's own split runs in func mode and counts the
+48 cells that only tclk reaches as logic, so its clock figure is 9.02 mW.
+The table is made by ``scripts/power_groups.py`` from r09's sign-off power
+table, and its output is ``runs/r09-power-groups.txt``. Tap, fill and decap
+cells draw nothing in that table.
+
 Power grid
 ----------
 
@@ -713,11 +743,11 @@ and M9 straps, with the supply pins on M9. Sign-off feeds it at the tile's bump
 sites on M9, so the 3% drop limit covers the whole path from bump to cell.
 The bump sites stand 40 um apart on each rail, each with a 16 um pad over the
 M9 straps (``flow/bumps.tcl`` writes them to ``signoff/niu.bumps.toml``). That
-pitch must be confirmed against the chip's bump map. Each macro counts 3 mW in the drop
-analysis.
+pitch must be confirmed against the chip's bump map. The drop analysis takes
+each cell's power from the workload, with each macro's 3 mW on top.
 
 Two places drew most of the drop on r08 (3.58% on VDD, 3.18% on VSS). A
-macro's 3 mW enters its M4 rails, which the core grid's M5 stripes at 5.4 um
+macro's 8.8 mW enters its M4 rails, which the core grid's M5 stripes at 5.4 um
 cross only once or twice over an 8.36 um macro, so the worst macro sat 23 mV
 below the grid around it. Each macro now has its own M5 stripes at 2.16 um,
 joined to the M6 stripes above. In the west and east pin bands the rails are
@@ -801,7 +831,7 @@ measured figures are in the README's table and in ``runs/``.
      - ``test=latency`` assertions and figures
    * - hold buffers at most 8% of cell area, split by cause
      - own script
-   * - skew at most 80 ps per domain, insertion at most 350 ps on fclk and aclk, macro clock lead at most 25 ps
+   * - skew at most 80 ps per domain over its registers and macro clock pins, insertion at most 350 ps on fclk and aclk, macro clock lead at most 25 ps
      - skew script on the clock tree
    * - shift-mode insertion delays of any two trees within 100 ps at SS
      - shift-mode insertion script

@@ -29,8 +29,9 @@ pass, drc, lvs and routing among them, and every miss is on the pending list.
 Setup and hold pass in func at every corner, and setup in shift. Open: hold
 in shift at SS (-9.4 ps on 3 endpoints, ring_in_valid to its register's D
 pin), slew on 3 pins and one scan_out port without a buffer, and IR drop
-(3.58% on VDD, 3.18% on VSS against 3%). The own clock check fails on six
-macro clock pins up to 62.8 ps ahead of their registers. The committed grid
+(3.58% on VDD, 3.18% on VSS against 3%). The own clock check fails at SS on six
+macro clock pins up to 62.8 ps ahead of their registers, and on fclk's skew
+over its registers and macro clock pins (90.1 ps against 80 ps). The committed grid
 (1b718df) has M5 stripes over the macros and narrower pin bands for the IR
 miss, judged by `make ir-probe` on r08's database but not yet built through
 to sign-off, so the recorded database has the older grid. `signoff/pending`
@@ -55,11 +56,13 @@ database.
 | request latency | 9,622 ps | 8,586 ps | bench test=latency, f0e4ec6 |
 | response latency | 10,685 ps | 6,850 ps | bench test=latency, f0e4ec6 |
 | hold buffers | 8% of cell area | 6.37% (chain 3.79, macro 0.33, functional 2.25) | make checks, r09 (as r08) |
-| clock skew, SS | 80 ps per domain | fclk 61.0, aclk 72.3, rclk 11.9 ps | make checks, r09 (as r08) |
+| clock skew over registers, SS | 80 ps per domain | fclk 61.0, aclk 72.3, rclk 11.9 ps | make checks, r09 (as r08) |
+| clock skew with macro clock pins | 80 ps per domain | SS: fclk 90.1 ps (over), aclk 72.3, rclk 11.9; FF: fclk 61.6, aclk 61.8, rclk 6.8; func and shift alike | make check-clocks, r09, df1f2fa |
 | insertion, SS | 350 ps on fclk, aclk | 286.8 and 315.2 ps | make checks, r09 (as r08) |
 | shift insertion spread, SS | 100 ps | 20.3 ps (22.9 at FF) | make checks, r09 (as r08) |
 | macro clock lead (DR-12) | 25 ps ahead at most | up to 62.8 ps: six pins over at SS; FF passes (23.8 ps) | make checks, r09 (as r08) |
 | SLVT share | 28% of cells | 14.63% | make checks, r09 (as r08) |
+| power, TT, test=workload | none; bumps sized for about 50 mW | 93.07 mW: macros 70.55, clock tree 9.03, registers 9.04, logic and hold buffers 4.45 | sign-off power, r09; scripts/power_groups.py |
 | static IR drop | 3% per rail | 3.58% VDD, 3.18% VSS, fed at the bump sites, with the grid before 1b718df | sign-off ir, r09 |
 | slew | Liberty and SDC limits | 3 pins over at SS, to 393.9 ps against 320 (hold buffers on one u_axi_mgr net) | sign-off electrical, r09 |
 | layout rules (DRC) | no class beyond a stock block's | passes: markers only in the 18 rules that stock blocks break, in the 56 of 276 windows that the deck ran on | sign-off drc, r09 |
