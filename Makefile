@@ -23,7 +23,8 @@ IN_cts       = flow/cts_roots.tcl flow/cts_util.tcl flow/cts_macro_taps.tcl \
 	flow/cts_test_trunk.tcl flow/post_cts.tcl flow/stage_report.tcl flow/cts_shift_hold.tcl
 IN_grt       = flow/route_prepare.tcl flow/route_global_repair.tcl flow/route_check.tcl
 IN_route     = flow/route_detail_prepare.tcl
-IN_eco       = flow/config_eco.mk flow/eco.tcl flow/eco_shift_pins.tcl flow/supply_connect.tcl
+IN_eco       = flow/config_eco.mk flow/eco.tcl flow/eco_macro_leaves.tcl flow/eco_shift_pins.tcl \
+	flow/supply_connect.tcl
 IN_eco_route = flow/eco_route_extract.tcl flow/eco_route.tcl flow/route_prepare.tcl \
 	flow/route_detail_prepare.tcl flow/supply_connect.tcl
 IN_eco_vt    = flow/eco_vt_extract.tcl flow/eco_vt.tcl flow/supply_connect.tcl
@@ -214,6 +215,31 @@ ir-probe:
 	  NIU_PROBE_REPORT=$(abspath $(REPORTS))/ir_probe_$(IR_PROBE_NAME).txt)
 	grep -E "^(Net|Supply voltage|Worstcase IR drop|Percentage drop)" \
 	  $(FLOW_BUILD)/logs/asap7/niu/base/7_3_ir_probe_$(IR_PROBE_NAME).log >>$(REPORTS)/ir_probe_$(IR_PROBE_NAME).txt
+
+# Shift-mode hold slack of one build on its global route's estimated wires
+# and on its final extraction, by class of path, to set the ECO's margins
+# (flow/shift_hold_delta.tcl, scripts/shift_hold_delta.py)
+DELTA_GRT_DB   ?= $(RESULTS)/5_1_grt.odb
+DELTA_FINAL_DB ?= $(RESULTS)/6_final.odb
+DELTA_LIMIT    ?= 40
+DELTA_SETTINGS  = CORNERS='slow typical fast' NUM_CORES=1 NIU_DELTA_LIMIT=$(DELTA_LIMIT)
+
+.PHONY: shift-hold-delta shift-hold-delta-grt shift-hold-delta-final
+shift-hold-delta: shift-hold-delta-grt shift-hold-delta-final
+	python3 scripts/shift_hold_delta.py $(REPORTS)/shift_hold_grt.txt $(REPORTS)/shift_hold_final.txt \
+	  >$(REPORTS)/shift_hold_delta.txt
+	cat $(REPORTS)/shift_hold_delta.txt
+
+shift-hold-delta-grt:
+	mkdir -p $(REPORTS)
+	$(call orfs_run,shift_hold_delta,7_4_shift_hold_grt,$(DELTA_SETTINGS) \
+	  NIU_DELTA_DB=$(abspath $(DELTA_GRT_DB)) NIU_DELTA_SPEF= NIU_DELTA_OUT=$(abspath $(REPORTS))/shift_hold_grt.txt)
+
+shift-hold-delta-final:
+	mkdir -p $(REPORTS)
+	$(call orfs_run,shift_hold_delta,7_4_shift_hold_final,$(DELTA_SETTINGS) \
+	  NIU_DELTA_DB=$(abspath $(DELTA_FINAL_DB)) NIU_DELTA_SPEF=$(abspath $(basename $(DELTA_FINAL_DB)).spef) \
+	  NIU_DELTA_OUT=$(abspath $(REPORTS))/shift_hold_final.txt)
 
 bumps:
 	$(call orfs_run,bumps,2_5_bumps,)

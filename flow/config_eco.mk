@@ -7,20 +7,31 @@
 export NIU_ECO_SHIFT_PINS   = $(RESULTS_DIR)/5_1_eco_shift_pins.txt
 # Hold margins in ps, for func (repair_timing) and for shift (delay cells).
 # At r08's global route, 5,950 endpoints at FF in func and 6,398 in shift
-# had less than 10 ps, against 543 within 6 ps in func and 235 within 5 ps in
-# shift, so both margins stay at 5. What the extracted wires take from it
-# (r06: 108 endpoints from +5.0 to as low as -13.5 ps) is left to the
-# threshold-voltage ECO after the route. The slew margin (percent) covers
-# one u_axi_mgr net that went from 5 misses at global route to 54 on
-# extracted wires (405 ps against 320).
+# had less than 10 ps, against 543 within 6 ps in func, so the func margin
+# stays at 5 and what the extracted wires take from it is left to the
+# threshold-voltage ECO after the route. In shift each class of path has its
+# own margin, from what r08's extracted wires took from its global route's
+# estimate (make shift-hold-delta, runs/r10-closure.rst): the ring node's
+# registers lost up to 35.3 ps at SS, macro pins 15.7 ps at FF, input ports
+# to D pins 21.8 ps on a few paths with 11.7 ps at FF and 3.7 ps at the
+# first percentile, and scan chains and register paths 4.7 to 5.3 ps at the
+# first percentile. The slew margin (percent) covers one u_axi_mgr net that
+# went from 5 misses at global route to 54 on extracted wires (405 ps
+# against 320).
 export NIU_ECO_HOLD_MARGIN  = 5
-export NIU_ECO_SHIFT_MARGIN = 5
+export NIU_ECO_SHIFT_MARGINS = ring_node 40 macro 15 port_to_D 10 port_to_SI 5 \
+  chain_SI 5 register_to_D 5
 export NIU_ECO_SLEW_MARGIN  = 30
 export NIU_ECO_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 # A hold buffer closer than this (um) to its port serves as the port's buffer.
 export NIU_ECO_PORT_HOLD_DISTANCE = 20
 export NIU_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_L 14 HB2xp67_ASAP7_75t_L 20 \
   HB3xp67_ASAP7_75t_L 27 HB4xp67_ASAP7_75t_L 34
+# Macro clock leaves (eco_macro_leaves.tcl): rounds of tap choice on the
+# global route's wires, and how far (um) a tap net's pin may stand from the
+# buffer
+export NIU_MACRO_LEAF_ROUNDS = 4
+export NIU_MACRO_LEAF_REACH  = 30
 
 # The threshold-voltage ECO (eco_vt.tcl) also loads the typical corner.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TC_NLDM_DFF_LIB_FILE) $(ADDITIONAL_LIBS)

@@ -56,6 +56,12 @@ proc niu_eco_slack { when } {
 estimate_parasitics -global_routing
 set report_lines [niu_eco_slack before]
 
+# macro clock leaves at their pin channels, with their own rounds of routing
+# (flow/eco_macro_leaves.tcl)
+source $::env(NIU_FLOW)/cts_util.tcl
+source $::env(NIU_FLOW)/eco_macro_leaves.tcl
+set report_lines [concat $report_lines [niu_eco_slack "macro leaves"]]
+
 # what every cell is and where, before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -69,16 +75,24 @@ global_route -start_incremental
 # in dpl::Opendp::pointOffMacro. The global route is legal, so nothing moves.
 detailed_placement
 
-# macro clock leads
-# The taps were chosen on estimated wires, and some came out further ahead
-# (r08 at global route: the injection read clocks 29.7 to 74.8 ps ahead of
-# their registers, against DR-12's 25). Two repairs here failed and are not
-# run. HB delay cells at the pin, fed by the tap's 100 um wire, added about
-# 277 ps at SS where their Liberty gives 63. Moving each pin onto its latest
-# register's tree net put all four read clocks on one leaf net, whose
-# estimated latency then rose from 291 to 549 ps, and the edits left the
-# timer's wires inconsistent (EST-0104). The leads are reported as they are.
-source $::env(NIU_FLOW)/cts_util.tcl
+
+# legalize only new and resized cells: every other cell is locked meanwhile
+proc niu_eco_legalize { before } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
 
 # shift-mode hold pins, each behind a delay cell
 set shift_cells 0
@@ -149,6 +163,41 @@ foreach port [$block getBTerms] {
 }
 lappend report_lines "NIU eco: $port_buffers input ports given a buffer"
 
+# a buffer at each output port that logic drives
+# Scan chains are stitched after the flow's port buffering, so a chain's
+# last flop can drive its scan_out port directly (scan_out[9] on r08, which
+# sign-off's electrical check found unbuffered).
+set buffer_master [[ord::get_db] findMaster $::env(NIU_ECO_PORT_BUFFER)]
+set output_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { [$port getIoType] != "OUTPUT" || $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if { $driver == "" || [regexp {^(TIE|BUF|HB)} $driver] } {
+    continue
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master niu_eco_output_buffer_$output_buffers]
+  set port_net [odb::dbNet_create $block niu_eco_output_net_$output_buffers]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  $buffer setPlacementStatus PLACED
+  lappend report_lines "NIU eco: [$port getName] driven by a $driver, given a buffer"
+  incr output_buffers
+}
+lappend report_lines "NIU eco: $output_buffers output ports given a buffer"
+niu_eco_legalize $before
+
 # slew and capacitance
 # After r06's route, one high-fanout net in u_axi_mgr gave 52 pins up to
 # 405 ps of slew at the slow corner against 320 (5 misses at global route),
@@ -168,30 +217,15 @@ proc niu_eco_repair_design { } {
     $inst setDoNotTouch 1
   }
 }
-niu_eco_repair_design
 
-# functional repair: hold first at the fast corner, then setup
+# functional repair: hold at the fast corner, slew, then setup
+# Slew comes after hold, since a hold buffer that drives a long wire is
+# itself a slew miss (r08: an HB4 chain on one u_axi_mgr net, 393.9 ps).
 set margin [expr { [info exists ::env(NIU_ECO_HOLD_MARGIN)] ? $::env(NIU_ECO_HOLD_MARGIN) : 2 }]
 repair_timing -hold -hold_margin $margin -verbose
+niu_eco_repair_design
 repair_timing -setup -verbose
 
-# legalize only new and resized cells: every other cell is locked meanwhile
-proc niu_eco_legalize { before } {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
-         && [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
 niu_eco_legalize $before
 
 # wires of every net on a new, moved or resized cell
@@ -220,9 +254,9 @@ set report_lines [concat $report_lines [niu_eco_slack "first round"]]
 # of the repair, -18.6 ps once routed; scan_in[0]'s port buffer on the north
 # edge, 230 um from its delay cell, left 358.8 ps of slew there.
 global_route -start_incremental
-niu_eco_repair_design
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $margin -verbose
+niu_eco_repair_design
 niu_eco_legalize $before
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco_2.rpt
 estimate_parasitics -global_routing

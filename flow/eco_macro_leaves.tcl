@@ -1,0 +1,204 @@
+# Macro clock leaves at the pin channel (sourced by eco.tcl)
+#
+# The tree put each macro clock pin's buffer at the driver of its tap net,
+# and up to 100 um of wire from there to the pin. That wire's delay is where
+# the estimates went wrong (r08: six pins 25 to 62.8 ps ahead of their
+# registers at SS once extracted). Here each buffer moves to its pin's
+# channel, so the pin sees a short wire, and its input takes the tree net
+# whose arrival plus the wire to the buffer meets the target. Each round
+# routes the changed nets, measures every pin on the global route's wires and
+# picks again from the tree nets with an input pin within reach of the
+# buffer; every pin ends on the best net it has tried.
+set block [ord::get_db_block]
+set lead $::env(NIU_MACRO_CLOCK_LEAD)
+set per_um $::env(NIU_MACRO_WIRE_PS_PER_UM)
+set halo $::env(NIU_MACRO_HALO)
+
+# tree nets of each domain
+set trees [dict create]
+set tree_of_net [dict create]
+foreach port $::env(NIU_CLOCK_PORTS) {
+  set nets {}
+  foreach entry [niu_tree_nets [niu_root_net $port]] {
+    set net [lindex $entry 0]
+    dict set tree_of_net [$net getName] $port
+    lappend nets $net
+  }
+  dict set trees $port $nets
+}
+
+proc niu_leaf_target { clock_iterm lead } {
+  set latest [tcl::mathfunc::max {*}[lmap register [niu_macro_registers $clock_iterm] {
+    niu_clock_latency [niu_sta_pin [niu_clock_input $register]] slow
+  }]]
+  return [expr { $latest - $lead }]
+}
+
+proc niu_leaf_distance { points x y } {
+  set nearest ""
+  foreach point $points {
+    lassign $point point_x point_y
+    set distance [expr { abs($point_x - $x) + abs($point_y - $y) }]
+    if { $nearest == "" || $distance < $nearest } {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+# buffers to the pin channels
+# The incremental route starts first, so that it sees the moves.
+global_route -start_incremental
+# A pin on a macro's west or east edge gets its buffer just past the halo on
+# that side, level with the pin, and likewise for south and north.
+set leaves {}
+foreach macro [$block getInsts] {
+  if { ![[$macro getMaster] isBlock] } {
+    continue
+  }
+  set box [$macro getBBox]
+  set left [ord::dbu_to_microns [$box xMin]]
+  set right [ord::dbu_to_microns [$box xMax]]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set top [ord::dbu_to_microns [$box yMax]]
+  foreach clock_iterm [$macro getITerms] {
+    if { [[$clock_iterm getMTerm] getSigType] != "CLOCK" || [$clock_iterm getNet] == "NULL" } {
+      continue
+    }
+    set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
+    if { ![niu_is_buffer $buffer] || [llength [[$clock_iterm getNet] getITerms]] != 2 } {
+      error "[$macro getName]/[[$clock_iterm getMTerm] getName] has no buffer of its own"
+    }
+    lassign [niu_centre $clock_iterm] x y
+    set gap [expr { $halo + 1.0 }]
+    set sides [list [expr { $x - $left }] [list [expr { $left - $gap }] $y] \
+                 [expr { $right - $x }] [list [expr { $right + $gap }] $y] \
+                 [expr { $y - $bottom }] [list $x [expr { $bottom - $gap }]] \
+                 [expr { $top - $y }] [list $x [expr { $top + $gap }]]]
+    set place ""
+    foreach { distance point } $sides {
+      if { $place == "" || $distance < $nearest } {
+        set nearest $distance
+        set place $point
+      }
+    }
+    set port [niu_tree_of [niu_cell_input $buffer] $tree_of_net]
+    if { $port == "" } {
+      error "the buffer of [$macro getName]/[[$clock_iterm getMTerm] getName] hangs on no tree"
+    }
+    set before_lead [expr { [niu_leaf_target $clock_iterm $lead] + $lead
+                            - [niu_clock_latency [niu_sta_pin $clock_iterm] slow] }]
+    set before_net [[niu_cell_input $buffer] getNet]
+    lassign $place place_x place_y
+    $buffer setLocation [ord::microns_to_dbu $place_x] [ord::microns_to_dbu $place_y]
+    lappend leaves [dict create pin $clock_iterm buffer $buffer port $port place $place \
+      before $before_lead best_error "" best_net ""]
+  }
+}
+
+# legal sites for the moved buffers alone
+set moved [lmap leaf $leaves { dict get $leaf buffer }]
+set locked {}
+foreach inst [$block getInsts] {
+  if { $inst ni $moved && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set leaves [lmap leaf $leaves { dict set leaf place [niu_centre [dict get $leaf buffer]] }]
+
+proc niu_leaf_connect { buffer net } {
+  set input [niu_cell_input $buffer]
+  if { [$input getNet] != $net } {
+    $input disconnect
+    $input connect $net
+  }
+}
+
+proc niu_leaf_route { } {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# rounds on the global route's wires
+niu_leaf_route
+for { set round 1 } { $round <= $::env(NIU_MACRO_LEAF_ROUNDS) } { incr round } {
+  global_route -start_incremental
+  set changed 0
+  set leaves [lmap leaf $leaves {
+    set pin [dict get $leaf pin]
+    set buffer [dict get $leaf buffer]
+    set input [niu_cell_input $buffer]
+    set target [niu_leaf_target $pin $lead]
+    set latency [niu_clock_latency [niu_sta_pin $pin] slow]
+    set error [expr { $latency - $target }]
+    set net [$input getNet]
+    if { [dict get $leaf best_error] == "" || abs($error) < abs([dict get $leaf best_error]) } {
+      dict set leaf best_error $error
+      dict set leaf best_net $net
+    }
+    if { abs($error) > $::env(NIU_MACRO_LEAD_TOLERANCE) } {
+      # The buffer's own delay is measured; the tap wire is judged from the
+      # tree net's nearest input pin, whose arrival the timer knows.
+      set own_delay [expr { $latency - [niu_clock_latency [niu_sta_pin $input] slow] }]
+      lassign [dict get $leaf place] x y
+      set choice ""
+      foreach candidate [dict get $trees [dict get $leaf port]] {
+        foreach iterm [$candidate getITerms] {
+          if { ![$iterm isInputSignal] || $iterm == $input } {
+            continue
+          }
+          lassign [niu_centre $iterm] pin_x pin_y
+          set distance [expr { abs($pin_x - $x) + abs($pin_y - $y) }]
+          if { $distance > $::env(NIU_MACRO_LEAF_REACH) } {
+            continue
+          }
+          set cost [expr { abs([niu_clock_latency [niu_sta_pin $iterm] slow] + $own_delay
+                               + $per_um * $distance - $target) }]
+          if { $choice == "" || $cost < $choice_cost } {
+            set choice $candidate
+            set choice_cost $cost
+          }
+        }
+      }
+      if { $choice != "" && $choice != $net } {
+        niu_leaf_connect $buffer $choice
+        incr changed
+      }
+    }
+    set leaf
+  }]
+  niu_leaf_route
+  puts "NIU eco macro leaves: round $round, $changed taps changed"
+  if { $changed == 0 } {
+    break
+  }
+}
+
+# best net of each pin
+global_route -start_incremental
+foreach leaf $leaves {
+  set pin [dict get $leaf pin]
+  set error [expr { [niu_clock_latency [niu_sta_pin $pin] slow] - [niu_leaf_target $pin $lead] }]
+  if { abs([dict get $leaf best_error]) < abs($error) } {
+    niu_leaf_connect [dict get $leaf buffer] [dict get $leaf best_net]
+  }
+}
+niu_leaf_route
+
+foreach leaf $leaves {
+  set pin [dict get $leaf pin]
+  set buffer [dict get $leaf buffer]
+  set after_lead [expr { [niu_leaf_target $pin $lead] + $lead - [niu_clock_latency [niu_sta_pin $pin] slow] }]
+  lappend report_lines [format "NIU eco macro leaf: %s lead %.1f ps before, %.1f after, tap %s, %.1f um of tap wire" \
+    [get_full_name [niu_sta_pin $pin]] [dict get $leaf before] $after_lead \
+    [[[niu_cell_input $buffer] getNet] getName] \
+    [niu_leaf_distance [lmap iterm [[[niu_cell_input $buffer] getNet] getITerms] {
+      if { $iterm == [niu_cell_input $buffer] } { continue }
+      niu_centre $iterm
+    }] {*}[dict get $leaf place]]]
+}
