@@ -87,9 +87,12 @@ export NIU_PIN_BAND = 5.4
 # bumps
 # 40 um on each rail. In signoff's ASAP7 notes a mesh to M9 dropped 1.3% at
 # 1.6 W/mm2 with 50 um per rail and points under 16 um pads, and drop grows
-# with power density and with the square of the pitch. We expect about 50 mW
-# (24 mW in the eight macros, the logic a guess) in 0.022 mm2, 2.2 W/mm2, which
-# at 40 um gives about 1.2%, under half the 3% limit.
+# with power density and with the square of the pitch. The plan's figure was
+# about 50 mW (24 mW in the eight macros, the logic a guess) in 0.022 mm2,
+# 2.2 W/mm2, or about 1.2% at 40 um. r09's sign-off measured 93.07 mW on
+# test=workload at TT (macros 70.55, clock tree 9.03, registers 9.04, the
+# rest 4.45; runs/r09-power-groups.txt), about 4.2 W/mm2, and a drop of 3.58%
+# at 40 um on the grid before the macros' M5 stripes (DR-11).
 export NIU_BUMP_PITCH = 40
 export NIU_BUMP_PAD   = 16
 

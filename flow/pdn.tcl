@@ -48,10 +48,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # macros
 # The macros' supply rails run on M4 across the whole macro. The core grid's
 # M5 stripes cross an 8.36 um macro once or twice, and r08 lost 23 mV on VDD
-# between the grid and its worst macro at 3 mW. M5 stripes at 2.16 um over
+# between the grid and its worst macro, each macro drawing its Liberty
+# power plus the 3 mW of power.macro_mw, about 8.8 mW. M5 stripes at 2.16 um over
 # each macro, joined to the M6 stripes above, took that to 16 mV in a probe
 # of r08's database (make ir-probe); 1.08 um gave 13 mV but takes twice the
-# M5 tracks over the macro rows.
+# M5 tracks over the macro rows. These three figures come from the probe as
+# it was before its power fix (DR-11), which drew more power than sign-off.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(NIU_MACRO) \
   -halo "$::env(NIU_MACRO_HALO) $::env(NIU_MACRO_HALO) $::env(NIU_MACRO_HALO) $::env(NIU_MACRO_HALO)"
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
