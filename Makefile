@@ -200,18 +200,21 @@ final-image:
 # script (empty keeps the database's grid), IR_PROBE_POWER a table of each
 # instance's power, and IR_PROBE_SETTINGS any other setting, such as
 # NIU_PIN_BAND. Each node's voltage goes to $(REPORTS)/ir_probe_NAME.txt.*.csv.
+# The power table must exist, since the probe reads no Liberty.
 IR_PROBE_NAME     ?= grid
 IR_PROBE_PDN      ?=
 IR_PROBE_POWER    ?= build/signoff/niu/power/instances.tsv
 IR_PROBE_SETTINGS ?=
+IR_PROBE_MACRO_MW  = $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/niu.limits.toml', 'rb'))['power']['macro_mw']['fakeregfile_128x64'])")
 
 .PHONY: ir-probe
 ir-probe:
 	python3 scripts/bump_points.py signoff/niu.bumps.toml >$(REPORTS)/ir_probe_bumps.txt
-	$(call orfs_run,ir_probe,7_3_ir_probe_$(IR_PROBE_NAME),CORNERS='slow typical fast' \
-	  NUM_CORES=2 $(IR_PROBE_SETTINGS) NIU_PROBE_PDN=$(if $(IR_PROBE_PDN),$(abspath $(IR_PROBE_PDN))) \
+	test -f $(IR_PROBE_POWER)
+	$(call orfs_run,ir_probe,7_3_ir_probe_$(IR_PROBE_NAME),NUM_CORES=2 $(IR_PROBE_SETTINGS) \
+	  NIU_PROBE_PDN=$(if $(IR_PROBE_PDN),$(abspath $(IR_PROBE_PDN))) \
 	  NIU_PROBE_BUMPS=$(abspath $(REPORTS))/ir_probe_bumps.txt \
-	  NIU_PROBE_POWER=$(if $(IR_PROBE_POWER),$(abspath $(IR_PROBE_POWER))) \
+	  NIU_PROBE_POWER=$(abspath $(IR_PROBE_POWER)) NIU_PROBE_MACRO_MW=$(IR_PROBE_MACRO_MW) \
 	  NIU_PROBE_REPORT=$(abspath $(REPORTS))/ir_probe_$(IR_PROBE_NAME).txt)
 	grep -E "^(Net|Supply voltage|Worstcase IR drop|Percentage drop)" \
 	  $(FLOW_BUILD)/logs/asap7/niu/base/7_3_ir_probe_$(IR_PROBE_NAME).log >>$(REPORTS)/ir_probe_$(IR_PROBE_NAME).txt

@@ -3,17 +3,16 @@
 # Grid changes are judged here before a run: the grid of NIU_PROBE_PDN is
 # built in place of the database's own, over the routed cells, and fed at
 # the bump sites of signoff/niu.bumps.toml (NIU_PROBE_BUMPS, a line a point:
-# net, layer, x, y) with each macro at 3 mW. The new
-# stripes are not checked against the signal wires. Power is OpenSTA's at
-# the typical corner with default activity, not sign-off's, so only the
-# difference between variants counts. On r08's database, with sign-off's
-# power table, the probe found the worst macro's drop within 2 mV of
-# sign-off's, and the east pin band's about twice sign-off's.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+# net, layer, x, y). The new stripes are not checked against the signal
+# wires. Each instance draws its power from sign-off's table
+# (NIU_PROBE_POWER), and each macro the limits' power.macro_mw on top.
+#
+# The database is read without Liberty on purpose. With Liberty loaded,
+# analyze_power_grid adds OpenSTA's own power of every cell to the power set
+# here, so the logic counted twice and the pin bands' drop came out at about
+# twice sign-off's.
+read_db $::env(RESULTS_DIR)/6_final.odb
+define_corners typical
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -34,33 +33,38 @@ if { $::env(NIU_PROBE_PDN) != "" } {
   source $::env(NIU_FLOW)/pdn_check.tcl
 }
 
+# power of each instance
+# The table (instance, cell, three parts, total, in watts) carries no escapes
+# in its names.
+set by_name [dict create]
 foreach inst [$block getInsts] {
+  dict set by_name [string map {\\ {}} [$inst getName]] $inst
+}
+set stream [open $::env(NIU_PROBE_POWER)]
+gets $stream
+set annotated 0
+set total 0.0
+while { [gets $stream line] >= 0 } {
+  set fields [split $line \t]
+  set name [lindex $fields 0]
+  if { ![dict exists $by_name $name] } {
+    error "NIU ir probe: $name of $::env(NIU_PROBE_POWER) is not in the database"
+  }
+  set inst [dict get $by_name $name]
+  set power [lindex $fields end]
   if { [[$inst getMaster] isBlock] } {
-    psm::set_inst_power $inst [sta::find_scene typical] 0.003
+    set power [expr { $power + $::env(NIU_PROBE_MACRO_MW) * 1e-3 }]
   }
+  psm::set_inst_power $inst [sta::find_scene typical] $power
+  set total [expr { $total + $power }]
+  incr annotated
 }
-
-# NIU_PROBE_POWER may name a table of each instance's power in watts
-# (instance, cell, three parts, total), such as sign-off's from its workload.
-if { [info exists ::env(NIU_PROBE_POWER)] && $::env(NIU_PROBE_POWER) != "" } {
-  # the table's names carry no escapes
-  set by_name [dict create]
-  foreach inst [$block getInsts] {
-    dict set by_name [string map {\\ {}} [$inst getName]] $inst
-  }
-  set stream [open $::env(NIU_PROBE_POWER)]
-  gets $stream
-  set annotated 0
-  while { [gets $stream line] >= 0 } {
-    set fields [split $line \t]
-    if { [dict exists $by_name [lindex $fields 0]] } {
-      psm::set_inst_power [dict get $by_name [lindex $fields 0]] [sta::find_scene typical] [lindex $fields end]
-      incr annotated
-    }
-  }
-  close $stream
-  puts "NIU ir probe: $annotated instances given their power from $::env(NIU_PROBE_POWER)"
+close $stream
+if { $annotated == 0 } {
+  error "NIU ir probe: no instance power in $::env(NIU_PROBE_POWER)"
 }
+puts [format "NIU ir probe: %d instances draw %.2f mW from %s" $annotated [expr { $total * 1e3 }] \
+  $::env(NIU_PROBE_POWER)]
 
 # bump sites
 # The supply pins become plain straps, and each net gets one pin made of a

@@ -35,9 +35,9 @@ fi; \
 [ $$status -eq 0 ] && tail -1 $(CHECK_BUILD)/$(2).log | grep -q '^PASS '
 endef
 
-.PHONY: checks check-hold check-clocks check-vt check-floorplan check-size check-xprop check-scan
+.PHONY: checks check-hold check-clocks check-vt check-floorplan check-size check-xprop check-scan check-shift-cells
 
-checks: check-xprop check-scan check-size check-floorplan check-vt check-hold check-clocks
+checks: check-xprop check-scan check-size check-floorplan check-vt check-hold check-clocks check-shift-cells
 
 check-hold:
 	@$(call check_tcl,hold_area,hold_area,CHECK_DB=$(HOLD_DB))
@@ -60,6 +60,20 @@ check-clocks:
 	  ( $(call check_tcl,clock_tree,clock_tree_$${mode}_$${corner},CHECK_DB=$(CLOCK_DB) \
 	    CHECK_SPEF=$(CLOCK_SPEF) CHECK_SDC=constraints/$${mode}.sdc CHECK_MODE=$${mode} \
 	    CHECK_CORNER=$${corner}) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# func paths through the shift-mode delay cells, one corner a session
+SHIFT_CELLS_DB     ?= $(FINAL_DB)
+SHIFT_CELLS_SPEF   ?= $(basename $(SHIFT_CELLS_DB)).spef
+SHIFT_CELLS_CORNERS ?= slow typical fast
+
+check-shift-cells:
+	@failed=0; \
+	for corner in $(SHIFT_CELLS_CORNERS); do \
+	  ( $(call check_tcl,shift_cells_func,shift_cells_func_$${corner},CHECK_DB=$(SHIFT_CELLS_DB) \
+	    CHECK_SPEF=$(SHIFT_CELLS_SPEF) CHECK_SDC=constraints/func.sdc CHECK_CORNER=$${corner} \
+	    CHECK_LIST=$(CHECK_BUILD)/shift_cells_func_$${corner}.txt) ) || failed=1; \
 	done; \
 	exit $$failed
 
