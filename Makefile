@@ -275,10 +275,13 @@ ci-early: ci-place
 ci-floorplan: ci-place
 	$(MAKE) check-floorplan PLACE_DB=$(RESULTS)/3_place.odb
 
-# sign-off: every stage from a clean build, then the command and our own checks;
-# the checks run whatever the command's verdict, and either failing fails it
+# sign-off: every stage from a clean build, the views, then the command and
+# our own checks; the checks run whatever the command's verdict, and either
+# failing fails it. The views come first, since the command compares the
+# committed ones with them.
 signoff:
 	$(MAKE) final
+	$(MAKE) views
 	status=0; \
 	signoff run signoff/niu.toml -j $(NUM_CORES) --record --out build/signoff/niu || status=1; \
 	$(MAKE) -k checks || status=1; \

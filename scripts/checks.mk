@@ -77,6 +77,21 @@ check-shift-cells:
 	done; \
 	exit $$failed
 
+# five worst setup and hold paths of each mode and corner, for the run record
+WORST_DB      ?= $(FINAL_DB)
+WORST_RUNS    ?= func:slow func:typical func:fast shift:slow shift:typical shift:fast
+
+.PHONY: worst-paths
+worst-paths:
+	@failed=0; \
+	for run in $(WORST_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run##*:}; \
+	  ( $(call check_tcl,worst_paths,worst_paths_$${mode}_$${corner},CHECK_DB=$(WORST_DB) \
+	    CHECK_SPEF=$(basename $(WORST_DB)).spef CHECK_SDC=constraints/$${mode}.sdc CHECK_MODE=$${mode} \
+	    CHECK_CORNER=$${corner} CHECK_LIST=$(CHECK_BUILD)/worst_paths_$${mode}_$${corner}.txt) ) || failed=1; \
+	done; \
+	exit $$failed
+
 check-xprop:
 	@scripts/xprop_sim.sh $(CHECK_BUILD)/xprop
 
