@@ -31,6 +31,10 @@ module niu_tb_network
 
   localparam int NIU_DEPTH [2] = '{RX_VN0_DEPTH, RX_VN1_DEPTH};
 
+  // The NIU's reset synchronizer holds the engine through the first two fclk
+  // edges after fresetn rises, and a credit pulse sampled there is lost.
+  localparam int FIRST_COUNTED_EDGE = 3;
+
   real fclk_period = 0.937;
 
   // settings, changed by the tests
@@ -46,16 +50,20 @@ module niu_tb_network
   logic [1:0] node_code [NODES];
   int         old_response_delay = 0;
   int         error_percent = 0;
+  int         first_credit_edge = FIRST_COUNTED_EDGE;
+  int         forced_credit_edge = 0;
 
   // counters
   longint tx_flits = 0;
   longint rx_flits = 0;
   int     tx_credit_held [2] = '{0, 0};
   int     tx_grant_pending [2] = '{0, 0};
+  int     tx_credit_early [2] = '{0, 0};
   int     tx_occupancy [2] = '{0, 0};
   int     rx_credit_held [2] = '{0, 0};
   int     dest_outstanding [NODES];
   bit     router_ready = 1'b0;
+  int     release_edges = 0;
 
   link_packet rx_queue [2][$];
   link_packet rx_current [2];
@@ -470,7 +478,7 @@ module niu_tb_network
       if (rx_credit_held[v] != NIU_DEPTH[v])
         fail($sformatf("%s: the router holds %0d VN%0d credits of the NIU, expected its depth %0d", what, rx_credit_held[v], v,
                        NIU_DEPTH[v]));
-      if (tx_credit_held[v] + tx_occupancy[v] + tx_grant_pending[v] != router_depth[v])
+      if (tx_credit_held[v] + tx_occupancy[v] + tx_grant_pending[v] + tx_credit_early[v] != router_depth[v])
         fail($sformatf("%s: VN%0d router credits do not add up", what, v));
     end
     for (int n = 0; n < NODES; n++)
@@ -489,6 +497,7 @@ module niu_tb_network
       open_packet[v] = 1'b0;
       tx_credit_held[v] = 0;
       tx_grant_pending[v] = 0;
+      tx_credit_early[v] = 0;
       tx_occupancy[v] = 0;
       rx_credit_held[v] = 0;
     end
@@ -511,6 +520,40 @@ module niu_tb_network
     last_read_accept = -1.0;
     last_write_accept = -1.0;
     router_ready = 1'b0;
+    release_edges = 0;
+  endfunction
+
+  // edge of the first credit pulse after fresetn, counted from 1
+  function automatic int credit_edge();
+    return forced_credit_edge > 0 ? forced_credit_edge : first_credit_edge;
+  endfunction
+
+  initial void'($value$plusargs("first_credit_edge=%d", forced_credit_edge));
+
+  // A pulse driven now is sampled at the next fclk edge. One sampled before
+  // FIRST_COUNTED_EDGE is kept apart, since the NIU never counts it.
+  task automatic drive_credits();
+    if (!router_ready && release_edges + 1 >= credit_edge()) begin
+      router_ready = 1'b1;
+      tx_grant_pending[0] = router_depth[0];
+      tx_grant_pending[1] = router_depth[1];
+    end
+    for (int v = 0; v < 2; v++) begin
+      noc_tx_credit[v] <= (tx_grant_pending[v] > 0);
+      if (tx_grant_pending[v] > 0) begin
+        tx_grant_pending[v]--;
+        if (release_edges + 1 < FIRST_COUNTED_EDGE) tx_credit_early[v]++;
+        else tx_credit_held[v]++;
+      end
+    end
+  endtask
+
+  // the lost pulses sent again
+  function automatic void resend_early_credits();
+    for (int v = 0; v < 2; v++) begin
+      tx_grant_pending[v] += tx_credit_early[v];
+      tx_credit_early[v] = 0;
+    end
   endfunction
 
   always @(negedge fresetn) begin
@@ -518,6 +561,12 @@ module niu_tb_network
     router_reset();
     noc_tx_credit <= '0;
     noc_rx_valid <= 1'b0;
+  end
+
+  // A pulse for the first edge must already stand as fresetn rises.
+  always @(posedge fresetn) begin
+    release_edges = 0;
+    if (credit_edge() <= 1) drive_credits();
   end
 
   // the cluster resets: what it had not answered is answered with SLVERR
@@ -537,11 +586,7 @@ module niu_tb_network
 
   always @(posedge fclk) begin
     if (fresetn) begin
-      if (!router_ready) begin
-        router_ready = 1'b1;
-        tx_grant_pending[0] = router_depth[0];
-        tx_grant_pending[1] = router_depth[1];
-      end
+      release_edges++;
       if (cluster_reset_open && aresetn && joint_end_time > cluster_reset_time &&
           $realtime > joint_end_time + 50 * fclk_period)
         cluster_reset_open = 1'b0;
@@ -569,13 +614,7 @@ module niu_tb_network
           tx_grant_pending[v]++;
         end
       end
-      for (int v = 0; v < 2; v++) begin
-        noc_tx_credit[v] <= (tx_grant_pending[v] > 0);
-        if (tx_grant_pending[v] > 0) begin
-          tx_grant_pending[v]--;
-          tx_credit_held[v]++;
-        end
-      end
+      drive_credits();
 
       // responses whose time has come
       for (int i = 0; i < pending_responses.size(); i++) begin
