@@ -470,6 +470,49 @@ module niu_tb;
                      network.rx_credit_held[0], network.rx_credit_held[1], RX_VN0_DEPTH, RX_VN1_DEPTH));
   endtask
 
+  // first router grant after fresetn
+  // The router frees no place here, so on each VN the NIU must send one flit per
+  // pulse that it counted and then wait. A pulse sampled before the third fclk
+  // edge is not counted.
+  task automatic check_first_grant(string what, int early_expected);
+    transaction read;
+    int         expected [2];
+    int         waited;
+    network.drain_percent = '{0, 0};
+    for (int v = 0; v < 2; v++) begin
+      expected[v] = network.router_depth[v] - early_expected;
+      if (network.tx_occupancy[v] != 0) fail($sformatf("%s: VN%0d flits were sent before the check", what, v));
+      if (network.tx_credit_early[v] != early_expected)
+        fail($sformatf("%s: the router sent %0d VN%0d pulses before the third fclk edge after fresetn, expected %0d", what,
+                       network.tx_credit_early[v], v, early_expected));
+    end
+
+    for (int i = 0; i < network.router_depth[0] + 4; i++) begin
+      read = cluster.new_read(6'(i), line_address(other_node()), 0);
+      cluster.issue(read);
+    end
+    for (int i = 0; i < network.router_depth[1] + 4; i++)
+      network.inject(other_node(), 1'b1, burst_address(node_id, 1), 0, 5, 1, 0, 6'(i));
+
+    waited = 0;
+    while ((network.tx_occupancy[0] < expected[0] || network.tx_occupancy[1] < expected[1]) && waited < 3000) begin
+      @(posedge fclk);
+      waited++;
+    end
+    fclk_cycles(300);
+    for (int v = 0; v < 2; v++) begin
+      note($sformatf("%s: VN%0d %0d flits sent on %0d router credits, %0d pulsed before the third edge", what, v,
+                     network.tx_occupancy[v], network.router_depth[v], network.tx_credit_early[v]));
+      if (network.tx_occupancy[v] != expected[v])
+        fail($sformatf("%s: the NIU sent %0d VN%0d flits on the first grant of %0d credits, expected %0d", what,
+                       network.tx_occupancy[v], v, network.router_depth[v], expected[v]));
+    end
+
+    network.resend_early_credits();
+    network.drain_percent = '{100, 100};
+    drain(what);
+  endtask
+
   task automatic wait_sent(transaction t, int limit_cycles, string what);
     int waited;
     waited = 0;
@@ -916,6 +959,12 @@ module niu_tb;
     configure();
     settings_default();
     aclk_cycles(2000);
+
+    note("TEST router credits from the third fclk edge after fresetn are all counted");
+    drain("before the third fresetn");
+    assert_fabric_reset(8);
+    wait_link_credits("after the third fresetn");
+    check_first_grant("credits at the third edge", 0);
     final_checks("reset_fabric");
   endtask
 
@@ -1302,8 +1351,12 @@ module niu_tb;
     transaction other;
     int         node;
     int         answered_before;
+    network.first_credit_edge = 2;
     bring_up();
     settings_default();
+
+    note("TEST a router credit pulsed at the second fclk edge after fresetn is lost");
+    check_first_grant("first pulse at the second edge", 1);
 
     note("TEST DR-4 a request waits for credit while responses leave");
     ring.write_register(REG_CREDIT_LIMIT, 32'd2);
