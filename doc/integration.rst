@@ -65,10 +65,17 @@ cluster ports against these latencies, which the timing models give.
 The three resets are asserted asynchronously and released inside the block
 through synchronizers, and each must be held for at least four cycles of its
 own clock. fresetn is the fabric's reset and must reach every tile and router
-together. After fresetn is released the NIU counts router credit pulses only
-from the third fclk edge, so the router must send none before then, and it
-grants its own depth once it can accept. The NIU grants 32 flits on VN0 and 8
-on VN1 and counts at most 63 credits per VN from the router.
+together. The NIU grants 32 flits on VN0 and 8 on VN1 and counts at most 63
+credits per VN from the router.
+
+The router's first credit pulse after fresetn must wait for the third fclk
+edge ("NIU interfaces", Router link). An earlier pulse is lost without any
+sign at the ports. Note that the edges are counted from the first one at which
+the NIU's reset synchronizer captures the release. If fresetn is released
+asynchronously to fclk, that capture can slip by one edge, so the router
+should then hold its first pulse until the fourth edge. The alternative is to
+release fresetn from an fclk register, with setup and hold met at both the NIU
+and the router.
 
 Register ring
 =============

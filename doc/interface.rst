@@ -89,11 +89,18 @@ All link outputs come straight from registers and all link inputs go straight
 into registers. Flits of one packet are sent on consecutive valid cycles of one
 VN, but flits of the other VN may come between them. The sender keeps one
 credit count per VN, starts at zero after its own reset, and sends a flit only
-while that count is above zero. Neither side presets credits: after reset each
-receiver grants its depth as pulses once it can accept. The NIU grants 32
-flits on VN0 and 8 flits on VN1. The NIU counts credit pulses from the third
-fclk edge after fresetn is released, because its reset synchronizer holds the
-engine for two edges; the router must send no pulse before then.
+while that count is above zero. Neither side presets credits. After reset each
+receiver grants its depth as pulses once it can accept, and the NIU grants 32
+flits on VN0 and 8 flits on VN1.
+
+The NIU's reset synchronizer holds the engine through the first two rising
+fclk edges after fresetn is released. A ``noc_tx_credit`` pulse is counted
+when it is sampled at the third of these edges or any later one. A pulse
+sampled at the first or second edge is lost, and the NIU works with one credit
+fewer on that VN until the next fresetn. The router must therefore drive no
+credit pulse before the cycle that ends at the third edge. For example, a
+router that grants 16 credits per VN as pulses sampled at edges 2 to 17
+leaves the NIU with 15.
 
 Register ring (``ring_in_``, ``ring_out_``, rclk)
 -------------------------------------------------
@@ -368,11 +375,12 @@ fresetn alone
   issued are dropped. Manager transactions already issued are completed on AXI
   (a write burst already started is finished with beats whose WSTRB is zero)
   and their responses are discarded. The engine grants its receive depths
-  again as soon as its own reset is released, without waiting for the joint
-  reset to end, and until then answers arriving requests with SLVERR as during
-  aresetn. Waiting for the ports to reopen deadlocks when aresetn follows
-  fresetn at a node whose request is still outstanding elsewhere: the response
-  could not be delivered, and the drain waits for it.
+  again when the joint reset ends on its fclk side, at about the time the
+  ports reopen, and before it can send any request. A cluster reset that comes
+  after the grant does not take it back. A node that takes aresetn soon after
+  fresetn has thus granted its response credits before any of its requests
+  can be answered, so its drain never waits for a response that the router
+  cannot deliver.
 
 rresetn alone
   The ring node is cleared. A register write in flight is applied whole or not

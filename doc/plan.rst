@@ -598,8 +598,8 @@ issued are dropped. Manager transactions already issued are completed on AXI,
 since AXI cannot abort a burst. Each remaining W beat of an issued AW is sent
 with WSTRB zero, so the cluster's memory is left as it was, and the responses
 are discarded. The adapter then raises ``a_drained``. Once the joint reset has
-ended, the engine grants its receive depths (32 on VN0, 8 on VN1) as credit
-pulses.
+ended on the fclk side (``f_stop`` low), the engine grants its receive depths
+(32 on VN0, 8 on VN1) as credit pulses.
 
 rresetn alone
 -------------
@@ -803,9 +803,10 @@ preset credits and others) stops on its own check. The message model found
 one gap in the reset rules: if receive credits after fresetn are granted only
 once the ports reopen, aresetn following fresetn at a node with a request
 outstanding elsewhere deadlocks, since the response can't be delivered and
-the drain waits for it. Receive depth is therefore granted as soon as the
-engine leaves reset. ``model/murphi/README.rst`` lists what each model leaves
-out.
+the drain waits for it. Receive depth is therefore granted in the fclk cycle
+in which the engine's side of the joint reset ends, before the engine can send
+a request, and a cluster reset that follows does not hold it back.
+``model/murphi/README.rst`` lists what each model leaves out.
 
 Targets
 =======
