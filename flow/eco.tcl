@@ -75,6 +75,11 @@ global_route -start_incremental
 # in dpl::Opendp::pointOffMacro. The global route is legal, so nothing moves.
 detailed_placement
 
+# After the macro leaves' rounds, insert_buffer found nets marked for new
+# parasitics and stopped (EST-0104, inconsistent parasitics state), so they
+# are estimated again here.
+estimate_parasitics -global_routing
+
 
 # legalize only new and resized cells: every other cell is locked meanwhile
 proc niu_eco_legalize { before } {
