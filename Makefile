@@ -23,8 +23,8 @@ IN_cts       = flow/cts_roots.tcl flow/cts_util.tcl flow/cts_macro_taps.tcl \
 	flow/cts_test_trunk.tcl flow/post_cts.tcl flow/stage_report.tcl flow/cts_shift_hold.tcl
 IN_grt       = flow/route_prepare.tcl flow/route_global_repair.tcl flow/route_check.tcl
 IN_route     = flow/route_detail_prepare.tcl
-IN_eco       = flow/config_eco.mk flow/eco.tcl flow/eco_macro_leaves.tcl flow/eco_shift_pins.tcl \
-	flow/supply_connect.tcl
+IN_eco       = flow/config_eco.mk flow/eco.tcl flow/eco_leaves.tcl flow/eco_macro_leaves.tcl \
+	flow/eco_shift_pins.tcl flow/eco_util.tcl flow/supply_connect.tcl
 IN_eco_route = flow/eco_route_extract.tcl flow/eco_route.tcl flow/route_prepare.tcl \
 	flow/route_detail_prepare.tcl flow/supply_connect.tcl
 IN_eco_vt    = flow/eco_vt_extract.tcl flow/eco_vt.tcl flow/supply_connect.tcl
@@ -124,8 +124,9 @@ grt:
 	$(call stage_record,grt)
 
 # ECO at global route: shift-mode hold misses found in a session of their
-# own, then delay cells, port buffers and repair on the global route's wires
-# (flow/eco_shift_pins.tcl, flow/eco.tcl). The ECO reads ORFS's global route
+# own, the macro clock leaves in another, then delay cells, port buffers and
+# repair on the global route's wires (flow/eco_shift_pins.tcl,
+# flow/eco_leaves.tcl, flow/eco.tcl). The ECO reads ORFS's global route
 # from a copy (5_1_grt_orfs.odb) and writes its result over 5_1_grt.odb, from
 # which ORFS's detailed route starts. The copy is taken again only when ORFS
 # has written 5_1_grt.odb since the ECO last ended (5_1_grt_eco.done).
@@ -139,6 +140,7 @@ $(RESULTS)/5_1_grt_eco.odb: $(RESULTS)/5_1_grt.odb
 	if [ ! -f $(RESULTS)/5_1_grt_orfs.odb ] || [ $(RESULTS)/5_1_grt.odb -nt $(RESULTS)/5_1_grt_eco.done ]; then \
 	  cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_orfs.odb; fi
 	$(call orfs_run,eco_shift_pins,5_1_eco_shift_pins,)
+	$(call orfs_run,eco_leaves,5_1_eco_leaves,)
 	$(call orfs_run,eco,5_1_eco,)
 	touch $(RESULTS)/5_1_grt_eco.done $(RESULTS)/5_1_grt_eco.odb
 

@@ -1,7 +1,8 @@
 # ECO at global route (make eco): shift-mode delay cells, macro clock
 # leads, port buffers, slew and timing repair, before the one detailed route
 #
-# Reads 5_1_grt_orfs.odb (ORFS's global route, which make keeps aside),
+# Reads 5_1_grt_leaves.odb (ORFS's global route, which make keeps aside as
+# 5_1_grt_orfs.odb, with the macro clock leaves of flow/eco_leaves.tcl),
 # writes 5_1_grt_eco.odb and copies it over 5_1_grt.odb, from which ORFS's
 # detailed route starts; a second run starts again from ORFS's copy, not
 # from its own result. The round follows signoff's closing notes, on the
@@ -21,7 +22,7 @@
 # functional session can't see those paths, so each gets a delay cell ahead
 # of it here.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt_orfs.odb 5_1_grt.sdc
+load_design 5_1_grt_leaves.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -34,33 +35,17 @@ if { [info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] } {
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 
-proc niu_eco_slack { when } {
-  set lines {}
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    lappend lines [format "NIU eco %s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" \
-      $when $corner \
-      [sta::format_time [sta::worst_slack_scene $scene max] 1] \
-      [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] \
-      [sta::format_time [sta::worst_slack_scene $scene min] 1] \
-      [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 1]]
-  }
-  lappend lines [format "NIU eco %s: %d slew and %d capacitance violations" $when \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  foreach line $lines {
-    puts $line
-  }
-  return $lines
-}
+source $::env(NIU_FLOW)/eco_util.tcl
 
+# The macro clock leaves come from a session of their own (flow/eco_leaves.tcl):
+# in this one, insert_buffer stopped after their rounds of incremental routing
+# on nets still marked for new parasitics (EST-0104).
 estimate_parasitics -global_routing
-set report_lines [niu_eco_slack before]
-
-# macro clock leaves at their pin channels, with their own rounds of routing
-# (flow/eco_macro_leaves.tcl)
+set stream [open $::env(REPORTS_DIR)/niu_eco_leaves.txt]
+set report_lines [split [string trim [read $stream]] \n]
+close $stream
+set report_lines [concat $report_lines [niu_eco_slack before]]
 source $::env(NIU_FLOW)/cts_util.tcl
-source $::env(NIU_FLOW)/eco_macro_leaves.tcl
-set report_lines [concat $report_lines [niu_eco_slack "macro leaves"]]
 
 # what every cell is and where, before the repair
 set before [dict create]
@@ -75,10 +60,6 @@ global_route -start_incremental
 # in dpl::Opendp::pointOffMacro. The global route is legal, so nothing moves.
 detailed_placement
 
-# After the macro leaves' rounds, insert_buffer found nets marked for new
-# parasitics and stopped (EST-0104, inconsistent parasitics state), so they
-# are estimated again here.
-estimate_parasitics -global_routing
 
 
 # legalize only new and resized cells: every other cell is locked meanwhile
