@@ -31,7 +31,10 @@ export NIU_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_L 14 HB2xp67_ASAP7_75t_L 20 \
 # global route's wires, and how far (um) a tap net's pin may stand from the
 # buffer
 export NIU_MACRO_LEAF_ROUNDS = 4
-export NIU_MACRO_LEAF_REACH  = 30
+# The halos close the channels between the macros of a row, so the inject
+# read clocks' buffers of slices 0 and 1 land at the row's west end, where
+# no fclk net but the root has a pin within 30 um.
+export NIU_MACRO_LEAF_REACH  = 60
 
 # The threshold-voltage ECO (eco_vt.tcl) also loads the typical corner.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TC_NLDM_DFF_LIB_FILE) $(ADDITIONAL_LIBS)

@@ -165,7 +165,10 @@ for { set round 1 } { $round <= $::env(NIU_MACRO_LEAF_ROUNDS) } { incr round } {
           }
         }
       }
-      if { $choice != "" && $choice != $net } {
+      # A tap moves only when its estimate beats the pin's present error:
+      # with nothing better in reach, the inject read clocks took the fclk
+      # root net and led by 116 ps.
+      if { $choice != "" && $choice != $net && $choice_cost < abs($error) } {
         niu_leaf_connect $buffer $choice
         incr changed
       }
