@@ -201,7 +201,8 @@ final-image:
 # to judge a grid change before a run. IR_PROBE_PDN names the variant's grid
 # script (empty keeps the database's grid), IR_PROBE_POWER a table of each
 # instance's power, and IR_PROBE_SETTINGS any other setting, such as
-# NIU_PIN_BAND. Each node's voltage goes to $(REPORTS)/ir_probe_NAME.txt.*.csv.
+# NIU_PIN_BAND. Each node's voltage goes to $(REPORTS)/ir_probe_NAME.txt.*.csv,
+# and a picture of the drop, VDD above VSS, to $(REPORTS)/ir_probe_NAME.png.
 # The power table must exist, since the probe reads no Liberty.
 IR_PROBE_NAME     ?= grid
 IR_PROBE_PDN      ?=
@@ -220,6 +221,7 @@ ir-probe:
 	  NIU_PROBE_REPORT=$(abspath $(REPORTS))/ir_probe_$(IR_PROBE_NAME).txt)
 	grep -E "^(Net|Supply voltage|Worstcase IR drop|Percentage drop)" \
 	  $(FLOW_BUILD)/logs/asap7/niu/base/7_3_ir_probe_$(IR_PROBE_NAME).log >>$(REPORTS)/ir_probe_$(IR_PROBE_NAME).txt
+	python3 scripts/ir_map.py $(REPORTS)/ir_probe_$(IR_PROBE_NAME).txt $(REPORTS)/ir_probe_$(IR_PROBE_NAME).png
 
 # Shift-mode hold slack of one build on its global route's estimated wires
 # and on its final extraction, by class of path, to set the ECO's margins
