@@ -18,7 +18,7 @@ CLOCK_DB     ?= $(FINAL_DB)
 # the wires out with a note, and the clock check estimates parasitics.
 ROUTE_DB     ?= $(wildcard $(CHECK_RESULTS)/5_route.odb)
 CLOCK_SPEF   ?= $(wildcard $(basename $(CLOCK_DB)).spef)
-CLOCK_RUNS   ?= func:slow func:fast shift:slow shift:fast
+CLOCK_RUNS   ?= func:slow func:typical func:fast shift:slow shift:typical shift:fast
 
 CHECK_OPENROAD = timeout 3600 openroad -no_splash -exit -threads $(CHECK_THREADS)
 
