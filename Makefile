@@ -27,7 +27,7 @@ IN_eco       = flow/config_eco.mk flow/eco.tcl flow/eco_leaves.tcl flow/eco_macr
 	flow/eco_shift_pins.tcl flow/eco_util.tcl flow/supply_connect.tcl
 IN_eco_route = flow/eco_route_extract.tcl flow/eco_route.tcl flow/route_prepare.tcl \
 	flow/route_detail_prepare.tcl flow/supply_connect.tcl
-IN_eco_vt    = flow/eco_vt_extract.tcl flow/eco_vt.tcl flow/supply_connect.tcl
+IN_eco_vt    = flow/eco_vt_extract.tcl flow/eco_vt_shift.tcl flow/eco_vt.tcl flow/supply_connect.tcl
 IN_finish    = flow/config_eco.mk flow/final_rc.tcl flow/final_report.tcl \
 	flow/final_shift_report.tcl flow/final_image.tcl flow/layout_image.py
 FIRST_synth     = 1_1_yosys_canonicalize.rtlil
@@ -180,6 +180,7 @@ eco-vt:
 
 $(RESULTS)/5_5_eco_vt.odb: $(RESULTS)/5_3_fillcell.odb
 	$(call orfs_run,eco_vt_extract,5_5_eco_vt_extract,)
+	$(call orfs_run,eco_vt_shift,5_5_eco_vt_shift,CORNERS='typical fast')
 	$(call orfs_run,eco_vt,5_5_eco_vt,CORNERS='slow typical fast')
 
 final:

@@ -125,6 +125,40 @@ for { set round 0 } { $round < 10 } { incr round } {
 }
 niu_vt_note "NIU eco vt: $setup_swaps cells one step faster for setup"
 
+# Launching registers of hold misses, and of shift-mode hold misses found by
+# eco_vt_shift.tcl, may also go one step slower. r10's misses at FF sat on
+# paths whose logic was RVT already: an SI pin in func (-1.8 ps) and an
+# aclk-to-fclk crossing in shift (-4.5 ps).
+proc niu_vt_launchers { paths } {
+  set registers [dict create]
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    if { [get_property $start is_port] } {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $start] getInst]
+    if { ![$inst isDoNotTouch] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+      dict set registers [$inst getName] $inst
+    }
+  }
+  return [dict values $registers]
+}
+
+set shift_launchers {}
+set stream [open $::env(RESULTS_DIR)/5_5_eco_vt_shift.txt]
+foreach name [split [string trim [read $stream]] \n] {
+  if { $name == "" } {
+    continue
+  }
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    error "NIU eco vt: no register $name, listed by eco_vt_shift.tcl"
+  }
+  lappend shift_launchers $inst
+}
+close $stream
+niu_vt_note "NIU eco vt: [llength $shift_launchers] launching registers of shift-mode hold misses"
+
 # hold
 set hold_swaps 0
 set hold_undone 0
@@ -135,7 +169,12 @@ for { set round 0 } { $round < 10 } { incr round } {
   foreach corner $hold_corners {
     set paths [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
                  -group_path_count 1000 -endpoint_path_count 1]
-    foreach inst [niu_vt_candidates $paths] {
+    foreach inst [concat [niu_vt_candidates $paths] [niu_vt_launchers $paths]] {
+      dict set candidates [$inst getName] $inst
+    }
+  }
+  if { $round == 0 } {
+    foreach inst $shift_launchers {
       dict set candidates [$inst getName] $inst
     }
   }
