@@ -5,32 +5,45 @@ Integration notes
 The NIU is a strip between the tile's core cluster on its west side and the
 mesh router on its east side, and the same hardened block is placed in all 64
 tiles. This note gives what the tile and chip integration need beyond the
-port behaviour in "NIU interfaces".
+port behaviour in "NIU interfaces". Figures come from the r10 database
+(``make signoff`` at @R10_COMMIT@) unless a row names another run.
 
 Views
 =====
 
 ``make views`` builds the hand-off views from the final database into
-``build/views``:
+``build/views``, and ``make signoff`` builds them before it runs the
+sign-off command. The LEF, the timing models and the constraints are
+committed under ``views/``, where sign-off compares the LEF and the timing
+models with the ones just built. The GDS, the netlist and the SPEF are not
+committed, since the project keeps no GDS, netlist or SPEF in its
+repository; ``make views`` rebuilds them exactly from a clean checkout at the
+same thread count.
 
-================================= ===============================================
-file                              contents
-================================= ===============================================
-``niu.gds``                       the layout, with the macros as references
-``niu.lef``                       abstract: pins on M4 and M6, M1 to M8 blocked,
-                                  VDD and VSS as pins on the M9 straps
-``niu.v``                         the final netlist, without tap, fill and decap cells
-``niu_slow.spef`` and others      parasitics per corner (ASAP7 has one rule set)
-``niu_slow.lib`` and others       timing model per corner, each written in its own
-                                  session from the functional SDC without a
-                                  driving cell
-``niu_func.sdc`` and the shift    the block's constraints for both modes
-================================= ===============================================
+================================= =========== =====================================
+file                              committed   contents
+================================= =========== =====================================
+``niu.lef``                       yes         abstract: pins on M4 and M6, M1 to M8
+                                              blocked, VDD and VSS as pins on the M9
+                                              straps
+``niu_slow.lib`` and the others   yes         timing model at SS, TT and FF, each
+                                              written in its own session from the
+                                              functional SDC without a driving cell
+``niu_func.sdc``, ``niu_shift.sdc`` yes       the block's constraints for both modes
+``niu.gds``                       no          the layout, with the macros as
+                                              references
+``niu.v``                         no          the final netlist, without tap, fill
+                                              and decap cells
+``niu_slow.spef`` and the others  no          parasitics per corner (ASAP7 has one
+                                              rule set, so the three are alike)
+================================= =========== =====================================
 
-The timing models carry the clock latencies but not the block's 5% derate or
-the macro's 10%, so the top applies its own. Both SDCs source the sign-off
-command's ``sdc.tcl`` for port budgets taken from the mean clock arrival. None
-of these views has been built from a routed database yet.
+The timing models carry the clock latencies of the propagated trees and the
+port timing of func mode at their corner. They leave out the block's 5% OCV
+derate and the macro's 10%, so the top applies its own derates, and they
+hold no shift-mode arcs: shift timing at the top uses the netlist with the
+shift SDC. Both SDCs source the sign-off command's ``sdc.tcl`` for port
+budgets taken from the mean clock arrival.
 
 Pins and edges
 ==============
@@ -50,32 +63,47 @@ Pins on the west and east edges sit on every second track. The outbound stream
 those edges and the inbound stream the south half. On the north and south
 edges, which M4 does not cross, each pin is a 0.12 um M4 square on the edge,
 centred on an M5 track, that the top reaches from M5 with a via on the second
-M4 track in from the edge. Signals route on M1 to M7 inside the block, so the top
-may cross it on M8 and M9 only where the supply straps leave room.
+M4 track in from the edge. Signals route on M2 to M7 inside the block, so the
+top may cross it on M8 and M9 only where the supply straps leave room.
 
-Clocks and resets
-=================
+An input port that reaches logic and an output port driven by logic each
+meet a BUFx2 next to the pin, placed by the global-route ECO, so the top sees
+one buffer's input capacitance or drive. The constant outputs (``m_axi_arid``,
+``m_axi_awid``) come from tie cells.
+
+Clock trees
+===========
 
 Each functional clock enters at its own edge and drives one tree from a clock
-mux at that entry. In the clock tree run r04 the trees' insertion delay at SS
-was about 280 ps on average for fclk and aclk and 188 ps for rclk (flow figures,
-before routing). The tile should balance its own registers at the router and
-cluster ports against these latencies, which the timing models give.
+mux at that entry. In shift, tclk enters at the north edge and drives all
+three trees through the same muxes. The table gives each tree's insertion
+delay on r10's extracted wires (``make check-clocks``), mean and range over
+its registers, so that the tile can balance its own registers at the router
+and cluster ports. The timing models carry the same latencies.
+
+@R10_INSERTION_TABLE@
+
+Resets
+======
 
 The three resets are asserted asynchronously and released inside the block
 through synchronizers, and each must be held for at least four cycles of its
 own clock. fresetn is the fabric's reset and must reach every tile and router
-together. The NIU grants 32 flits on VN0 and 8 on VN1 and counts at most 63
-credits per VN from the router.
+together. The order of release is free: a joint reset covers the structures
+that span aclk and fclk and ends when both aresetn and fresetn are released
+("NIU interfaces", Resets). rresetn clears only the ring node, and the ring
+controller must write NODE_ID, CREDIT_LIMIT and the group table after every
+fresetn, since the fabric reset clears them.
 
-The router's first credit pulse after fresetn must wait for the third fclk
-edge ("NIU interfaces", Router link). An earlier pulse is lost without any
-sign at the ports. Note that the edges are counted from the first one at which
-the NIU's reset synchronizer captures the release. If fresetn is released
-asynchronously to fclk, that capture can slip by one edge, so the router
-should then hold its first pulse until the fourth edge. The alternative is to
-release fresetn from an fclk register, with setup and hold met at both the NIU
-and the router.
+The NIU grants 32 flits on VN0 and 8 on VN1 and counts at most 63 credits
+per VN from the router. The router's first credit pulse after fresetn must
+wait for the third fclk edge ("NIU interfaces", Router link). An earlier
+pulse is lost without any sign at the ports. Note that the edges are counted
+from the first one at which the NIU's reset synchronizer captures the
+release. If fresetn is released asynchronously to fclk, that capture can slip
+by one edge, so the router should then hold its first pulse until the fourth
+edge. The alternative is to release fresetn from an fclk register, with setup
+and hold met at both the NIU and the router.
 
 Register ring
 =============
@@ -83,39 +111,34 @@ Register ring
 The ring passes through every tile's NIU with one register stage per node,
 from ``ring_in_*`` on the north edge to ``ring_out_*`` on the south edge. The
 ring controller keeps the ring framed and keeps one command outstanding, as
-"NIU interfaces" describes, and must write NODE_ID, CREDIT_LIMIT and the group
-table after every fresetn, since the fabric reset clears them.
+"NIU interfaces" describes.
 
-Test
+Scan
 ====
 
-The block has 16 scan chains of 1,188 or 1,189 flops, stitched by location.
-Two chains change clock domain once, through a lockup latch. Every chain
-inverts between flops, so a chain of odd length returns its input inverted. In
-shift, test_mode and scan_en are 1, tclk (100 MHz) drives all three trees, the
-resets come straight from their pins and must be held released, and the macro
-writes are held off.
+@R10_SCAN@
 
-Power
-=====
+In shift, test_mode and scan_en are 1 and tclk (100 MHz) drives all three
+trees. The resets come straight from their pins and must be held released,
+and the macro writes are held off. The tester's budget is 0 to 2 ns on every
+port against tclk in both directions.
 
-VDD and VSS are pins on the M9 straps. The drop analysis feeds the grid at the
-tile's bump sites, 40 um apart on each rail with 16 um pads
-(``signoff/niu.bumps.toml``), so the block's 3% drop limit covers the path
-from bump to cell and the chip's package and bump drop come on top. The bump
-map must be checked against these sites.
+Power grid and supplies
+=======================
 
-The block draws 93.07 mW at TT on the bench's workload (r09's sign-off):
+VDD and VSS are pins on the M9 straps. The grid runs M1 and M2 rails, M5 and
+M6 stripes at 5.4 um, M7 at 10.8 um and M8 and M9 at 8 um, with M5 stripes
+at 2.16 um over each macro, whose rails run on M4. The M5 and M6 stripes
+stop 5.4 um short of the west and east edges, whose pin bands the rails
+there cross along the rows. The drop analysis feeds the grid at the tile's
+bump sites, 40 um apart on each rail with 16 um pads (``signoff/niu.bumps.toml``),
+so the block's 3% drop limit covers the path from bump to cell and the
+chip's package and bump drop come on top. The bump map must be checked
+against these sites.
 
-===================== =====
-group                 mW
-===================== =====
-eight macros          70.55
-clock tree            9.03
-registers             9.04
-logic, hold buffers   4.45
-===================== =====
+@R10_POWER@
 
-Each macro counts its Liberty power (about 5.8 mW here) and 3 mW more. The
-workload is full-rate write traffic in both directions (NIU specification,
-Power), and no other workload has been measured.
+Area and outline
+================
+
+@R10_AREA@

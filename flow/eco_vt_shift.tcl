@@ -31,7 +31,7 @@ foreach corner $::env(CORNERS) {
     if { [get_property $start is_port] } {
       continue
     }
-    dict set registers [get_full_name [get_cells -of_objects $start]] 1
+    dict set registers [[[sta::sta_to_db_pin $start] getInst] getName] 1
   }
 }
 
