@@ -222,7 +222,15 @@ ir-probe:
 	  NIU_PROBE_REPORT=$(abspath $(REPORTS))/ir_probe_$(IR_PROBE_NAME).txt)
 	grep -E "^(Net|Supply voltage|Worstcase IR drop|Percentage drop)" \
 	  $(FLOW_BUILD)/logs/asap7/niu/base/7_3_ir_probe_$(IR_PROBE_NAME).log >>$(REPORTS)/ir_probe_$(IR_PROBE_NAME).txt
-	python3 scripts/ir_map.py $(REPORTS)/ir_probe_$(IR_PROBE_NAME).txt $(REPORTS)/ir_probe_$(IR_PROBE_NAME).png
+	python3 scripts/ir_map.py $(REPORTS)/ir_probe_$(IR_PROBE_NAME).txt.VDD.csv \
+	  $(REPORTS)/ir_probe_$(IR_PROBE_NAME).txt.VSS.csv $(REPORTS)/ir_probe_$(IR_PROBE_NAME).png \
+	  --floorplan $(REPORTS)/niu_floorplan.txt
+
+# picture of sign-off's own drop map, after make signoff
+.PHONY: ir-map
+ir-map:
+	python3 scripts/ir_map.py build/signoff/niu/ir/VDD.voltage.csv build/signoff/niu/ir/VSS.voltage.csv \
+	  build/ir_map.png --floorplan $(REPORTS)/niu_floorplan.txt
 
 # Shift-mode hold slack of one build on its global route's estimated wires
 # and on its final extraction, by class of path, to set the ECO's margins

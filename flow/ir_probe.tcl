@@ -73,8 +73,6 @@ set stream [open $::env(NIU_PROBE_BUMPS)]
 set points [split [string trim [read $stream]] \n]
 close $stream
 set report [open $::env(NIU_PROBE_REPORT) w]
-set die [$block getDieArea]
-puts $report [format "die %.3f %.3f um" [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set wire [odb::dbSWire_create $net ROUTED]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the static drop from make ir-probe's node voltages, VDD above VSS."""
+"""Picture of the static drop from node voltages (sign-off's ir check or make ir-probe), VDD above VSS."""
 import argparse
 import csv
 import subprocess
@@ -41,18 +41,23 @@ def colour(fraction):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("prefix", help="the probe's report, whose .VDD.csv and .VSS.csv hold the nodes")
+    parser.add_argument("vdd", help="VDD node voltages (CSV)")
+    parser.add_argument("vss", help="VSS node voltages (CSV)")
     parser.add_argument("image", help="PNG to write")
+    parser.add_argument("--floorplan", required=True, help="the flow's niu_floorplan.txt, for the die")
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--bin-um", type=float, default=1.5)
     parser.add_argument("--scale", type=int, default=3)
     options = parser.parse_args()
 
-    with open(options.prefix) as stream:
-        first = stream.readline().split()
-    if len(first) != 4 or first[0] != "die" or first[3] != "um":
-        raise SystemExit(f"{options.prefix}: no die line first, found {first}")
-    options.width_um, options.height_um = float(first[1]), float(first[2])
+    die = None
+    with open(options.floorplan) as stream:
+        for line in stream:
+            if line.startswith("die area"):
+                die = line.split()[2:]
+    if die is None or len(die) != 4:
+        raise SystemExit(f"{options.floorplan}: no die area line")
+    options.width_um, options.height_um = float(die[2]), float(die[3])
 
     limit_volts = options.limit_pct / 100 * SUPPLY_VOLTS["VDD"]
     columns = int(options.width_um / options.bin_um) + 1
@@ -61,7 +66,7 @@ def main():
     pixels = [[(255, 255, 255)] * columns for _ in range(2 * rows + gap)]
     for band, net in enumerate(("VDD", "VSS")):
         worst = {}
-        drops = read_drops(f"{options.prefix}.{net}.csv", net)
+        drops = read_drops(options.vdd if net == "VDD" else options.vss, net)
         for x, y, drop in drops:
             if not (0 <= x <= options.width_um and 0 <= y <= options.height_um):
                 raise SystemExit(f"{net} node at {x}, {y} lies outside the die")
