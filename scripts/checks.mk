@@ -35,12 +35,33 @@ fi; \
 [ $$status -eq 0 ] && tail -1 $(CHECK_BUILD)/$(2).log | grep -q '^PASS '
 endef
 
-.PHONY: checks check-hold check-clocks check-vt check-floorplan check-size check-xprop check-scan
+.PHONY: checks check-hold check-clocks check-vt check-floorplan check-size check-xprop check-scan hold-report
 
-checks: check-xprop check-scan check-size check-floorplan check-vt check-hold check-clocks
+checks: check-xprop check-scan check-size check-floorplan check-vt check-hold hold-report check-clocks
 
 check-hold:
 	@$(call check_tcl,hold_area,hold_area,CHECK_DB=$(HOLD_DB))
+
+# Hold cells by the paths they serve, one session for each mode and corner
+# and two sessions at a time, gathered into doc/hold_report.rst. A session
+# that fails leaves the document as it was.
+HOLD_REPORT_DB   ?= $(FINAL_DB)
+HOLD_REPORT_SPEF ?= $(wildcard $(basename $(HOLD_REPORT_DB)).spef)
+HOLD_REPORT      ?= doc/hold_report.rst
+HOLD_SESSIONS     = func_slow func_typical func_fast shift_slow shift_typical shift_fast
+HOLD_TABLES       = $(HOLD_SESSIONS:%=$(CHECK_BUILD)/hold_cause_%.txt)
+
+hold-report:
+	@rm -f $(HOLD_TABLES)
+	@$(MAKE) --no-print-directory -k -j2 CHECK_THREADS=2 $(HOLD_SESSIONS:%=hold-cause-%) || \
+	  { echo "FAIL hold-report: a session failed, $(HOLD_REPORT) left as it was"; exit 1; }
+	@python3 scripts/hold_report.py --database $(HOLD_REPORT_DB) --out $(HOLD_REPORT) $(HOLD_TABLES)
+
+.PHONY: $(HOLD_SESSIONS:%=hold-cause-%)
+$(HOLD_SESSIONS:%=hold-cause-%): hold-cause-%:
+	@$(call check_tcl,hold_cause,hold_cause_$*,CHECK_DB=$(HOLD_REPORT_DB) CHECK_SPEF=$(HOLD_REPORT_SPEF) \
+	  CHECK_SDC=constraints/$(firstword $(subst _, ,$*)).sdc CHECK_MODE=$(firstword $(subst _, ,$*)) \
+	  CHECK_CORNER=$(lastword $(subst _, ,$*)) CHECK_TABLE=$(CHECK_BUILD)/hold_cause_$*.txt)
 
 check-vt:
 	@$(call check_tcl,vt_share,vt_share,CHECK_DB=$(VT_DB))

@@ -1,0 +1,323 @@
+#!/usr/bin/env python3
+"""Hold buffers and delay cells of the NIU by cause, from the six tables of scripts/hold_cause.tcl."""
+
+import argparse
+import hashlib
+import os
+import pathlib
+import sys
+import textwrap
+
+MODES = ("func", "shift")
+CORNERS = ("slow", "typical", "fast")
+CAUSES = ("cross", "chain", "macro", "functional", "none")
+CAUSE_NAMES = {
+    "cross": "cross-domain scan",
+    "chain": "scan chains within one tree",
+    "macro": "macro pins",
+    "functional": "functional paths",
+    "none": "needed by no mode and corner",
+}
+CELL_FIELDS = ("kind", "master", "area", "delay", "slack", "margin", "needed",
+               "start", "start_tree", "end", "end_tree", "end_kind")
+HEADERS = ("mode", "corner", "database", "wires", "hold_margin", "standard_area", "searched")
+LIMIT_PCT = 8.0
+LARGEST = 5
+
+
+class Failure(Exception):
+    pass
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise Failure(f"{where}: {text} is no number") from None
+
+
+def read_table(path):
+    table = {"cells": {}, "path": path}
+    ended = False
+    with open(path) as stream:
+        for count, line in enumerate(stream, 1):
+            where = f"{path}:{count}"
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            if ended:
+                raise Failure(f"{where}: line after the end: {line}")
+            key, _, rest = line.partition(" ")
+            if key == "end" and not rest:
+                ended = True
+            elif key == "cell":
+                fields = rest.split()
+                if len(fields) != len(CELL_FIELDS) + 1:
+                    raise Failure(f"{where}: expected {len(CELL_FIELDS) + 1} fields: {line}")
+                name = fields[0]
+                cell = dict(zip(CELL_FIELDS, fields[1:]))
+                cell["area"] = number(cell["area"], where)
+                if cell["needed"] not in ("0", "1"):
+                    raise Failure(f"{where}: needed is 0 or 1: {line}")
+                cell["needed"] = cell["needed"] == "1"
+                if cell["needed"] and cell["end"] == "-":
+                    raise Failure(f"{where}: a needed cell without a path: {line}")
+                for field in ("delay", "slack", "margin"):
+                    if cell[field] != "-":
+                        cell[field] = number(cell[field], where)
+                if name in table["cells"]:
+                    raise Failure(f"{where}: {name} twice")
+                table["cells"][name] = cell
+            elif key in HEADERS and rest:
+                table[key] = rest
+            else:
+                raise Failure(f"{where}: unexpected line: {line}")
+    if not ended:
+        raise Failure(f"{path}: no end line, the session stopped while writing")
+    for key in HEADERS:
+        if key not in table:
+            raise Failure(f"{path}: no {key} line")
+    table["standard_area"] = number(table["standard_area"], path)
+    table["hold_margin"] = number(table["hold_margin"], path)
+    for name, cell in table["cells"].items():
+        if cell["needed"] != (cell["margin"] != "-" and cell["margin"] < table["hold_margin"]):
+            raise Failure(f"{path}: {name} is marked needed {int(cell['needed'])} with margin {cell['margin']}")
+    if not table["cells"]:
+        raise Failure(f"{path}: no hold cells")
+    return table
+
+
+def crosses(path):
+    return path["start_tree"] == "port" or path["end_tree"] == "port" or path["start_tree"] != path["end_tree"]
+
+
+# The first cause that a needing path gives wins, in this order. Cells that
+# func needs are never scan causes.
+def classify(needing, func_needed):
+    if not needing:
+        return "none", None
+    worst_first = sorted(needing, key=lambda path: path["margin"])
+    tests = [("macro", lambda path: path["end_kind"] == "macro")]
+    if not func_needed:
+        tests = [("cross", crosses),
+                 ("chain", lambda path: path["end_kind"] in ("SI", "lockup"))] + tests
+    for cause, test in tests:
+        for path in worst_first:
+            if test(path):
+                return cause, path
+    if func_needed:
+        worst_first = [path for path in worst_first if path["mode"] == "func"]
+    return "functional", worst_first[0]
+
+
+def paragraph(text):
+    return textwrap.wrap(text, 79, break_on_hyphens=False) + [""]
+
+
+def database_label(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return f"``{os.path.basename(path)}`` (sha256 {digest.hexdigest()[:12]})"
+
+
+def grid(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append(" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--database", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("tables", nargs="+")
+    arguments = parser.parse_args()
+
+    tables = {}
+    for path in arguments.tables:
+        table = read_table(path)
+        session = (table["mode"], table["corner"])
+        if session in tables:
+            raise Failure(f"{path}: {session[0]} at {session[1]} is also in {tables[session]['path']}")
+        tables[session] = table
+    missing = [f"{mode} {corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in tables]
+    if missing:
+        raise Failure(f"no table for {', '.join(missing)}")
+    if len(tables) != len(MODES) * len(CORNERS):
+        raise Failure(f"tables for {sorted(tables)}, expected {MODES} at {CORNERS}")
+
+    # every session read the same database
+    first = tables[(MODES[0], CORNERS[0])]
+    if not os.path.isfile(arguments.database):
+        raise Failure(f"no database {arguments.database}")
+    for table in tables.values():
+        if table["database"] != os.path.basename(arguments.database):
+            raise Failure(f"{table['path']} read {table['database']}, not {arguments.database}")
+        if table["cells"].keys() != first["cells"].keys() or table["standard_area"] != first["standard_area"]:
+            raise Failure(f"{table['path']} and {first['path']} see different cells")
+        for key in ("wires", "hold_margin"):
+            if table[key] != first[key]:
+                raise Failure(f"{table['path']} has {key} {table[key]}, {first['path']} {first[key]}")
+
+    # causes
+    standard_area = first["standard_area"]
+    totals = {cause: {"cells": 0, "area": 0.0, "buffer": 0, "delay": 0, "margin_cells": 0, "margin_area": 0.0}
+              for cause in CAUSES}
+    endpoints = {cause: {} for cause in CAUSES}
+    cause_of = {}
+    for name, cell in first["cells"].items():
+        needing = []
+        func_needed = False
+        for (mode, corner), table in tables.items():
+            entry = table["cells"][name]
+            if entry["needed"]:
+                needing.append(dict(entry, mode=mode, corner=corner))
+                func_needed |= mode == "func"
+        cause, path = classify(needing, func_needed)
+        cause_of[name] = cause
+        total = totals[cause]
+        total["cells"] += 1
+        total["area"] += cell["area"]
+        total[cell["kind"]] += 1
+        if needing and all(path["margin"] >= 0.0 for path in needing):
+            total["margin_cells"] += 1
+            total["margin_area"] += cell["area"]
+        if path is not None:
+            entry = endpoints[cause].setdefault(path["end"], {"cells": 0, "area": 0.0, "starts": set(),
+                                                             "sessions": set()})
+            entry["cells"] += 1
+            entry["area"] += cell["area"]
+            entry["starts"].add(path["start"])
+            entry["sessions"].add(f"{path['mode']} {path['corner']}")
+
+    hold_area = sum(total["area"] for total in totals.values())
+    hold_pct = 100.0 * hold_area / standard_area
+    passed = hold_pct <= LIMIT_PCT
+
+    # document
+    label = database_label(arguments.database)
+    buffers = sum(total["buffer"] for total in totals.values())
+    delays = sum(total["delay"] for total in totals.values())
+    title = "Hold cells by cause"
+    lines = [
+        ".. Generated by scripts/hold_cause.tcl and scripts/hold_report.py (make hold-report)",
+        f".. from {label.replace('``', '')}, wires {first['wires']}. Do not edit.",
+        "",
+        "=" * len(title),
+        title,
+        "=" * len(title),
+        "",
+    ]
+    lines += paragraph(
+        f"The NIU's hold cells are the buffers that repair_timing inserts (``hold<n>``, after the tree "
+        f"in func and in shift mode and again in the global-route ECO) and the delay cells that the "
+        f"ECO puts ahead of shift-mode hold pins (``niu_eco_shift_hold_<n>``). The database {label} "
+        f"holds {buffers:,} of the first and {delays:,} of the second. Each cell was timed in func "
+        f"and shift mode at the slow, typical and fast corners, one corner a session, on wires "
+        f"{first['wires']}.")
+    margin = first["hold_margin"]
+    lines += paragraph(
+        f"A cell is needed in a mode and corner when the worst hold path through its output, less "
+        f"the cell's own delay on that path (its output arrival minus its input arrival for the same "
+        f"transition), would keep less than the {margin:g} ps margin that the flow's hold repair "
+        f"gives (HOLD_SLACK_MARGIN). The cells that no session would see below zero without them "
+        f"only keep that margin, and the last column of the first table counts them.")
+    lines += paragraph(
+        "Func mode holds scan_en low, so the hold checks of the SI pins and of the lockup latches, "
+        "which only feed SI pins, are set false in its sessions. OpenSTA would time them there "
+        "otherwise, since it does not apply the SE condition that the Liberty puts on the SI checks.")
+    lines += paragraph(
+        "A cell that only shift mode needs is cross-domain scan when one of its needing paths "
+        "launches and captures on different clock trees or starts or ends at a port, and a scan "
+        "chain within one tree when a needing path ends at an SI pin or a lockup latch. Any other "
+        "needed cell that a path into a macro pin needs counts for the macro pins, and the rest for "
+        "functional paths. A cell that no session needs has a line of its own.")
+    lines += ["Causes", "======", ""]
+    lines += paragraph(
+        f"Shares are of the {standard_area:,.1f} um2 of standard cells. Every hold cell counts "
+        f"against one budget of {LIMIT_PCT:.0f}%, and the check fails above it.")
+    rows = []
+    for cause in CAUSES:
+        total = totals[cause]
+        rows.append([CAUSE_NAMES[cause], total["buffer"], total["delay"], f"{total['area']:.2f}",
+                     f"{100.0 * total['area'] / standard_area:.2f}%", total["margin_cells"]])
+    rows.append(["all hold cells", buffers, delays, f"{hold_area:.2f}", f"{hold_pct:.2f}%",
+                 sum(total["margin_cells"] for total in totals.values())])
+    lines += grid(["cause", "buffers", "delay cells", "area um2", "share", "margin only"], rows)
+    lines.append("")
+    verdict = "within" if passed else "over"
+    lines += paragraph(f"The hold cells take {hold_pct:.2f}% of the standard-cell area, {verdict} the "
+                       f"{LIMIT_PCT:.0f}% budget.")
+    lines += ["Modes and corners", "=================", ""]
+    lines += paragraph(
+        "The table gives the cells that each session needs, by their cause above. Most of them "
+        "lie on the worst path of some endpoint, and the others had a path search of their own "
+        "(last column).")
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            table = tables[(mode, corner)]
+            needed = [name for name, cell in table["cells"].items() if cell["needed"]]
+            row = [mode, corner]
+            for cause in CAUSES[:-1]:
+                row.append(sum(1 for name in needed if cause_of[name] == cause))
+            row += [f"{sum(table['cells'][name]['area'] for name in needed):.2f}", table["searched"]]
+            rows.append(row)
+    lines += grid(["mode", "corner", "cross", "chain", "macro", "functional", "area um2", "searches"],
+                  rows)
+    lines.append("")
+    lines += ["Largest endpoints", "=================", ""]
+    lines += paragraph(
+        "The endpoints with the most hold-cell area in each cause, with the sessions whose "
+        "path decided the cause.")
+    for cause in CAUSES[:-1]:
+        ranked = sorted(endpoints[cause].items(), key=lambda item: (-item[1]["area"], item[0]))[:LARGEST]
+        heading = CAUSE_NAMES[cause].capitalize()
+        lines += [heading, "-" * len(heading), ""]
+        if not ranked:
+            lines += ["No cell has this cause.", ""]
+            continue
+        rows = []
+        for end, entry in ranked:
+            starts = sorted(entry["starts"])
+            start = f"``{starts[0]}``" + (f" and {len(starts) - 1} more" if len(starts) > 1 else "")
+            rows.append([f"``{end}``", start, entry["cells"], f"{entry['area']:.2f}",
+                         ", ".join(sorted(entry["sessions"]))])
+        lines += grid(["endpoint", "startpoint", "cells", "area um2", "sessions"], rows)
+        lines.append("")
+
+    out = pathlib.Path(arguments.out)
+    part = out.with_name(out.name + ".part")
+    part.write_text("\n".join(lines).rstrip() + "\n")
+    part.replace(out)
+
+    print(f"FIGURE hold_cells {len(first['cells'])}")
+    for cause in CAUSES:
+        total = totals[cause]
+        print(f"FIGURE hold_{cause}_cells {total['cells']}")
+        print(f"FIGURE hold_{cause}_area_um2 {total['area']:.2f}")
+        print(f"FIGURE hold_{cause}_pct {100.0 * total['area'] / standard_area:.2f}")
+        print(f"FIGURE hold_{cause}_margin_only_cells {total['margin_cells']}")
+    print(f"FIGURE standard_cell_area_um2 {standard_area:.1f}")
+    print(f"FIGURE hold_area_um2 {hold_area:.2f}")
+    print(f"FIGURE hold_pct {hold_pct:.2f}")
+    print(f"NOTE report written to {arguments.out}")
+    if not passed:
+        print(f"FAIL hold_report: hold cells take {hold_pct:.2f}% of the standard-cell area, over {LIMIT_PCT:.0f}%")
+        return 1
+    print("PASS hold_report")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (Failure, OSError) as failure:
+        print(f"FAIL hold_report: {failure}")
+        sys.exit(1)
