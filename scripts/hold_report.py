@@ -292,6 +292,19 @@ def main():
         lines += grid(["endpoint", "startpoint", "cells", "area um2", "sessions"], rows)
         lines.append("")
 
+    lines += ["Limits", "======", ""]
+    lines += paragraph(
+        "Each cell is judged with every other cell in place. Two cells in series that share one "
+        "miss are then both needed, although a smaller cell might have done for both. The own delay "
+        "leaves out the change in the driving cell's delay when the cell's load passes to it.")
+    lines += paragraph(
+        "The routed ECO's cells (``niu_eco_route_hold_<n>``) are not counted, as in the hold area "
+        "check, since make final does not run that stage.")
+    if not first["wires"].startswith("extracted"):
+        lines += paragraph(
+            f"The wires were {first['wires']}, so the figures will move once the database is "
+            "extracted.")
+
     out = pathlib.Path(arguments.out)
     part = out.with_name(out.name + ".part")
     part.write_text("\n".join(lines).rstrip() + "\n")

@@ -112,7 +112,8 @@ KLayout, and for `make model` the Debian package `rumur`.
 | `make ir-probe` | static drop of a grid variant (`IR_PROBE_PDN=`) on the final database, to judge a grid change before a run |
 | `make signoff` | the flow to GDS, then `signoff run signoff/niu.toml` and the own checks |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make checks` | own checks: hold area by cause, clock trees, SLVT share, floorplan and scan targets, size, four-state simulation |
+| `make checks` | own checks: hold area by load, hold cells by the paths they serve (`doc/hold_report.rst`), clock trees, SLVT share, floorplan and scan targets, size, four-state simulation |
+| `make hold-report` | hold cells by cause, from six sessions (func and shift at SS, TT and FF) on the final database and its SPEF, written to `doc/hold_report.rst`; `HOLD_REPORT_DB=` names another database |
 | `make model` | the Murphi protocol models (outside CI) |
 
 The test command, which CI runs through `.ci/run`, is
