@@ -214,7 +214,7 @@ run_check hold_cause {
       set margin [format %.2f $margin]
     }
     set needed [expr { $margin != "" && $margin < $hold_margin }]
-    if { $needed && $slack > $limit } {
+    if { $margin != "" && $slack > $limit } {
       set limit $slack
     }
     dict set records $name [list $kind [[$inst getMaster] getName] [master_area [$inst getMaster]] \
@@ -223,10 +223,10 @@ run_check hold_cause {
     dict set output_pin $name $output
   }
 
-  # worst hold path through each needed cell
-  # The worst path of every endpoint below the largest slack of a needed cell
-  # is walked once. A cell whose worst path is no endpoint's worst gets a
-  # path search of its own.
+  # worst hold path through each cell
+  # The worst path of every endpoint up to the largest slack of a cell is
+  # walked once. A cell whose worst path is no endpoint's worst gets a path
+  # search of its own.
   set fields_of [dict create]
   set path_slack [dict create]
   foreach path_end [find_timing_paths -path_delay min -slack_max [expr { $limit + 0.01 }] \
@@ -250,8 +250,8 @@ run_check hold_cause {
   }
   set searched 0
   dict for {name record} $records {
-    lassign $record - - - - slack - needed
-    if { !$needed || ([dict exists $path_slack $name] && [dict get $path_slack $name] <= $slack + 0.01) } {
+    lassign $record - - - - slack margin
+    if { $margin == "" || ([dict exists $path_slack $name] && [dict get $path_slack $name] <= $slack + 0.01) } {
       continue
     }
     set path_end [find_timing_paths -path_delay min -through [dict get $output_pin $name]]

@@ -17,10 +17,12 @@ CAUSE_NAMES = {
     "macro": "macro pins",
     "functional": "functional paths",
     "none": "needed by no mode and corner",
+    "untimed": "no timed hold path",
 }
 CELL_FIELDS = ("kind", "master", "area", "delay", "slack", "margin", "needed",
                "start", "start_tree", "end", "end_tree", "end_kind")
 HEADERS = ("mode", "corner", "database", "wires", "hold_margin", "standard_area", "searched")
+UNNEEDED = ("cross", "chain", "macro", "functional", "untimed")
 LIMIT_PCT = 8.0
 LARGEST = 5
 
@@ -60,8 +62,8 @@ def read_table(path):
                 if cell["needed"] not in ("0", "1"):
                     raise Failure(f"{where}: needed is 0 or 1: {line}")
                 cell["needed"] = cell["needed"] == "1"
-                if cell["needed"] and cell["end"] == "-":
-                    raise Failure(f"{where}: a needed cell without a path: {line}")
+                if cell["margin"] != "-" and cell["end"] == "-":
+                    raise Failure(f"{where}: a timed cell without a path: {line}")
                 for field in ("delay", "slack", "margin"):
                     if cell[field] != "-":
                         cell[field] = number(cell[field], where)
@@ -171,16 +173,29 @@ def main():
               for cause in CAUSES}
     endpoints = {cause: {} for cause in CAUSES}
     cause_of = {}
+    # A cell that no session needs is placed by its path in the session
+    # where it comes closest to being needed.
+    unneeded = {cause: {"cells": 0, "area": 0.0, "buffer": 0, "delay": 0} for cause in UNNEEDED}
     for name, cell in first["cells"].items():
         needing = []
+        timed = []
         func_needed = False
         for (mode, corner), table in tables.items():
-            entry = table["cells"][name]
+            entry = dict(table["cells"][name], mode=mode, corner=corner)
+            if entry["margin"] != "-":
+                timed.append(entry)
             if entry["needed"]:
-                needing.append(dict(entry, mode=mode, corner=corner))
+                needing.append(entry)
                 func_needed |= mode == "func"
         cause, path = classify(needing, func_needed)
         cause_of[name] = cause
+        if cause == "none":
+            closest = min(timed, key=lambda entry: entry["margin"]) if timed else None
+            path_cause = classify([closest], closest["mode"] == "func")[0] if closest else "untimed"
+            group = unneeded[path_cause]
+            group["cells"] += 1
+            group["area"] += cell["area"]
+            group[cell["kind"]] += 1
         total = totals[cause]
         total["cells"] += 1
         total["area"] += cell["area"]
@@ -254,6 +269,18 @@ def main():
     verdict = "within" if passed else "over"
     lines += paragraph(f"The hold cells take {hold_pct:.2f}% of the standard-cell area, {verdict} the "
                        f"{LIMIT_PCT:.0f}% budget.")
+    lines += paragraph(
+        "The cells that no session needs are placed below by their worst path in the session where "
+        "they come closest to being needed, with the same rules.")
+    rows = []
+    for cause in UNNEEDED:
+        group = unneeded[cause]
+        if cause == "untimed" and not group["cells"]:
+            continue
+        rows.append([CAUSE_NAMES[cause], group["buffer"], group["delay"], f"{group['area']:.2f}",
+                     f"{100.0 * group['area'] / standard_area:.2f}%"])
+    lines += grid(["path of a cell no session needs", "buffers", "delay cells", "area um2", "share"], rows)
+    lines.append("")
     lines += ["Modes and corners", "=================", ""]
     lines += paragraph(
         "The table gives the cells that each session needs, by their cause above. Most of them "
