@@ -241,8 +241,8 @@ def main():
         f"A cell is needed in a mode and corner when the worst hold path through its output, less "
         f"the cell's own delay on that path (its output arrival minus its input arrival for the same "
         f"transition), would keep less than the {margin:g} ps margin that the flow's hold repair "
-        f"gives (HOLD_SLACK_MARGIN). The cells that no session would see below zero without them "
-        f"only keep that margin, and the last column of the first table counts them.")
+        f"gives (HOLD_SLACK_MARGIN). A needed cell without which no session would go below zero "
+        f"only keeps that margin, and the first table's last column counts such cells.")
     lines += paragraph(
         "Func mode holds scan_en low, so the hold checks of the SI pins and of the lockup latches, "
         "which only feed SI pins, are set false in its sessions. OpenSTA would time them there "
