@@ -44,6 +44,24 @@ proc endpoint_kind { pin } {
   return D
 }
 
+# Hold cells on a path, with their delays on it added up in total
+proc hold_cells_on { path_end output_of total_name } {
+  upvar $total_name total
+  set total 0.0
+  set names {}
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set arrival [get_property $point arrival]
+    set pin [get_full_name [get_property $point pin]]
+    if { [dict exists $output_of $pin] } {
+      lappend names [dict get $output_of $pin]
+      set total [expr { $total + $arrival - $previous }]
+    }
+    set previous $arrival
+  }
+  return $names
+}
+
 proc path_fields { path_end } {
   set start [get_property $path_end startpoint]
   set end [get_property $path_end endpoint]
@@ -175,8 +193,8 @@ run_check hold_cause {
 
   # own delay and worst slack of each cell
   # A cell is needed when the worst hold path through it, less the cell's
-  # own delay on that transition, would fall below the margin that the
-  # flow's hold repair keeps.
+  # own delay on that transition, would keep less than the margin that the
+  # flow's hold repair gives.
   set hold_margin [flow_setting HOLD_SLACK_MARGIN]
   set records [dict create]
   set output_of [dict create]
@@ -226,22 +244,18 @@ run_check hold_cause {
   # worst hold path through each cell
   # The worst path of every endpoint up to the largest slack of a cell is
   # walked once. A cell whose worst path is no endpoint's worst gets a path
-  # search of its own.
+  # search of its own. The path margin is what that path would keep without
+  # any of its hold cells.
   set fields_of [dict create]
   set path_slack [dict create]
   foreach path_end [find_timing_paths -path_delay min -slack_max [expr { $limit + 0.01 }] \
                       -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set slack [get_property $path_end slack]
     set fields {}
-    foreach point [get_property $path_end points] {
-      set pin [get_full_name [get_property $point pin]]
-      if { ![dict exists $output_of $pin] } {
-        continue
-      }
-      set name [dict get $output_of $pin]
+    foreach name [hold_cells_on $path_end $output_of total_delay] {
       if { ![dict exists $path_slack $name] || $slack < [dict get $path_slack $name] } {
         if { $fields == {} } {
-          set fields [path_fields $path_end]
+          set fields [concat [format %.2f [expr { $slack - $total_delay }]] [path_fields $path_end]]
         }
         dict set path_slack $name $slack
         dict set fields_of $name $fields
@@ -258,7 +272,9 @@ run_check hold_cause {
     if { $path_end == "" } {
       error "no hold path through [get_full_name [dict get $output_pin $name]], whose slack is $slack ps"
     }
-    dict set fields_of $name [path_fields $path_end]
+    hold_cells_on $path_end $output_of total_delay
+    dict set fields_of $name [concat [format %.2f [expr { [get_property $path_end slack] - $total_delay }]] \
+      [path_fields $path_end]]
     incr searched
   }
 
@@ -272,12 +288,12 @@ run_check hold_cause {
   puts $stream "hold_margin $hold_margin"
   puts $stream [format "standard_area %.3f" $standard_area]
   puts $stream "searched $searched"
-  puts $stream "# cell kind master area_um2 delay_ps slack_ps margin_ps needed start start_tree end end_tree end_kind"
+  puts $stream "# cell kind master area_um2 delay_ps slack_ps margin_ps needed path_margin_ps start start_tree end end_tree end_kind"
   set needed_count 0
   set needed_area 0.0
   dict for {name record} $records {
     lassign $record kind master area delay slack margin needed
-    set fields {- - - - -}
+    set fields {- - - - - -}
     if { [dict exists $fields_of $name] } {
       set fields [dict get $fields_of $name]
     }

@@ -19,7 +19,7 @@ CAUSE_NAMES = {
     "none": "needed by no mode and corner",
     "untimed": "no timed hold path",
 }
-CELL_FIELDS = ("kind", "master", "area", "delay", "slack", "margin", "needed",
+CELL_FIELDS = ("kind", "master", "area", "delay", "slack", "margin", "needed", "path_margin",
                "start", "start_tree", "end", "end_tree", "end_kind")
 HEADERS = ("mode", "corner", "database", "wires", "hold_margin", "standard_area", "searched")
 UNNEEDED = ("cross", "chain", "macro", "functional", "untimed")
@@ -62,9 +62,9 @@ def read_table(path):
                 if cell["needed"] not in ("0", "1"):
                     raise Failure(f"{where}: needed is 0 or 1: {line}")
                 cell["needed"] = cell["needed"] == "1"
-                if cell["margin"] != "-" and cell["end"] == "-":
+                if cell["margin"] != "-" and (cell["end"] == "-" or cell["path_margin"] == "-"):
                     raise Failure(f"{where}: a timed cell without a path: {line}")
-                for field in ("delay", "slack", "margin"):
+                for field in ("delay", "slack", "margin", "path_margin"):
                     if cell[field] != "-":
                         cell[field] = number(cell[field], where)
                 if name in table["cells"]:
@@ -175,7 +175,8 @@ def main():
     cause_of = {}
     # A cell that no session needs is placed by its path in the session
     # where it comes closest to being needed.
-    unneeded = {cause: {"cells": 0, "area": 0.0, "buffer": 0, "delay": 0} for cause in UNNEEDED}
+    unneeded = {cause: {"cells": 0, "area": 0.0, "buffer": 0, "delay": 0, "together": 0, "together_area": 0.0}
+                for cause in UNNEEDED}
     for name, cell in first["cells"].items():
         needing = []
         timed = []
@@ -196,6 +197,9 @@ def main():
             group["cells"] += 1
             group["area"] += cell["area"]
             group[cell["kind"]] += 1
+            if any(entry["path_margin"] < first["hold_margin"] for entry in timed):
+                group["together"] += 1
+                group["together_area"] += cell["area"]
         total = totals[cause]
         total["cells"] += 1
         total["area"] += cell["area"]
@@ -271,15 +275,20 @@ def main():
                        f"{LIMIT_PCT:.0f}% budget.")
     lines += paragraph(
         "The cells that no session needs are placed below by their worst path in the session where "
-        "they come closest to being needed, with the same rules.")
+        "they come closest to being needed, with the same rules. When such a cell shares a path "
+        "with other hold cells and the path would keep less than the margin without all of them, "
+        "the path needs them together but none of them alone. The last two columns count those "
+        "cells and their area.")
     rows = []
     for cause in UNNEEDED:
         group = unneeded[cause]
         if cause == "untimed" and not group["cells"]:
             continue
         rows.append([CAUSE_NAMES[cause], group["buffer"], group["delay"], f"{group['area']:.2f}",
-                     f"{100.0 * group['area'] / standard_area:.2f}%"])
-    lines += grid(["path of a cell no session needs", "buffers", "delay cells", "area um2", "share"], rows)
+                     f"{100.0 * group['area'] / standard_area:.2f}%", group["together"],
+                     f"{group['together_area']:.2f}"])
+    lines += grid(["path of a cell no session needs", "buffers", "delay cells", "area um2", "share",
+                   "together", "together um2"], rows)
     lines.append("")
     lines += ["Modes and corners", "=================", ""]
     lines += paragraph(
@@ -321,9 +330,11 @@ def main():
 
     lines += ["Limits", "======", ""]
     lines += paragraph(
-        "Each cell is judged with every other cell in place. Two cells in series that share one "
-        "miss are then both needed, although a smaller cell might have done for both. The own delay "
-        "leaves out the change in the driving cell's delay when the cell's load passes to it.")
+        "Each cell is judged with every other cell in place. Two cells on one path are then both "
+        "needed when neither covers the path's need alone, and neither is needed when either does. "
+        "The second table counts the latter. The own delay leaves out the change in the driving "
+        "cell's delay when the cell's load passes to it, and each cell is judged on the worst path "
+        "through it only.")
     lines += paragraph(
         "The routed ECO's cells (``niu_eco_route_hold_<n>``) are not counted, as in the hold area "
         "check, since make final does not run that stage.")
@@ -344,6 +355,9 @@ def main():
         print(f"FIGURE hold_{cause}_area_um2 {total['area']:.2f}")
         print(f"FIGURE hold_{cause}_pct {100.0 * total['area'] / standard_area:.2f}")
         print(f"FIGURE hold_{cause}_margin_only_cells {total['margin_cells']}")
+    for cause in UNNEEDED:
+        print(f"FIGURE hold_none_{cause}_cells {unneeded[cause]['cells']}")
+        print(f"FIGURE hold_none_{cause}_together_cells {unneeded[cause]['together']}")
     print(f"FIGURE standard_cell_area_um2 {standard_area:.1f}")
     print(f"FIGURE hold_area_um2 {hold_area:.2f}")
     print(f"FIGURE hold_pct {hold_pct:.2f}")
