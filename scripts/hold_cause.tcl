@@ -302,7 +302,7 @@ run_check hold_cause {
     } else {
       lassign [list [format %.2f $delay] [format %.2f $slack]] delay slack
     }
-    puts $stream [join [concat [list cell $name $kind $master [format %.4f $area] $delay $slack $margin $needed] $fields]]
+    puts $stream [join [concat [list cell $name $kind $master [format %.6f $area] $delay $slack $margin $needed] $fields]]
     if { $needed } {
       incr needed_count
       set needed_area [expr { $needed_area + $area }]
