@@ -44,10 +44,18 @@ run_check worst_paths {
     set rows {}
     foreach path_end $paths {
       set points [get_property $path_end points]
-      set levels [expr { [get_property [get_property [lindex $points 0] pin] is_port] ? 0 : -1 }]
-      foreach point [lrange $points 1 end] {
+      set launch ""
+      set first [get_property [lindex $points 0] pin]
+      if { ![get_property $first is_port] } {
+        set launch [get_full_name [get_cells -of_objects $first]]
+      }
+      set levels 0
+      foreach point $points {
         set pin [get_property $point pin]
-        if { ![get_property $pin is_port] && [get_property $pin direction] == "output" } {
+        if { [get_property $pin is_port] || [get_property $pin direction] != "output" } {
+          continue
+        }
+        if { [get_full_name [get_cells -of_objects $pin]] != $launch } {
           incr levels
         }
       }
