@@ -22,8 +22,11 @@ read_sdc $::env(NIU_SDC_SHIFT)
 set margin [expr { [info exists ::env(NIU_ECO_VT_HOLD_MARGIN)] ? $::env(NIU_ECO_VT_HOLD_MARGIN) : 2 }]
 set registers [dict create]
 foreach corner $::env(CORNERS) {
+  # Every launching register of an endpoint counts, not only its worst: r10
+  # made request_entry[1518] slower, and request_entry[418] then missed into
+  # the same pin by 1.7 ps.
   foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
-                  -group_path_count 1000 -endpoint_path_count 1] {
+                  -group_path_count 5000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
     set start [get_property $path startpoint]
     set line [format "%s %s %.2f %s" $corner [get_full_name $start] [get_property $path slack] \
       [get_full_name [get_property $path endpoint]]]
