@@ -52,11 +52,18 @@ run_check shift_cells_func {
     set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
     set row [list $name]
     foreach {delay worst_var} {max worst_setup min worst_hold} {
-      set path [find_timing_paths -through $output -path_delay $delay -group_path_count 1]
-      if { $path == "" } {
+      # one path for each path group, of which the worst counts
+      set paths [find_timing_paths -through $output -path_delay $delay -group_path_count 1]
+      if { $paths == {} } {
         lappend row - -
         incr untimed
         continue
+      }
+      set path [lindex $paths 0]
+      foreach candidate $paths {
+        if { [get_property $candidate slack] < [get_property $path slack] } {
+          set path $candidate
+        }
       }
       set slack [get_property $path slack]
       lappend row [format %.1f $slack] [get_full_name [get_property $path endpoint]]
