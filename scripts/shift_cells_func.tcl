@@ -21,13 +21,17 @@ run_check shift_cells_func {
   }
 
   set block [read_database [required_env CHECK_DB]]
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
   set spef [required_env CHECK_SPEF]
   if { ![file isfile $spef] } {
     error "no SPEF $spef"
   }
   read_spef $spef
+
+  # The SDC comes after the wires, since its port budgets count from the
+  # mean clock arrival of the built trees.
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
 
   # delay cells of the shift-mode ECO
   set cells {}

@@ -22,14 +22,17 @@ run_check worst_paths {
   }
 
   read_database [required_env CHECK_DB]
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
   set spef [required_env CHECK_SPEF]
   if { ![file isfile $spef] } {
     error "no SPEF $spef"
   }
   read_spef $spef
+
+  # The SDC comes after the wires, since its port budgets count from the
+  # mean clock arrival of the built trees.
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
 
   # Logic levels count the cell outputs on the data path, the launching
   # register's own output left out.
