@@ -157,7 +157,24 @@ foreach name [split [string trim [read $stream]] \n] {
   lappend shift_launchers $inst
 }
 close $stream
-niu_vt_note "NIU eco vt: [llength $shift_launchers] launching registers of shift-mode hold misses"
+# the shift-mode steps first, each taken back if func setup objects
+set shift_steps 0
+set shift_undone 0
+foreach inst $shift_launchers {
+  set target [niu_vt_step $inst $slower]
+  if { $target == "" } {
+    continue
+  }
+  set was [[$inst getMaster] getName]
+  replace_cell [$inst getName] $target
+  if { [niu_vt_worst slow max] < $setup_margin } {
+    replace_cell [$inst getName] $was
+    incr shift_undone
+  } else {
+    incr shift_steps
+  }
+}
+niu_vt_note "NIU eco vt: $shift_steps steps slower on launching registers of shift-mode hold misses, $shift_undone taken back for setup"
 
 # hold
 set hold_swaps 0
@@ -170,11 +187,6 @@ for { set round 0 } { $round < 10 } { incr round } {
     set paths [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
                  -group_path_count 1000 -endpoint_path_count 1]
     foreach inst [concat [niu_vt_candidates $paths] [niu_vt_launchers $paths]] {
-      dict set candidates [$inst getName] $inst
-    }
-  }
-  if { $round == 0 } {
-    foreach inst $shift_launchers {
       dict set candidates [$inst getName] $inst
     }
   }
