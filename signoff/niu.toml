@@ -94,3 +94,20 @@ from = [
   "u_engine.u_config.cfg_rdata",
 ]
 reason = "descriptor FIFO words read only behind their synchronized write pointer, tag status read only once the synchronized commit pointer shows the tag committed, ring fields and read data held until their toggle is synchronized"
+
+# hand-off views, compared with the ones that make views has just built
+[[rebuilt]]
+committed = "views/niu.lef"
+built = "build/views/niu.lef"
+
+[[rebuilt]]
+committed = "views/niu_*.lib"
+built = "build/views/niu_*.lib"
+
+[[rebuilt]]
+committed = "views/niu_func.sdc"
+built = "build/views/niu_func.sdc"
+
+[[rebuilt]]
+committed = "views/niu_shift.sdc"
+built = "build/views/niu_shift.sdc"
