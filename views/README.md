@@ -1,8 +1,9 @@
 # NIU hand-off views
 
-These are the NIU's hand-off views, made by
-`make views` from the final database of `make signoff` at 7256489
-(runs/r10-closing.rst). `signoff/niu.toml` names each of them in a
+These are the NIU's hand-off views, made by `make views` from the final
+database of r10, `make signoff` at 7256489 (runs/r10-closure.rst). That
+database is not signed off: sign-off left slew open, and the own clock check
+one macro clock lead. `signoff/niu.toml` names each of them in a
 `[[rebuilt]]` entry, so that every sign-off run compares it with the view that
 its own build has just made.
 
