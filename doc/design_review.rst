@@ -132,8 +132,13 @@ First review
        whose rails are fed only along the rows, is 19 to 20 mV down. On
        r08's database ``make ir-probe`` took the macro's own drop from 23
        to 16 mV with M5 at 2.16 um over each macro, and the band's to 55%
-       with bands of 5.4 um (runs/r09-routed-eco.rst). Both are in the grid
-       since 1b718df, not yet built through to sign-off. Open
+       with bands of 5.4 um (runs/r09-routed-eco.rst). Those probe figures
+       are high, since the probe then counted the logic's power twice
+       (OpenSTA's own power came on top of the table's whenever Liberty was
+       loaded); the probe now reads no Liberty and matches sign-off. r10
+       built the grid of 1b718df through: 2.55% on VDD (17.8 mV, at an
+       injection macro) and 2.05% on VSS (14.4 mV), at 92.9 mW on the same
+       bump sites and workload (runs/r10-closure.rst). Closed
    * - DR-12
      - A 60 ps macro clock lead plus the registers' spread gave 85 to 144 ps of
        skew against 80 ps.
@@ -157,7 +162,13 @@ First review
        macro clock pins counted as sinks of their tree (df1f2fa, r09's
        database), fclk's skew is 90.1 ps at SS against 80 ps, 61.0 ps over
        its registers alone, since the first injection read clock arrives
-       29.1 ps before the earliest fclk register; 61.6 ps at FF. Open
+       29.1 ps before the earliest fclk register; 61.6 ps at FF. r10 gives
+       each macro clock pin a leaf buffer at its pin channel, fed from the
+       tree net whose latency meets its registers (``flow/eco_leaves.tcl``,
+       at global route). On r10's extracted wires the leads are 3.6 to
+       28.7 ps at SS, one ejection write clock over 25 ps, and every tree
+       is within 80 ps with its macro clock pins (fclk 73.3 ps, aclk
+       61.3 ps at SS) (runs/r10-closure.rst). Open by 3.7 ps on one pin
    * - DR-13
      - The injection write pointer moved by whole packets, so three Gray bits
        could change on one edge and fclk could read past the last flit.

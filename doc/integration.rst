@@ -6,7 +6,7 @@ The NIU is a strip between the tile's core cluster on its west side and the
 mesh router on its east side, and the same hardened block is placed in all 64
 tiles. This note gives what the tile and chip integration need beyond the
 port behaviour in "NIU interfaces". Figures come from the r10 database
-(``make signoff`` at @R10_COMMIT@) unless a row names another run.
+(``make signoff`` at 7256489) unless a row names another run.
 
 Views
 =====
@@ -81,7 +81,22 @@ delay on r10's extracted wires (``make check-clocks``), mean and range over
 its registers, so that the tile can balance its own registers at the router
 and cluster ports. The timing models carry the same latencies.
 
-@R10_INSERTION_TABLE@
+===== ====== ====================== ====================== ======================
+mode  corner fclk ps                aclk ps                rclk ps
+===== ====== ====================== ====================== ======================
+func  SS     264.4 (219.9 to 293.2) 283.0 (244.3 to 305.6) 173.8 (168.6 to 178.1)
+func  TT     202.4 (171.3 to 226.3) 217.2 (188.0 to 236.2) 128.7 (125.3 to 132.0)
+func  FF     168.8 (144.4 to 190.5) 182.0 (156.5 to 200.9) 103.9 (101.4 to 106.7)
+shift SS     403.0 (358.5 to 431.7) 388.0 (349.2 to 410.5) 419.3 (414.1 to 423.6)
+shift TT     303.5 (272.4 to 327.5) 294.2 (265.0 to 313.1) 302.9 (299.6 to 306.2)
+shift FF     249.3 (224.9 to 271.0) 243.9 (218.4 to 262.8) 239.9 (237.4 to 242.7)
+===== ====== ====================== ====================== ======================
+
+In func each tree is timed from its own clock port and in shift from tclk,
+whose trunk delays the three trees so that their means lie within 31.3 ps at
+SS. Each tree's skew over its registers and macro clock pins is at most
+73.3 ps at SS (fclk), and each macro clock pin arrives up to 28.7 ps before
+the latest register that it exchanges data with (DR-12).
 
 Resets
 ======
@@ -116,7 +131,15 @@ ring controller keeps the ring framed and keeps one command outstanding, as
 Scan
 ====
 
-@R10_SCAN@
+The block has 16 scan chains of 19,014 flops, stitched by location after
+placement: chains 0 to 5 hold 1,189 flops and chains 6 to 15 hold 1,188.
+Chains 0 to 6 are on the aclk tree and 8 to 14 on the fclk tree. Chain 7
+changes from aclk to fclk after 579 flops and chain 15 from fclk to rclk
+after 1,064, each through a DLLx1 lockup latch (``scan_lockup_7``,
+``scan_lockup_15``), which adds no cycle. SDFH has only QN, so every flop
+inverts: a bit at ``scan_in[i]`` leaves ``scan_out[i]`` after as many tclk
+edges as the chain has flops, inverted when that number is odd (chains 0 to
+5). Every ``scan_out`` port is driven by a buffer.
 
 In shift, test_mode and scan_en are 1 and tclk (100 MHz) drives all three
 trees. The resets come straight from their pins and must be held released,
@@ -136,9 +159,31 @@ so the block's 3% drop limit covers the path from bump to cell and the
 chip's package and bump drop come on top. The bump map must be checked
 against these sites.
 
-@R10_POWER@
+The block draws 92.89 mW at TT on the bench's workload, as the recorded
+sign-off run measured it:
+
+===================== =====
+group                 mW
+===================== =====
+eight macros          70.55
+clock tree            8.89
+registers             9.05
+logic, hold buffers   4.40
+===================== =====
+
+Each macro counts its Liberty power (about 5.8 mW here) and 3 mW more. The
+workload is full-rate write traffic in both directions (NIU specification,
+Power), and no other workload has been measured. The static drop at these
+sites is 2.55% on VDD (17.8 mV, at an injection macro) and 2.05% on VSS
+(14.4 mV), against 3%.
 
 Area and outline
 ================
 
-@R10_AREA@
+The die is 228.96 x 118.824 um (27,206 um2) and the core 224.64 x
+114.48 um. The eight macros stand in two rows of four, the injection
+buffer's on the north edge and the ejection buffer's on the south edge,
+26.9% of the width in from the west edge.
+The final database holds 74,265 standard cells in 12,624 um2 (57.8% of the
+core with the macros) and 2,247 um2 of macros, and the synthesized netlist
+64,318 cells.

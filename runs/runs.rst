@@ -20,6 +20,10 @@ r08   clean checkout, ECO grt  +0.3 (grt)   0         +5.0     0         \-     
 r08   final, sign-off          +4.8         0         +0.5     0         0 (drt)  74974 12716
 r09   routed ECO (not used)    \-           \-        +2.1 sh  \-        742 drt  \-    \-
 r09   r08 final, sign-off      +4.8         0         +0.5     0         0        74974 12716
+r10   ECO grt, new grid        +0.6 (grt)   0         +5.0     0         \-       \-    \-
+r10a  final, sign-off          +5.6         0         -4.5 sh  0         0        74265 12624
+r10b  VT ECO on launchers      +5.6         0         -1.7 sh  0         0        74265 12624
+r10   VT ECO in rounds         @R10_ROW@
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
 The r06 final row is the recorded sign-off run on r06's route after the
@@ -43,3 +47,12 @@ estimated new wires before its detailed route, whose 742 violations kept the
 result out of the flow); its second is the recorded sign-off run on r08's
 rebuilt final database, with the figures of r08's final report and sign-off's
 drc check (runs/r09-routed-eco.rst).
+
+r10 rebuilt everything from an empty build folder with the grid of 1b718df,
+the macro clock leaves, the shift-mode margins by class of path and the
+output port buffers, judged at global route (its first row), and routed
+once. r10a is the first ``make signoff`` on that route, r10b and r10 the
+threshold-voltage ECO's two later steps on the same route, each with the
+stages after it and the sign-off run redone; their hold column is the worst
+of both modes at FF, "sh" marking shift (runs/r10-closure.rst).
+
