@@ -23,7 +23,7 @@ r09   r08 final, sign-off      +4.8         0         +0.5     0         0      
 r10   ECO grt, new grid        +0.6 (grt)   0         +5.0     0         \-       \-    \-
 r10a  final, sign-off          +5.6         0         -4.5 sh  0         0        74265 12624
 r10b  VT ECO on launchers      +5.6         0         -1.7 sh  0         0        74265 12624
-r10   VT ECO in rounds         @R10_ROW@
+r10   VT ECO in rounds         +5.6         0         +2.0 sh  0         0        74265 12624
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
 The r06 final row is the recorded sign-off run on r06's route after the
