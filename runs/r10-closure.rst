@@ -1,5 +1,5 @@
 r10: closure run on the new grid, with the macro clock leaves and per-class shift margins
-=====================================================================================
+=========================================================================================
 
 r09 was SIGNOFF OPEN with four classes open: static IR drop, hold in shift at
 SS, slew, and the macro clock leads of the own clock check. r10 put every fix
@@ -176,7 +176,10 @@ own on the same extraction (``flow/eco_vt_shift.tcl``). In r10b that
 session listed 33 registers under 2 ps: func hold at FF went to +2.2 ps, but
 shift hold at FF stayed at -1.7 ps, since ``request_entry[418]`` missed into
 the same D pin once ``request_entry[1518]`` was slower, and the timer gives
-one path an endpoint, with ``-endpoint_path_count`` too. For r10 the shift
+one path an endpoint. Asking for several paths an endpoint
+(``-endpoint_path_count 50``, at 51f8a80) listed 37 registers and left the
+same miss in the final stage's report, so that run was stopped there. For
+r10 the shift
 session takes its own steps in rounds until no launcher is under the margin
 (33, 6 and 2 steps), and lists them for ``flow/eco_vt.tcl``, which takes
 each unless func setup at SS drops under its margin (none was taken back):
