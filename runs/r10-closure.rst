@@ -226,6 +226,16 @@ shift_cells_func: no niu_eco_shift_hold cells in the database``), and
 ``scripts/ir_map.py`` fails on a voltage table without the probe's header
 and on a floorplan report without a die line.
 
+The release run
+---------------
+
+With the views of r10 committed and named in ``[[rebuilt]]`` entries
+(622fc05), ``signoff run signoff/niu.toml --release`` ran on r10's build
+(``runs/r10-release.txt``): SIGNOFF FAIL, 28 passed, electrical failed. The
+rebuilt check passed on all six views, which it compared with the build that
+made them, and the record check passed on all 21 figures of
+``runs/signoff.csv``.
+
 The grid probe
 --------------
 

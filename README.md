@@ -8,12 +8,14 @@ fabric, aclk up to 1 GHz from the cluster, rclk 100 MHz for the register ring)
 plus a scan clock, and holds eight two-clock 128 x 64 register-file macros. It
 is hardened once in ASAP7 and placed 64 times.
 
-![routed layout](runs/r08-routed.png)
+![routed layout](runs/r10-routed.png)
 
-The picture is r08's final database (made by flow/final_image.tcl, reduced
+The picture is r10's final database (made by flow/final_image.tcl, reduced
 with ImageMagick): routed, filled, adapter west of the macro rows, engine
 east of them, injection macros on the north edge and ejection macros on the
-south edge. The placement picture is [runs/r06-place.png](runs/r06-place.png).
+south edge. Sign-off's static drop map of the same database is
+[runs/r10-ir-drop.png](runs/r10-ir-drop.png) (scripts/ir_map.py, VDD above
+VSS, blue at no drop to red at 3%).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst) (ports, packets, registers, ordering and
@@ -21,60 +23,75 @@ resets); the review of the plan is [doc/design_review.rst](doc/design_review.rst
 and the runs are in [runs/](runs/runs.rst).
 
 **Status: not signed off.** The RTL passes its bench, coverage and mutants,
-and is frozen. The recorded sign-off run is r09 (runs/r09-routed-eco.rst):
-`make signoff` at 125edd8 on the final database that r08 built from a clean
-checkout (runs/r08-clean-checkout.rst), with the threshold-voltage ECO's
-extraction in a session of its own. Its verdict is SIGNOFF OPEN: 25 checks
-pass, drc, lvs and routing among them, and every miss is on the pending list.
-Setup and hold pass in func at every corner, and setup in shift. Open: hold
-in shift at SS (-9.4 ps on 3 endpoints, ring_in_valid to its register's D
-pin), slew on 3 pins and one scan_out port without a buffer, and IR drop
-(3.58% on VDD, 3.18% on VSS against 3%). The own clock check fails at SS on six
-macro clock pins up to 62.8 ps ahead of their registers, and on fclk's skew
-over its registers and macro clock pins (90.1 ps against 80 ps). The committed grid
-(1b718df) has M5 stripes over the macros and narrower pin bands for the IR
-miss, judged by `make ir-probe` on r08's database but not yet built through
-to sign-off, so the recorded database has the older grid. `signoff/pending`
-and `tb/pending` (none open) list every open item with its figure.
+and is frozen. The recorded sign-off run is r10 (runs/r10-closure.rst),
+`make signoff NUM_CORES=8` at 7256489. Its verdict is SIGNOFF OPEN: 26 checks
+pass, slack, ir, drc, lvs and routing among them, and the one open check,
+electrical, is on the pending list. Closed since r09: static IR drop (2.55%
+on VDD and 2.05% on VSS, on the grid of 1b718df), hold in shift (now positive
+at SS, TT and FF, as in func), the output port buffers, and all macro clock
+leads but one (28.7 ps against 25 ps, from 62.8 ps). Open: slew on 36 to 42
+pins at each corner (to 344 ps against 320 ps, and 517 ps on one SI pin at
+SS), on one u_axi_mgr net of 97 loads and behind one hold buffer on a long SI
+wire, both of which need new wires. The own clock check fails on that one
+macro clock pin, so `make signoff` exits with an error. `signoff/pending`
+lists every open item with its figure; the testbench has none open. The
+hand-off views of r10 are in [views/](views/README.md), the hold cells by
+cause in [doc/hold_report.rst](doc/hold_report.rst) and the notes for the top
+in [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-Sign-off figures come from the recorded `signoff run` of r09 (`make signoff`
-at 125edd8 on r08's final database, built from a clean checkout at 46147bf
-with f4fa821's VT ECO); flow figures from the flow's final report
-on extracted wires; own-check figures from `make checks` on the same final
-database.
+Sign-off figures come from the recorded `signoff run` of r10 (`make signoff
+NUM_CORES=8` at 7256489); flow figures from the flow's final report on
+extracted wires; own-check figures from `make checks` in the same `make
+signoff`. A row that names another run gives that run's figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, func, SS | 0 ps | +4.4 ps (sign-off), +4.8 ps (flow, extracted); shift +4,470 ps | r09, 125edd8 |
-| hold, func | 0 ps | +14.2, +6.9 and +0.5 ps at SS, TT and FF (sign-off) | r09 |
-| hold, shift | 0 ps | -9.4 ps at SS on 3 of 40,455 endpoints, ring_in_valid to u_ring_node/cfg_req (sign-off); +3.3 at TT, +0.5 at FF | r09 |
+| setup, func, SS | 0 ps | +5.6 ps; TT +149.6, FF +225.4; shift +4,546 ps | r10 |
+| hold, func | 0 ps | +11.4, +7.6 and +2.2 ps at SS, TT and FF | r10 |
+| hold, shift | 0 ps | +3.7, +4.9 and +2.0 ps at SS, TT and FF | r10 |
 | placed setup, func, SS | within 5% of the period | +17.6 ps, ideal clocks | r06, r08 |
-| link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000 | bench test=workload, f0e4ec6 |
-| AXI throughput each way, both ports | 1000 beats / 1000 aclk | 1000 and 1000 | bench test=workload, f0e4ec6 |
-| request latency | 9,622 ps | 8,586 ps | bench test=latency, f0e4ec6 |
-| response latency | 10,685 ps | 6,850 ps | bench test=latency, f0e4ec6 |
-| hold buffers | 8% of cell area | 6.37% (chain 3.79, macro 0.33, functional 2.25) | make checks, r09 (as r08) |
-| clock skew over registers, SS | 80 ps per domain | fclk 61.0, aclk 72.3, rclk 11.9 ps | make checks, r09 (as r08) |
-| clock skew with macro clock pins | 80 ps per domain | SS: fclk 90.1 ps (over), aclk 72.3, rclk 11.9; FF: fclk 61.6, aclk 61.8, rclk 6.8; func and shift alike | make check-clocks, r09, df1f2fa |
-| insertion, SS | 350 ps on fclk, aclk | 286.8 and 315.2 ps | make checks, r09 (as r08) |
-| shift insertion spread, SS | 100 ps | 20.3 ps (22.9 at FF) | make checks, r09 (as r08) |
-| macro clock lead (DR-12) | 25 ps ahead at most | up to 62.8 ps: six pins over at SS; FF passes (23.8 ps) | make checks, r09 (as r08) |
-| SLVT share | 28% of cells | 14.63% | make checks, r09 (as r08) |
-| power, TT, test=workload | none; bumps sized for about 50 mW | 93.07 mW: macros 70.55, clock tree 9.03, registers 9.04, logic and hold buffers 4.45 | sign-off power, r09; scripts/power_groups.py |
-| static IR drop | 3% per rail | 3.58% VDD, 3.18% VSS, fed at the bump sites, with the grid before 1b718df | sign-off ir, r09 |
-| slew | Liberty and SDC limits | 3 pins over at SS, to 393.9 ps against 320 (hold buffers on one u_axi_mgr net) | sign-off electrical, r09 |
-| layout rules (DRC) | no class beyond a stock block's | passes: markers only in the 18 rules that stock blocks break, in the 56 of 276 windows that the deck ran on | sign-off drc, r09 |
-| GDS against the database | every wire, via and pin | 0 missing, 0 shorts, 0 of 76,485 nets open | sign-off lvs, r09 |
-| detailed route | 0 violations | 0 | r08 |
-| global route overflow | 0 | 0, after the ECO too | r08 |
-| cells | 96,000 locked ceiling; planned 48,000, corrected to 65,000 | 64,326 after synthesis; 74,974 standard cells in the final database | r08 |
-| starting utilization, outline | 53%, 2:1 | 52.5%, 224.64 x 114.48 um; 58.18% at the end | r08 |
-| placed density beside the macro rows (DR-10) | | 48.8% west, 48.3% east | r08 |
-| scan | 16 chains | 16 chains of 1,188 to 1,189 flops, 2 lockup latches; all 16 shift through in simulation of the final netlist | make checks, r09 (as r08) |
-| coverage | 90% lines and branches | 99.5% and 99.3% | signoff coverage, 917e0d9 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, 917e0d9 |
+| link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000 | bench test=workload, r10 |
+| AXI throughput each way, both ports | 1000 beats / 1000 aclk | 1000 and 1000 | bench test=workload, r10 |
+| request latency | 9,622 ps | 8,586 ps | bench test=latency, r10 |
+| response latency | 10,685 ps | 6,850 ps | bench test=latency, r10 |
+| hold buffers | 8% of cell area | 5.84% (7,459 cells, 737.1 um2); by the paths that each serves: cross-domain scan 0.45%, chains within one tree 3.48%, macro pins 0.15%, functional 0.47%, needed by no mode and corner alone 1.29% (doc/hold_report.rst) | make checks, r10 |
+| clock skew over registers, SS | 80 ps per domain | fclk 73.3, aclk 61.3, rclk 9.5 ps | make checks, r10 |
+| clock skew with macro clock pins | 80 ps per domain | SS: fclk 73.3, aclk 61.3, rclk 9.5 ps; FF: 46.1, 44.4, 5.3 ps; func and shift alike | make checks, r10 |
+| insertion, SS | 350 ps on fclk, aclk | at most 293.2 and 305.6 ps | make checks, r10 |
+| shift insertion spread, SS | 100 ps | 31.3 ps (9.5 at FF) | make checks, r10 |
+| macro clock lead (DR-12) | 25 ps ahead at most | 28.7 ps on one pin (u_eject_buffer slice 1 wclk), the rest at most 20.7 ps; TT 20.1, FF 15.8 | make checks, r10 |
+| func paths through the shift delay cells | positive slack | 633 cells; worst func setup through them +35.7, +194.0 and +270.8 ps and worst hold +49.8, +29.4 and +12.8 ps at SS, TT and FF; 12 on no func path | make checks, r10 |
+| SLVT share | 28% of cells | 14.71% of cells (10,924), 9.67% of cell area | make checks, r10 |
+| power, TT, test=workload | none; bumps sized for about 50 mW | 92.89 mW: macros 70.55, clock tree 8.89, registers 9.05, logic and hold buffers 4.40 | sign-off power, r10 |
+| static IR drop | 3% per rail | 2.55% VDD (17.8 mV), 2.05% VSS (14.4 mV), fed at the bump sites | sign-off ir, r10 |
+| slew | Liberty and SDC limits | 36 to 42 pins over at each corner, to 344 ps against 320 (one u_axi_mgr net of 97 loads on a BUFx10), and 517 ps at SS on one SI pin behind an HB4 hold buffer | sign-off electrical, r10 |
+| layout rules (DRC) | no class beyond a stock block's | passes | sign-off drc, r10 |
+| GDS against the database | every wire, via and pin | passes | sign-off lvs, r10 |
+| detailed route | 0 violations | 0 | r10 |
+| global route overflow | 0 | 0, after the ECO too | r10 |
+| cells | 96,000 locked ceiling; planned 48,000, corrected to 65,000 | 64,318 after synthesis; 74,265 standard cells in the final database | r10 |
+| starting utilization, outline | 53%, 2:1 | 52.5%, 224.64 x 114.48 um; 57.8% at the end | r10 |
+| die area (locked goal) | 27,206 um2 | 27,206 um2 | sign-off goals, r10 |
+| placed density beside the macro rows (DR-10) | | 48.8% west, 48.3% east | r10 |
+| scan | 16 chains | 16 chains of 1,188 to 1,189 flops, 2 lockup latches; all 16 shift through in simulation of the final netlist | make checks, r10 |
+| coverage | 90% lines and branches | 99.5% and 99.3% | signoff coverage, r10 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, r10 |
+
+## Release
+
+Release 1.0 has not been made. `signoff run signoff/niu.toml --release` allows
+nothing open, and r10 leaves slew open in sign-off and one macro clock lead in
+the own clock check. `signoff run --release` on r10's build, with the views and their
+`[[rebuilt]]` entries committed (622fc05), gave SIGNOFF FAIL: 28 checks pass,
+rebuilt (all six views equal the built ones) and record among them, and
+electrical fails (runs/r10-release.txt). The rebuilt check compared the views
+with the same build that made them; a rebuild from a clean checkout has not
+been compared. The hand-off set of r10 (views/, with the
+hold report by cause in doc/hold_report.rst and the integration notes in
+doc/integration.rst) is committed as it stands, so that the top can start
+from it; the views hold no GDS or netlist, which `make views` rebuilds.
 
 ## RTL freeze
 
@@ -110,9 +127,11 @@ KLayout, and for `make model` the Debian package `rumur`.
 |---|---|
 | `make place`, `make cts`, `make eco`, `make route`, `make final` | the flow into `build/flow` (`FLOW_BUILD=` to move it) |
 | `make ir-probe` | static drop of a grid variant (`IR_PROBE_PDN=`) on the final database, to judge a grid change before a run |
-| `make signoff` | the flow to GDS, then `signoff run signoff/niu.toml` and the own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make checks` | own checks: hold area by load, hold cells by the paths they serve (`doc/hold_report.rst`), clock trees, SLVT share, floorplan and scan targets, size, four-state simulation |
+| `make signoff` | the flow to GDS, the views, then `signoff run signoff/niu.toml` and the own checks |
+| `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC; the LEF, Liberty and SDC are committed in `views/` |
+| `make ir-map` | picture of sign-off's static drop map after `make signoff` |
+| `make worst-paths` | five worst setup and hold paths of each mode and corner on the final database |
+| `make checks` | own checks: hold area by load, hold cells by the paths they serve (`doc/hold_report.rst`), clock trees, func paths through the shift-mode delay cells, SLVT share, floorplan and scan targets, size, four-state simulation, scan shift |
 | `make hold-report` | hold cells by cause, from six sessions (func and shift at SS, TT and FF) on the final database and its SPEF, written to `doc/hold_report.rst`; `HOLD_REPORT_DB=` names another database |
 | `make model` | the Murphi protocol models (outside CI) |
 
@@ -133,9 +152,9 @@ The flow's stages and their hooks (`flow/`):
 | place | scan chains stitched by location after global placement, with lockup latches where a chain changes domain |
 | cts | clock roots at each mux, gates split per cluster, macro clock pins tapped after the tree, the tclk trunk's delay cells, the 1W2S clock rule, repair with the SDC read again, then shift-mode hold repair in a session of its own |
 | grt | slew and timing repair on global-route wires; detailed route only with no overflow and slack near the limits |
-| eco | on the global route's wires, before the one detailed route: delay cells on shift-mode hold pins, a buffer at each input port that meets logic, slew, hold and setup repair, then an incremental global route; macro clock leads are reported |
+| eco | on the global route's wires, before the one detailed route: shift-mode hold pins found with a margin for each class of path, macro clock leaf buffers moved to their pin channels and tapped from the tree net whose latency meets their registers (a session of its own), then delay cells on the shift-mode pins, a buffer at each input port that meets logic and each output port driven by logic, hold, slew and setup repair, and an incremental global route |
 | route | clock rule widths set legal, then ORFS's detailed route of the ECO's global route |
-| eco-vt | threshold-voltage swaps on the routed database, which need no new route: faster cells on setup misses at SS, slower ones on hold misses at TT and FF |
+| eco-vt | threshold-voltage swaps on the routed database, which need no new route: faster cells on setup misses at SS, slower ones on hold misses at TT and FF, launching registers included, and slower launching registers of shift-mode hold misses found in a session of its own |
 | eco-route | not part of `make final` yet: on the routed database with extracted wires, in shift mode, a buffer at each output port driven by no buffer, slew repair, delay cells on hold pins within 2 ps, then an incremental global and detailed route; on r08's route that route ended with 742 violations (r09) |
 | finish | fill, extraction, GDS, the shift-mode report and the layout picture |
 
