@@ -17,20 +17,29 @@ export NIU_ECO_SHIFT_PINS   = $(RESULTS_DIR)/5_1_eco_shift_pins.txt
 # first percentile, and scan chains and register paths 4.7 to 5.3 ps at the
 # first percentile. The slew margin (percent) covers one u_axi_mgr net that
 # went from 5 misses at global route to 54 on extracted wires (405 ps
-# against 320).
+# against 320). At 30 it stayed open on r10: that net (97 loads on a
+# BUFx10 within 17 x 8 um) read 205 ps at its farthest load on the global
+# route's wires at SS and 329 ps extracted, 1.6 times as much, so the margin
+# must be at least 1 - 1/1.6 = 37.5%.
 export NIU_ECO_HOLD_MARGIN  = 5
 export NIU_ECO_SHIFT_MARGINS = ring_node 40 macro 15 port_to_D 10 port_to_SI 5 \
   chain_SI 5 register_to_D 5
-export NIU_ECO_SLEW_MARGIN  = 30
+export NIU_ECO_SLEW_MARGIN  = 40
 export NIU_ECO_PORT_BUFFER  = BUFx2_ASAP7_75t_L
+# The slew limit (ps) is the Liberty's default_max_transition, which sign-off
+# checks; a delay cell whose wire misses it with the margin gets this buffer.
+export NIU_ECO_SLEW_LIMIT   = 320
+export NIU_ECO_SLEW_BUFFER  = BUFx4f_ASAP7_75t_L
 # A hold buffer closer than this (um) to its port serves as the port's buffer.
 export NIU_ECO_PORT_HOLD_DISTANCE = 20
 export NIU_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_L 14 HB2xp67_ASAP7_75t_L 20 \
   HB3xp67_ASAP7_75t_L 27 HB4xp67_ASAP7_75t_L 34
 # Macro clock leaves (eco_macro_leaves.tcl): rounds of tap choice on the
-# global route's wires, and how far (um) a tap net's pin may stand from the
-# buffer
+# global route's wires, then rounds of one size step slower for a pin that
+# still leads (five sizes lie below the tree's BUFx12f), and how far (um) a
+# tap net's pin may stand from the buffer
 export NIU_MACRO_LEAF_ROUNDS = 4
+export NIU_MACRO_LEAF_SIZE_STEPS = 5
 # The halos close the channels between the macros of a row, so the inject
 # read clocks' buffers of slices 0 and 1 land at the row's west end, where
 # no fclk net but the root has a pin within 30 um.

@@ -25,6 +25,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_leaves.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+# The func constraints hold scan_in at 0, and the resizer passes over a
+# constant net, so a scan_in port's wire to its chain's first flop got no
+# slew repair: on r10 scan_in[3]'s HB4 delay cell drove 69 um to
+# u_axi_sub/strobe_store[578]/SI, 499 ps at SS on the global route's wires
+# and 517 ps extracted, against 320. In shift mode the net switches. The
+# ports have no input delay in func, so no timing path appears.
+unset_case_analysis [get_ports scan_in*]
 set block [ord::get_db_block]
 # the routing layers of the global-route stage, for the incremental route
 source $::env(NIU_FLOW)/route_prepare.tcl
@@ -187,20 +194,71 @@ niu_eco_legalize $before
 # slew and capacitance
 # After r06's route, one high-fanout net in u_axi_mgr gave 52 pins up to
 # 405 ps of slew at the slow corner against 320 (5 misses at global route),
-# hence the margin.
-# The resizer may pass over the nets of dont_touch cells, so the delay cells
-# lose the flag while it runs.
+# hence the margin (NIU_ECO_SLEW_MARGIN in flow/config_eco.mk).
+# The HB delay cells count as buffers to the resizer, which then repairs
+# slew with them (r10's final database has an HB1 named load_slew; a trial
+# of fanout repair on r10's ECO database strung HB3 cells through 21 nets,
+# slow setup -609.8 ps) or swaps a delay cell that drives a long wire for a
+# BUFx2 (a trial on scan_in[3]'s HB4), which takes away the hold delay that
+# the cell was put there for, in shift mode where this session can't see
+# it. So a delay cell whose own wire misses the slew limit with the margin
+# gets a buffer after it at its own site, no delay cell is chosen during
+# the repair, and any that the repair resized gets its master back. A
+# dont_touch cell among a net's loads stops the resizer's buffering with
+# RSZ-3006, so the delay cells lose that flag meanwhile.
+set ::niu_eco_slew_buffers 0
+set ::niu_eco_delay_cells_restored 0
 proc niu_eco_repair_design { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr { $::env(NIU_ECO_SLEW_LIMIT) * (100.0 - $::env(NIU_ECO_SLEW_MARGIN)) / 100.0 }]
   set delay_cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match "*niu_eco_shift_hold_*" [$inst getName]] } {
+  foreach inst [$block getInsts] {
+    if { [string match "HB*" [[$inst getMaster] getName]] } {
+      lappend delay_cells [list $inst [[$inst getMaster] getName] [$inst isDoNotTouch]]
       $inst setDoNotTouch 0
-      lappend delay_cells $inst
     }
   }
+  foreach entry $delay_cells {
+    set inst [lindex $entry 0]
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        set output $iterm
+      }
+    }
+    if { $output == "" } {
+      continue
+    }
+    set net [$output getNet]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { $pin != "" } {
+        set worst [expr { max($worst, [get_property $pin slew_max]) }]
+      }
+    }
+    if { $worst > $limit } {
+      lassign [$inst getLocation] x y
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(NIU_ECO_SLEW_BUFFER) \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+        -buffer_name niu_eco_slew_buffer_$::niu_eco_slew_buffers \
+        -net_name niu_eco_slew_net_$::niu_eco_slew_buffers
+      puts [format "NIU eco: %s (%s) drives %.1f ps of slew, given a buffer" \
+        [$inst getName] [[$inst getMaster] getName] $worst]
+      incr ::niu_eco_slew_buffers
+    }
+  }
+  set_dont_use [get_lib_cells */HB*]
   repair_design -slew_margin $::env(NIU_ECO_SLEW_MARGIN) -cap_margin $::env(NIU_ECO_SLEW_MARGIN) -verbose
-  foreach inst $delay_cells {
-    $inst setDoNotTouch 1
+  unset_dont_use [get_lib_cells */HB*]
+  foreach entry $delay_cells {
+    lassign $entry inst master flag
+    if { [[$inst getMaster] getName] != $master } {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+      incr ::niu_eco_delay_cells_restored
+    }
+    $inst setDoNotTouch $flag
   }
 }
 
@@ -244,6 +302,7 @@ repair_timing -setup -verbose
 repair_timing -hold -hold_margin $margin -verbose
 niu_eco_repair_design
 niu_eco_legalize $before
+lappend report_lines "NIU eco: $::niu_eco_slew_buffers buffers after delay cells that missed the slew limit, $::niu_eco_delay_cells_restored delay cells given their masters back"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco_2.rpt
 estimate_parasitics -global_routing
 source $::env(NIU_FLOW)/supply_connect.tcl

@@ -8,7 +8,14 @@
 # whose arrival plus the wire to the buffer meets the target. Each round
 # routes the changed nets, measures every pin on the global route's wires and
 # picks again from the tree nets with an input pin within reach of the
-# buffer; every pin ends on the best net it has tried.
+# buffer; every pin ends on the best net it has tried. A pin that still
+# leads by more than the tolerance then has its buffer made one size smaller
+# (slower) along NIU_MACRO_CLOCK_BUFFERS a round, each step kept only if it
+# brings the pin nearer its target: on r10 the eject buffer's slice 1 write
+# clock had no later tap in reach and led by 25.8 ps on the global route's
+# wires, 28.7 ps extracted. A smaller cell keeps within the footprint of the
+# one it replaces, so nothing else moves. (Sizing within the tap rounds,
+# tried first, made the leaves of other pins drift to leads of up to 29.2 ps.)
 set block [ord::get_db_block]
 set lead $::env(NIU_MACRO_CLOCK_LEAD)
 set per_um $::env(NIU_MACRO_WIRE_PS_PER_UM)
@@ -193,15 +200,62 @@ foreach leaf $leaves {
 }
 niu_leaf_route
 
+# slower buffers for pins that still lead
+set sizes $::env(NIU_MACRO_CLOCK_BUFFERS)
+set sizing [lmap leaf $leaves { dict set leaf done 0 }]
+for { set step 1 } { $step <= $::env(NIU_MACRO_LEAF_SIZE_STEPS) } { incr step } {
+  global_route -start_incremental
+  set stepped {}
+  set sizing [lmap leaf $sizing {
+    set pin [dict get $leaf pin]
+    set buffer [dict get $leaf buffer]
+    set error [expr { [niu_clock_latency [niu_sta_pin $pin] slow] - [niu_leaf_target $pin $lead] }]
+    set size [lsearch -exact $sizes [[$buffer getMaster] getName]]
+    if { ![dict get $leaf done] && $error < -$::env(NIU_MACRO_LEAD_TOLERANCE)
+         && $size >= 0 && $size + 1 < [llength $sizes] } {
+      dict set leaf error $error
+      dict set leaf master [[$buffer getMaster] getName]
+      replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */[lindex $sizes [expr { $size + 1 }]]] 0]
+      lappend stepped $buffer
+    } else {
+      dict set leaf done 1
+    }
+    set leaf
+  }]
+  niu_leaf_route
+  if { $stepped == {} } {
+    break
+  }
+  global_route -start_incremental
+  set kept 0
+  set sizing [lmap leaf $sizing {
+    set buffer [dict get $leaf buffer]
+    if { $buffer in $stepped } {
+      set pin [dict get $leaf pin]
+      set error [expr { [niu_clock_latency [niu_sta_pin $pin] slow] - [niu_leaf_target $pin $lead] }]
+      if { abs($error) >= abs([dict get $leaf error]) } {
+        replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */[dict get $leaf master]] 0]
+        dict set leaf done 1
+      } else {
+        incr kept
+      }
+    }
+    set leaf
+  }]
+  niu_leaf_route
+  puts "NIU eco macro leaves: size step $step, [llength $stepped] buffers tried, $kept kept"
+}
+
 foreach leaf $leaves {
   set pin [dict get $leaf pin]
   set buffer [dict get $leaf buffer]
   set after_lead [expr { [niu_leaf_target $pin $lead] + $lead - [niu_clock_latency [niu_sta_pin $pin] slow] }]
-  lappend report_lines [format "NIU eco macro leaf: %s lead %.1f ps before, %.1f after, tap %s, %.1f um of tap wire" \
+  lappend report_lines [format "NIU eco macro leaf: %s lead %.1f ps before, %.1f after, tap %s, %s, %.1f um of tap wire" \
     [get_full_name [niu_sta_pin $pin]] [dict get $leaf before] $after_lead \
-    [[[niu_cell_input $buffer] getNet] getName] \
+    [[[niu_cell_input $buffer] getNet] getName] [[$buffer getMaster] getName] \
     [niu_leaf_distance [lmap iterm [[[niu_cell_input $buffer] getNet] getITerms] {
       if { $iterm == [niu_cell_input $buffer] } { continue }
       niu_centre $iterm
     }] {*}[dict get $leaf place]]]
 }
+check_placement -verbose
