@@ -1,11 +1,10 @@
 # NIU hand-off views
 
-These are the NIU's hand-off views, made by `make views` from the final
-database of r10, `make signoff` at 7256489 (runs/r10-closure.rst). That
-database is not signed off: sign-off left slew open, and the own clock check
-one macro clock lead. `signoff/niu.toml` names each of them in a
-`[[rebuilt]]` entry, so that every sign-off run compares it with the view that
-its own build has just made.
+These are the NIU's hand-off views for release 1.0, made by `make views`
+from the final database of r11, `make signoff NUM_CORES=8` from a clean
+checkout of 83b0fc5 (runs/r11-closure.rst). `signoff/niu.toml` names each of
+them in a `[[rebuilt]]` entry, so that every sign-off run compares it with the
+view that its own build has just made.
 
 | file | contents |
 |---|---|
