@@ -24,6 +24,8 @@ r10   ECO grt, new grid        +0.6 (grt)   0         +5.0     0         \-     
 r10a  final, sign-off          +5.6         0         -4.5 sh  0         0        74265 12624
 r10b  VT ECO on launchers      +5.6         0         -1.7 sh  0         0        74265 12624
 r10   VT ECO in rounds         +5.6         0         +2.0 sh  0         0        74265 12624
+r11   ECO grt, slew, leaves    +0.6 (grt)   0         +5.0     0         \-       \-    \-
+r11   clean checkout, PASS     +8.8         0         +1.9 sh  0         0        75222 12841
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
 The r06 final row is the recorded sign-off run on r06's route after the
@@ -56,3 +58,8 @@ threshold-voltage ECO's two later steps on the same route, each with the
 stages after it and the sign-off run redone; their hold column is the worst
 of both modes at FF, "sh" marking shift (runs/r10-closure.rst).
 
+
+r11 is ``make signoff`` from a clean checkout of 83b0fc5 with the ECO's
+slew repair on scan_in wires and behind delay cells and the macro leaves'
+size steps; with its views committed (1d57ad7), ``--record`` and
+``--release`` gave SIGNOFF PASS (runs/r11-closure.rst, runs/r11-release.txt).

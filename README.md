@@ -22,76 +22,76 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 resets); the review of the plan is [doc/design_review.rst](doc/design_review.rst)
 and the runs are in [runs/](runs/runs.rst).
 
-**Status: not signed off.** The RTL passes its bench, coverage and mutants,
-and is frozen. The recorded sign-off run is r10 (runs/r10-closure.rst),
-`make signoff NUM_CORES=8` at 7256489. Its verdict is SIGNOFF OPEN: 26 checks
-pass, slack, ir, drc, lvs and routing among them, and the one open check,
-electrical, is on the pending list. Closed since r09: static IR drop (2.55%
-on VDD and 2.05% on VSS, on the grid of 1b718df), hold in shift (now positive
-at SS, TT and FF, as in func), the output port buffers, and all macro clock
-leads but one (28.7 ps against 25 ps, from 62.8 ps). Open: slew on 36 to 42
-pins at each corner (to 344 ps against 320 ps, and 517 ps on one SI pin at
-SS), on one u_axi_mgr net of 97 loads and behind one hold buffer on a long SI
-wire, both of which need new wires. The own clock check fails on that one
-macro clock pin, so `make signoff` exits with an error. `signoff/pending`
-lists every open item with its figure; the testbench has none open. The
-hand-off views of r10 are in [views/](views/README.md), the hold cells by
-cause in [doc/hold_report.rst](doc/hold_report.rst) and the notes for the top
-in [doc/integration.rst](doc/integration.rst).
+**Status: signed off, release 1.0.** The RTL passes its bench, coverage and
+mutants, and is frozen. The closing run is r11 (runs/r11-closure.rst), `make
+signoff NUM_CORES=8` from a clean checkout of 83b0fc5; with its views
+committed (1d57ad7), `signoff run signoff/niu.toml --release` on that build
+gave SIGNOFF PASS, 29 checks passed (runs/r11-release.txt), and every own
+check in `make checks` passed. Closed since r10: slew (electrical passes at
+SS, TT and FF in both modes) and the last macro clock lead (at most 20.9 ps
+at SS against 25 ps). `signoff/pending` is empty. The hand-off views of r11
+are in [views/](views/README.md), the hold cells by cause in
+[doc/hold_report.rst](doc/hold_report.rst) and the notes for the top in
+[doc/integration.rst](doc/integration.rst) (its figures are still r10's).
 
 ## Targets
 
-Sign-off figures come from the recorded `signoff run` of r10 (`make signoff
-NUM_CORES=8` at 7256489); flow figures from the flow's final report on
-extracted wires; own-check figures from `make checks` in the same `make
-signoff`. A row that names another run gives that run's figure.
+Rows marked r11 come from r11 (`make signoff NUM_CORES=8` from a clean
+checkout of 83b0fc5, and the sign-off runs on its build at 1d57ad7); rows
+that still name r10 were not re-read for r11 and give r10's figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, func, SS | 0 ps | +5.6 ps; TT +149.6, FF +225.4; shift +4,546 ps | r10 |
-| hold, func | 0 ps | +11.4, +7.6 and +2.2 ps at SS, TT and FF | r10 |
-| hold, shift | 0 ps | +3.7, +4.9 and +2.0 ps at SS, TT and FF | r10 |
+| setup, func, SS | 0 ps | +8.8 ps; TT +145.9, FF +220.1; shift +4,549.5 ps | r11 |
+| hold, func | 0 ps | +12.5, +7.8 and +2.1 ps at SS, TT and FF | r11 |
+| hold, shift | 0 ps | +12.5, +7.8 and +1.9 ps at SS, TT and FF | r11 |
 | placed setup, func, SS | within 5% of the period | +17.6 ps, ideal clocks | r06, r08 |
 | link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000 | bench test=workload, r10 |
 | AXI throughput each way, both ports | 1000 beats / 1000 aclk | 1000 and 1000 | bench test=workload, r10 |
 | request latency | 9,622 ps | 8,586 ps | bench test=latency, r10 |
 | response latency | 10,685 ps | 6,850 ps | bench test=latency, r10 |
-| hold buffers | 8% of cell area | 5.84% (7,459 cells, 737.1 um2); by the paths that each serves: cross-domain scan 0.45%, chains within one tree 3.48%, macro pins 0.15%, functional 0.47%, needed by no mode and corner alone 1.29% (doc/hold_report.rst) | make checks, r10 |
-| clock skew over registers, SS | 80 ps per domain | fclk 73.3, aclk 61.3, rclk 9.5 ps | make checks, r10 |
-| clock skew with macro clock pins | 80 ps per domain | SS: fclk 73.3, aclk 61.3, rclk 9.5 ps; FF: 46.1, 44.4, 5.3 ps; func and shift alike | make checks, r10 |
-| insertion, SS | 350 ps on fclk, aclk | at most 293.2 and 305.6 ps | make checks, r10 |
+| hold buffers | 8% of cell area | 5.75% (7,465 cells, 738.0 um2); by the paths that each serves: cross-domain scan 0.47%, chains within one tree 3.42%, macro pins 0.17%, functional 0.46%, needed by no mode and corner alone 1.21% (doc/hold_report.rst) | make checks, r11 |
+| clock skew over registers, SS | 80 ps per domain | fclk 73.1, aclk 63.0, rclk 9.8 ps | make checks, r11 |
+| clock skew with macro clock pins | 80 ps per domain | SS: fclk 73.1, aclk 63.0, rclk 9.8 ps; FF: 45.5, 43.2, 5.6 ps; func and shift alike | make checks, r11 |
+| insertion, SS | 350 ps on fclk, aclk | at most 292.8 and 306.7 ps | make checks, r11 |
 | shift insertion spread, SS | 100 ps | 31.3 ps (9.5 at FF) | make checks, r10 |
-| macro clock lead (DR-12) | 25 ps ahead at most | 28.7 ps on one pin (u_eject_buffer slice 1 wclk), the rest at most 20.7 ps; TT 20.1, FF 15.8 | make checks, r10 |
-| func paths through the shift delay cells | positive slack | 633 cells; worst func setup through them +35.7, +194.0 and +270.8 ps and worst hold +49.8, +29.4 and +12.8 ps at SS, TT and FF; 12 on no func path | make checks, r10 |
-| SLVT share | 28% of cells | 14.71% of cells (10,924), 9.67% of cell area | make checks, r10 |
-| power, TT, test=workload | none; bumps sized for about 50 mW | 92.89 mW: macros 70.55, clock tree 8.89, registers 9.05, logic and hold buffers 4.40 | sign-off power, r10 |
-| static IR drop | 3% per rail | 2.55% VDD (17.8 mV), 2.05% VSS (14.4 mV), fed at the bump sites | sign-off ir, r10 |
-| slew | Liberty and SDC limits | 36 to 42 pins over at each corner, to 344 ps against 320 (one u_axi_mgr net of 97 loads on a BUFx10), and 517 ps at SS on one SI pin behind an HB4 hold buffer | sign-off electrical, r10 |
-| layout rules (DRC) | no class beyond a stock block's | passes | sign-off drc, r10 |
-| GDS against the database | every wire, via and pin | passes | sign-off lvs, r10 |
-| detailed route | 0 violations | 0 | r10 |
-| global route overflow | 0 | 0, after the ECO too | r10 |
-| cells | 96,000 locked ceiling; planned 48,000, corrected to 65,000 | 64,318 after synthesis; 74,265 standard cells in the final database | r10 |
-| starting utilization, outline | 53%, 2:1 | 52.5%, 224.64 x 114.48 um; 57.8% at the end | r10 |
-| die area (locked goal) | 27,206 um2 | 27,206 um2 | sign-off goals, r10 |
+| macro clock lead (DR-12) | 25 ps ahead at most | 20.9 ps at SS, 12.1 at TT, 11.8 at FF, both modes | make checks, r11 |
+| func paths through the shift delay cells | positive slack | 633 cells; worst func setup through them +13.0 ps (SS), worst hold +14.2 ps (FF); 12 on no func path | make checks, r11 |
+| SLVT share | 28% of cells | 14.59% of cells (10,975), 9.54% of cell area | make checks, r11 |
+| power, TT, test=workload | none; bumps sized for about 50 mW | 92.90 mW (r11); by group, from r10: macros 70.55, clock tree 8.89, registers 9.05, logic and hold buffers 4.40 | sign-off power, r11 (groups r10) |
+| static IR drop | 3% per rail | 2.55% VDD (17.8 mV), 2.05% VSS (14.4 mV), fed at the bump sites | sign-off ir, make ir-map, r11 |
+| slew | Liberty and SDC limits | passes at SS, TT and FF in both modes | sign-off electrical, r11 |
+| layout rules (DRC) | no class beyond a stock block's | passes | sign-off drc, r11 |
+| GDS against the database | every wire, via and pin | passes | sign-off lvs, r11 |
+| detailed route | 0 violations | 0 | r11 |
+| global route overflow | 0 | 0, after the ECO too | r11 |
+| cells | 96,000 locked ceiling; planned 48,000, corrected to 65,000 | 64,318 after synthesis; 75,222 standard cells in the final database | r11 |
+| starting utilization, outline | 53%, 2:1 | 52.5%, 224.64 x 114.48 um; 58.7% at the end | r11 |
+| die area (locked goal) | 27,206 um2 | 27,206 um2 | sign-off goals, r11 |
 | placed density beside the macro rows (DR-10) | | 48.8% west, 48.3% east | r10 |
-| scan | 16 chains | 16 chains of 1,188 to 1,189 flops, 2 lockup latches; all 16 shift through in simulation of the final netlist | make checks, r10 |
-| coverage | 90% lines and branches | 99.5% and 99.3% | signoff coverage, r10 |
+| scan | 16 chains | 16 chains of 1,188 to 1,189 flops, 2 lockup latches; all 16 shift through in simulation of the final netlist | make checks, r11 |
+| coverage | 90% lines and branches | 99.5% and 99.3% | signoff coverage, r11 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, r10 |
 
 ## Release
 
-Release 1.0 has not been made. `signoff run signoff/niu.toml --release` allows
-nothing open, and r10 leaves slew open in sign-off and one macro clock lead in
-the own clock check. `signoff run --release` on r10's build, with the views and their
-`[[rebuilt]]` entries committed (622fc05), gave SIGNOFF FAIL: 28 checks pass,
-rebuilt (all six views equal the built ones) and record among them, and
-electrical fails (runs/r10-release.txt). The rebuilt check compared the views
-with the same build that made them; a rebuild from a clean checkout has not
-been compared. The hand-off set of r10 (views/, with the
-hold report by cause in doc/hold_report.rst and the integration notes in
-doc/integration.rst) is committed as it stands, so that the top can start
-from it; the views hold no GDS or netlist, which `make views` rebuilds.
+Release 1.0 is commit 1d57ad7 with the build of r11: `make signoff
+NUM_CORES=8` from a clean checkout of 83b0fc5 (whose stages 1d57ad7 does not
+change: it adds r11's views, figures and an empty pending list), then
+`signoff run signoff/niu.toml --release` on that build at 1d57ad7: SIGNOFF
+PASS, 29 passed; not applicable: lock (the clone holds no locked limits;
+`signoff run --only lock` in the main checkout passed), frozen, antenna,
+levels, faults (runs/r11-release.txt).
+
+Closed at 1.0: every sign-off check; every own check (clock trees, hold area
+5.75% of 8%, scan, four-state simulation, SLVT share, floorplan, func paths
+through the shift delay cells). Open or weak at 1.0, each listed in
+runs/r11-closure.rst: the GDS and netlist are not committed (`make views`
+rebuilds them), so `[[rebuilt]]` compares the LEF, timing models and SDCs;
+the slew margin rests on one net's estimate-to-extraction ratio; the shift
+margins rest on r08; the aresetn window after fresetn is not simulated;
+mutant 103 survives; doc/integration.rst's figures are r10's; the power
+split by group is r10's.
 
 ## RTL freeze
 
