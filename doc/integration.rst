@@ -5,8 +5,10 @@ Integration notes
 The NIU is a strip between the tile's core cluster on its west side and the
 mesh router on its east side, and the same hardened block is placed in all 64
 tiles. This note gives what the tile and chip integration need beyond the
-port behaviour in "NIU interfaces". Figures come from the r10 database
-(``make signoff`` at 7256489) unless a row names another run.
+port behaviour in "NIU interfaces". The clock insertion table and the macro clock
+lead come from release 1.0's database, r11 (``make signoff`` from a clean
+checkout of 83b0fc5); the other figures come from the r10 database
+(``make signoff`` at 7256489) and were not re-read for r11.
 
 Views
 =====
@@ -77,26 +79,26 @@ Clock trees
 Each functional clock enters at its own edge and drives one tree from a clock
 mux at that entry. In shift, tclk enters at the north edge and drives all
 three trees through the same muxes. The table gives each tree's insertion
-delay on r10's extracted wires (``make check-clocks``), mean and range over
+delay on r11's extracted wires (``make check-clocks`` in r11's ``make signoff``), mean and range over
 its registers, so that the tile can balance its own registers at the router
 and cluster ports. The timing models carry the same latencies.
 
 ===== ====== ====================== ====================== ======================
 mode  corner fclk ps                aclk ps                rclk ps
 ===== ====== ====================== ====================== ======================
-func  SS     264.4 (219.9 to 293.2) 283.0 (244.3 to 305.6) 173.8 (168.6 to 178.1)
-func  TT     202.4 (171.3 to 226.3) 217.2 (188.0 to 236.2) 128.7 (125.3 to 132.0)
-func  FF     168.8 (144.4 to 190.5) 182.0 (156.5 to 200.9) 103.9 (101.4 to 106.7)
-shift SS     403.0 (358.5 to 431.7) 388.0 (349.2 to 410.5) 419.3 (414.1 to 423.6)
-shift TT     303.5 (272.4 to 327.5) 294.2 (265.0 to 313.1) 302.9 (299.6 to 306.2)
-shift FF     249.3 (224.9 to 271.0) 243.9 (218.4 to 262.8) 239.9 (237.4 to 242.7)
+func  SS     264.3 (219.7 to 292.8) 283.0 (243.7 to 306.7) 174.0 (168.5 to 178.3)
+func  TT     202.3 (171.1 to 225.7) 217.3 (188.5 to 236.8) 128.9 (125.3 to 132.3)
+func  FF     168.7 (144.3 to 189.8) 182.1 (157.0 to 200.3) 104.1 (101.5 to 107.1)
+shift SS     403.1 (358.5 to 431.6) 387.4 (348.0 to 411.1) 419.8 (414.3 to 424.2)
+shift TT     303.6 (272.5 to 327.0) 293.8 (265.1 to 313.4) 303.3 (299.8 to 306.7)
+shift FF     249.4 (225.0 to 270.5) 243.7 (218.6 to 261.9) 240.2 (237.5 to 243.2)
 ===== ====== ====================== ====================== ======================
 
 In func each tree is timed from its own clock port and in shift from tclk,
 whose trunk delays the three trees so that their means lie within 31.3 ps at
 SS. Each tree's skew over its registers and macro clock pins is at most
-73.3 ps at SS (fclk), and each macro clock pin arrives up to 28.7 ps before
-the latest register that it exchanges data with (DR-12).
+73.1 ps at SS (fclk), and each macro clock pin arrives at most 20.9 ps before
+the latest register that it exchanges data with (DR-12), in r11.
 
 Resets
 ======
