@@ -168,7 +168,12 @@ First review
        at global route). On r10's extracted wires the leads are 3.6 to
        28.7 ps at SS, one ejection write clock over 25 ps, and every tree
        is within 80 ps with its macro clock pins (fclk 73.3 ps, aclk
-       61.3 ps at SS) (runs/r10-closure.rst). Open by 3.7 ps on one pin
+       61.3 ps at SS) (runs/r10-closure.rst). r11 steps a leaf that still leads by more
+       than 16 ps to the next weaker buffer after the tap rounds, keeping a
+       step only where the error shrinks (83b0fc5): on r11's extracted wires
+       the leads are at most 20.9 ps at SS, 12.1 at TT and 11.8 at FF in
+       both modes, and fclk's skew with its macro clock pins is 73.1 ps at
+       SS (``make checks``, runs/r11-closure.rst). Closed in r11.
    * - DR-13
      - The injection write pointer moved by whole packets, so three Gray bits
        could change on one edge and fclk could read past the last flit.
