@@ -32,7 +32,7 @@ SS, TT and FF in both modes) and the last macro clock lead (at most 20.9 ps
 at SS against 25 ps). `signoff/pending` is empty. The hand-off views of r11
 are in [views/](views/README.md), the hold cells by cause in
 [doc/hold_report.rst](doc/hold_report.rst) and the notes for the top in
-[doc/integration.rst](doc/integration.rst) (its figures are still r10's).
+[doc/integration.rst](doc/integration.rst) (clock insertion and macro leads from r11, the rest still r10's).
 
 ## Targets
 
@@ -90,7 +90,7 @@ runs/r11-closure.rst: the GDS and netlist are not committed (`make views`
 rebuilds them), so `[[rebuilt]]` compares the LEF, timing models and SDCs;
 the slew margin rests on one net's estimate-to-extraction ratio; the shift
 margins rest on r08; the aresetn window after fresetn is not simulated;
-mutant 103 survives; doc/integration.rst's figures are r10's; the power
+mutant 103 survives; doc/integration.rst's figures other than clock insertion and macro leads are r10's; the power
 split by group is r10's.
 
 ## RTL freeze
