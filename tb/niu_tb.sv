@@ -960,6 +960,46 @@ module niu_tb;
     settings_default();
     aclk_cycles(2000);
 
+    // "NIU interfaces", Resets, fresetn alone: the receive depths are granted
+    // when the joint reset ends on the fclk side, before any request can
+    // leave, and a cluster reset after the grant does not take them back. So
+    // aresetn soon after fresetn must find the response credits granted, and
+    // its drain must end once the router answers the tags that were out.
+    note("TEST aresetn soon after fresetn: the port's first cycle, a request on the link, its response due");
+    for (int k = 0; k < 3; k++) begin
+      drain($sformatf("before fresetn %0d of the aresetn window", k));
+      assert_fabric_reset(8);
+      settings_default();
+      network.response_delay_min = 40;
+      network.response_delay_max = 60;
+      network.old_response_delay = 0;
+      read = cluster.new_read(6'(50 + k), line_address(other_node()), 1);
+      cluster.valid_gap_percent = 0;
+      cluster.issue(read);
+      wait_accepted(read, 3000, $sformatf("aresetn window %0d", k));
+      if (k > 0) wait_sent(read, 3000, $sformatf("aresetn window %0d", k));
+      if (k > 1) fclk_cycles(20);
+      // the grant is one pulse a cycle: by the time a request has left, the
+      // router must hold a VN1 credit for its response
+      if (k > 0 && network.rx_credit_held[1] == 0)
+        fail($sformatf("aresetn window %0d: no VN1 credit granted when the request left", k));
+      note($sformatf("aresetn window %0d: %0d VN0 and %0d VN1 credits granted when aresetn came", k,
+                     network.rx_credit_held[0], network.rx_credit_held[1]));
+      if (k > 1 && read.answered) fail("aresetn window 2: the response came before aresetn, the case tests nothing");
+      assert_cluster_reset(6);
+      settings_default();
+      held_access(read, write);
+      cluster.wait_done(read, 20000, $sformatf("first read after aresetn window %0d", k));
+      cluster.wait_done(write, 20000, $sformatf("first write after aresetn window %0d", k));
+      foreach (orphans[i])
+        if (orphans[i].sent && !orphans[i].answered)
+          fail($sformatf("aresetn window %0d: old tag %0d was not answered before the joint reset ended", k, orphans[i].tag));
+      note($sformatf("aresetn window %0d: %0d old tags, joint reset ended at %0.3f ns", k, orphans.size(), joint_end_time));
+      orphans.delete();
+      wait_link_credits($sformatf("after aresetn window %0d", k));
+      configure();
+    end
+
     note("TEST router credits from the third fclk edge after fresetn are all counted");
     drain("before the third fresetn");
     assert_fabric_reset(8);
