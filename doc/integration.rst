@@ -5,10 +5,12 @@ Integration notes
 The NIU is a strip between the tile's core cluster on its west side and the
 mesh router on its east side, and the same hardened block is placed in all 64
 tiles. This note gives what the tile and chip integration need beyond the
-port behaviour in "NIU interfaces". The clock insertion table and the macro clock
-lead come from release 1.0's database, r11 (``make signoff`` from a clean
-checkout of 83b0fc5); the other figures come from the r10 database
-(``make signoff`` at 7256489) and were not re-read for r11.
+port behaviour in "NIU interfaces". Every figure here comes from release
+1.0's database as r12 made it (``make signoff NUM_CORES=8`` from a clean
+checkout of 58dd2f8 into an empty build, runs/r12-reproduction.rst): its
+sign-off record, ``make checks`` and ``scripts/power_groups.py``. r12 rebuilt
+r11's database exactly (the same views, figures and slack), so the figures
+are r11's as well.
 
 Views
 =====
@@ -50,15 +52,18 @@ budgets taken from the mean clock arrival.
 Pins and edges
 ==============
 
-======= ===================================================== ===========
-edge    pins                                                  layers
-======= ===================================================== ===========
-west    ``s_axi_*``, ``m_axi_*``, aclk (middle), aresetn      M4 and M6
-east    ``noc_tx_*``, ``noc_rx_*``, fclk (middle), fresetn    M4 and M6
-north   ``ring_in_*``, ``scan_*``, test_mode, tclk, rclk,     M4 shapes
+======= ===================================================== =========== =====
+edge    pins                                                  layers      count
+======= ===================================================== =========== =====
+west    ``s_axi_*``, ``m_axi_*``, aclk (middle), aresetn      M4 and M6   1,492
+east    ``noc_tx_*``, ``noc_rx_*``, fclk (middle), fresetn    M4 and M6     526
+north   ``ring_in_*``, ``scan_*``, test_mode, tclk, rclk,     M4 shapes      70
         rresetn
-south   ``ring_out_*``                                        M4 shapes
-======= ===================================================== ===========
+south   ``ring_out_*``                                        M4 shapes      33
+======= ===================================================== =========== =====
+
+The counts are the floorplan check's in r12 (866 pin shapes on M6 and 1,255
+on M4, none on a wrong edge or layer).
 
 Pins on the west and east edges sit on every second track. The outbound stream
 (``s_axi`` AW, W, AR, ``m_axi`` R, B and ``noc_tx_*``) uses the north half of
@@ -79,7 +84,7 @@ Clock trees
 Each functional clock enters at its own edge and drives one tree from a clock
 mux at that entry. In shift, tclk enters at the north edge and drives all
 three trees through the same muxes. The table gives each tree's insertion
-delay on r11's extracted wires (``make check-clocks`` in r11's ``make signoff``), mean and range over
+delay on r12's extracted wires (``make check-clocks`` in r12's ``make signoff``), mean and range over
 its registers, so that the tile can balance its own registers at the router
 and cluster ports. The timing models carry the same latencies.
 
@@ -95,10 +100,11 @@ shift FF     249.4 (225.0 to 270.5) 243.7 (218.6 to 261.9) 240.2 (237.5 to 243.2
 ===== ====== ====================== ====================== ======================
 
 In func each tree is timed from its own clock port and in shift from tclk,
-whose trunk delays the three trees so that their means lie within 31.3 ps at
-SS. Each tree's skew over its registers and macro clock pins is at most
-73.1 ps at SS (fclk), and each macro clock pin arrives at most 20.9 ps before
-the latest register that it exchanges data with (DR-12), in r11.
+whose trunk delays the three trees so that their means lie within 32.4 ps at
+SS (9.8 at TT, 9.2 at FF). Each tree's skew over its registers and macro
+clock pins is at most 73.1 ps at SS (fclk), and each macro clock pin arrives
+at most 20.9 ps before the latest register that it exchanges data with
+(DR-12), in r12.
 
 Resets
 ======
@@ -161,19 +167,22 @@ so the block's 3% drop limit covers the path from bump to cell and the
 chip's package and bump drop come on top. The bump map must be checked
 against these sites.
 
-The block draws 92.89 mW at TT on the bench's workload, as the recorded
-sign-off run measured it:
+The block draws 92.90 mW at TT on the bench's workload, as r12's sign-off
+run measured it, split by ``scripts/power_groups.py``
+(runs/r12-power-groups.txt):
 
-===================== =====
-group                 mW
-===================== =====
-eight macros          70.55
-clock tree            8.89
-registers             9.05
-logic, hold buffers   4.40
-===================== =====
+===================================== ===== =====
+group                                 cells mW
+===================================== ===== =====
+eight macros                              8 70.54
+clock tree (buffers, gates, muxes)    2,579  8.88
+registers (flops, lockup latches)    19,022  8.99
+logic                                46,156  4.12
+hold buffers and delay cells          7,465  0.37
+===================================== ===== =====
 
-Each macro counts its Liberty power (about 5.8 mW here) and 3 mW more. The
+Each macro counts its Liberty power (about 5.8 mW here) and 3 mW more, the
+locked limits' figure for each SRAM macro (``[power] macro_mw``). Leakage is 1.25 mW at TT; sign-off measured no other corner's power. The
 workload is full-rate write traffic in both directions (NIU specification,
 Power), and no other workload has been measured. The static drop at these
 sites is 2.55% on VDD (17.8 mV, at an injection macro) and 2.05% on VSS
@@ -186,6 +195,6 @@ The die is 228.96 x 118.824 um (27,206 um2) and the core 224.64 x
 114.48 um. The eight macros stand in two rows of four, the injection
 buffer's on the north edge and the ejection buffer's on the south edge,
 26.9% of the width in from the west edge.
-The final database holds 74,265 standard cells in 12,624 um2 (57.8% of the
-core with the macros) and 2,247 um2 of macros, and the synthesized netlist
-64,318 cells.
+The final database holds 75,222 standard cells in 12,841 um2 (with the macros, 58.67% of the core area, ``make check-size``) and 2,247 um2 of macros, besides
+2,824 tap, 41,913 fill and 46,237 decap cells; the synthesized netlist has
+64,318 cells. 14.59% of the standard cells (9.54% of their area) are SLVT.

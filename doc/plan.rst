@@ -713,7 +713,8 @@ bench's workload test (``test=workload``): sixteen-beat writes and then 32-beat
 writes in both directions, with fclk at 0.937 ns, aclk at 1 ns and rclk at
 10 ns. The activity comes from a simulation of the final netlist without cell
 delays, so glitches are not counted, and the figure is the average over the
-run's 9,765 ns. On r09 it is 93.07 mW, where the bump pitch was chosen for
+run's 9,765 ns. On the release database (r11, rebuilt as r12) it is
+92.90 mW, where the bump pitch was chosen for
 about 50 mW. The macros take three quarters of it. Their Liberty gives each
 about 5.8 mW on this workload, and sign-off adds 3 mW to each macro
 (``power.macro_mw`` in the limits), so each draws about 8.8 mW.
@@ -721,18 +722,19 @@ about 5.8 mW on this workload, and sign-off adds 3 mW to each macro
 =============================================== ====== ======== =====
 group                                           cells  mW       share
 =============================================== ====== ======== =====
-macros (fakeregfile_128x64)                     8      70.55    75.8%
-clock tree (buffers, inverters, gates, muxes)   2,625  9.03     9.7%
-registers (flip-flops, lockup latches)          19,022 9.04     9.7%
-rest (logic and 8,060 hold buffers)             53,327 4.45     4.8%
-total                                           74,982 93.07
+macros (fakeregfile_128x64)                     8      70.54    75.9%
+clock tree (buffers, inverters, gates, muxes)   2,579  8.88     9.6%
+registers (flip-flops, lockup latches)          19,022 8.99     9.7%
+rest (logic and 7,465 hold cells)               53,621 4.49     4.8%
+total                                           75,230 92.90
 =============================================== ====== ======== =====
 
 The clock tree is every cell between a clock port and the clock pins, the
 test clock's trunk included. Sign-off's own split runs in func mode and counts the
-48 cells that only tclk reaches as logic, so its clock figure is 9.02 mW.
-The table is made by ``scripts/power_groups.py`` from r09's sign-off power
-table, and its output is ``runs/r09-power-groups.txt``. Tap, fill and decap
+cells that only tclk reaches as logic, so its clock figure is 8.87 mW.
+The table is made by ``scripts/power_groups.py`` from r12's sign-off power
+table, and its output is ``runs/r12-power-groups.txt`` (r09's, 93.07 mW, is
+``runs/r09-power-groups.txt``). Tap, fill and decap
 cells draw nothing in that table.
 
 Power grid

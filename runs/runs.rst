@@ -26,6 +26,7 @@ r10b  VT ECO on launchers      +5.6         0         -1.7 sh  0         0      
 r10   VT ECO in rounds         +5.6         0         +2.0 sh  0         0        74265 12624
 r11   ECO grt, slew, leaves    +0.6 (grt)   0         +5.0     0         \-       \-    \-
 r11   clean checkout, PASS     +8.8         0         +1.9 sh  0         0        75222 12841
+r12   clean checkout, PASS     +8.8         0         +1.9 sh  0         0        75222 12841
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
 The r06 final row is the recorded sign-off run on r06's route after the
@@ -63,3 +64,9 @@ r11 is ``make signoff`` from a clean checkout of 83b0fc5 with the ECO's
 slew repair on scan_in wires and behind delay cells and the macro leaves'
 size steps; with its views committed (1d57ad7), ``--record`` and
 ``--release`` gave SIGNOFF PASS (runs/r11-closure.rst, runs/r11-release.txt).
+
+r12 is ``make signoff`` from a clean checkout of 58dd2f8 on a new machine,
+with no stage input changed since r11: it passed in one go and repeated r11
+exactly, views byte for byte and every figure (runs/r12-reproduction.rst).
+It also gave the worst paths, the power split and the shift-mode hold
+deltas on the release database.

@@ -8,13 +8,14 @@ fabric, aclk up to 1 GHz from the cluster, rclk 100 MHz for the register ring)
 plus a scan clock, and holds eight two-clock 128 x 64 register-file macros. It
 is hardened once in ASAP7 and placed 64 times.
 
-![routed layout](runs/r10-routed.png)
+![routed layout](runs/r11-routed.png)
 
-The picture is r10's final database (made by flow/final_image.tcl, reduced
-with ImageMagick): routed, filled, adapter west of the macro rows, engine
-east of them, injection macros on the north edge and ejection macros on the
-south edge. Sign-off's static drop map of the same database is
-[runs/r10-ir-drop.png](runs/r10-ir-drop.png) (scripts/ir_map.py, VDD above
+The picture is the release database as r11 made it and r12 rebuilt it
+exactly (made by flow/final_image.tcl, reduced with ImageMagick): routed,
+filled, adapter west of the macro rows, engine east of them, injection
+macros on the north edge and ejection macros on the south edge. Sign-off's
+static drop map of the same database is
+[runs/r11-ir-drop.png](runs/r11-ir-drop.png) (scripts/ir_map.py, VDD above
 VSS, blue at no drop to red at 3%).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
@@ -32,13 +33,16 @@ SS, TT and FF in both modes) and the last macro clock lead (at most 20.9 ps
 at SS against 25 ps). `signoff/pending` is empty. The hand-off views of r11
 are in [views/](views/README.md), the hold cells by cause in
 [doc/hold_report.rst](doc/hold_report.rst) and the notes for the top in
-[doc/integration.rst](doc/integration.rst) (clock insertion and macro leads from r11, the rest still r10's).
+[doc/integration.rst](doc/integration.rst), all figures from r12.
 
 ## Targets
 
 Rows marked r11 come from r11 (`make signoff NUM_CORES=8` from a clean
-checkout of 83b0fc5, and the sign-off runs on its build at 1d57ad7); rows
-that still name r10 were not re-read for r11 and give r10's figure.
+checkout of 83b0fc5, and the sign-off runs on its build at 1d57ad7). r12
+(`make signoff NUM_CORES=8` from a clean checkout of 58dd2f8, which changes
+no stage input) rebuilt the same database and gave every r11 figure again
+(runs/r12-reproduction.rst); rows marked r12 were first read there. Rows
+that name an older run were not re-read since.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -46,19 +50,19 @@ that still name r10 were not re-read for r11 and give r10's figure.
 | hold, func | 0 ps | +12.5, +7.8 and +2.1 ps at SS, TT and FF | r11 |
 | hold, shift | 0 ps | +12.5, +7.8 and +1.9 ps at SS, TT and FF | r11 |
 | placed setup, func, SS | within 5% of the period | +17.6 ps, ideal clocks | r06, r08 |
-| link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000 | bench test=workload, r10 |
-| AXI throughput each way, both ports | 1000 beats / 1000 aclk | 1000 and 1000 | bench test=workload, r10 |
-| request latency | 9,622 ps | 8,586 ps | bench test=latency, r10 |
-| response latency | 10,685 ps | 6,850 ps | bench test=latency, r10 |
+| link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000 | sign-off bench test=workload, r12 |
+| AXI throughput each way, both ports | 1000 beats / 1000 aclk | 1000 and 1000 | sign-off bench test=workload, r12 |
+| request latency | 9,622 ps | 8,586 ps | sign-off bench test=latency, r12 |
+| response latency | 10,685 ps | 6,850 ps | sign-off bench test=latency, r12 |
 | hold buffers | 8% of cell area | 5.75% (7,465 cells, 738.0 um2); by the paths that each serves: cross-domain scan 0.47%, chains within one tree 3.42%, macro pins 0.17%, functional 0.46%, needed by no mode and corner alone 1.21% (doc/hold_report.rst) | make checks, r11 |
 | clock skew over registers, SS | 80 ps per domain | fclk 73.1, aclk 63.0, rclk 9.8 ps | make checks, r11 |
 | clock skew with macro clock pins | 80 ps per domain | SS: fclk 73.1, aclk 63.0, rclk 9.8 ps; FF: 45.5, 43.2, 5.6 ps; func and shift alike | make checks, r11 |
 | insertion, SS | 350 ps on fclk, aclk | at most 292.8 and 306.7 ps | make checks, r11 |
-| shift insertion spread, SS | 100 ps | 31.3 ps (9.5 at FF) | make checks, r10 |
+| shift insertion spread, SS | 100 ps | 32.4 ps (9.8 at TT, 9.2 at FF) | make checks, r12 |
 | macro clock lead (DR-12) | 25 ps ahead at most | 20.9 ps at SS, 12.1 at TT, 11.8 at FF, both modes | make checks, r11 |
 | func paths through the shift delay cells | positive slack | 633 cells; worst func setup through them +13.0 ps (SS), worst hold +14.2 ps (FF); 12 on no func path | make checks, r11 |
 | SLVT share | 28% of cells | 14.59% of cells (10,975), 9.54% of cell area | make checks, r11 |
-| power, TT, test=workload | none; bumps sized for about 50 mW | 92.90 mW (r11); by group, from r10: macros 70.55, clock tree 8.89, registers 9.05, logic and hold buffers 4.40 | sign-off power, r11 (groups r10) |
+| power, TT, test=workload | none; bumps sized for about 50 mW | 92.90 mW; by group: macros 70.54, clock tree 8.88, registers 8.99, logic 4.12, hold cells 0.37 (runs/r12-power-groups.txt) | sign-off power, r11 and r12; groups scripts/power_groups.py, r12 |
 | static IR drop | 3% per rail | 2.55% VDD (17.8 mV), 2.05% VSS (14.4 mV), fed at the bump sites | sign-off ir, make ir-map, r11 |
 | slew | Liberty and SDC limits | passes at SS, TT and FF in both modes | sign-off electrical, r11 |
 | layout rules (DRC) | no class beyond a stock block's | passes | sign-off drc, r11 |
@@ -68,10 +72,10 @@ that still name r10 were not re-read for r11 and give r10's figure.
 | cells | 96,000 locked ceiling; planned 48,000, corrected to 65,000 | 64,318 after synthesis; 75,222 standard cells in the final database | r11 |
 | starting utilization, outline | 53%, 2:1 | 52.5%, 224.64 x 114.48 um; 58.7% at the end | r11 |
 | die area (locked goal) | 27,206 um2 | 27,206 um2 | sign-off goals, r11 |
-| placed density beside the macro rows (DR-10) | | 48.8% west, 48.3% east | r10 |
+| placed density beside the macro rows (DR-10) | | 48.8% west, 48.3% east | make checks, r12 |
 | scan | 16 chains | 16 chains of 1,188 to 1,189 flops, 2 lockup latches; all 16 shift through in simulation of the final netlist | make checks, r11 |
-| coverage | 90% lines and branches | 99.5% and 99.3% | signoff coverage, r11 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, r10 |
+| coverage | 90% lines and branches | 99.5% and 99.3% | signoff coverage, r11 and r12 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, r12 |
 
 ## Release
 
@@ -86,12 +90,16 @@ levels, faults (runs/r11-release.txt).
 Closed at 1.0: every sign-off check; every own check (clock trees, hold area
 5.75% of 8%, scan, four-state simulation, SLVT share, floorplan, func paths
 through the shift delay cells). Open or weak at 1.0, each listed in
-runs/r11-closure.rst: the GDS and netlist are not committed (`make views`
-rebuilds them), so `[[rebuilt]]` compares the LEF, timing models and SDCs;
-the slew margin rests on one net's estimate-to-extraction ratio; the shift
-margins rest on r08; the aresetn window after fresetn is not simulated;
-mutant 103 survives; doc/integration.rst's figures other than clock insertion and macro leads are r10's; the power
-split by group is r10's.
+runs/r12-reproduction.rst: the GDS and netlist are not committed (`make
+views` rebuilds them), so `[[rebuilt]]` compares the LEF, timing models and
+SDCs; the slew margin rests on one net's estimate-to-extraction ratio; the
+shift margins let the register-path and port-to-SI losses of r12's
+extraction through to the threshold-voltage ECO (up to 7.8 ps at the first
+percentile against 5, and 14.9 ps on three scan_in paths); mutant 103
+survives, unobservable by reasoning but not proved; an asynchronous fresetn
+release can slip the router's credit rule by one fclk edge. Closed since
+r11: the aresetn window after fresetn is simulated (test=reset_fabric), and
+the integration notes and the power split by group come from r12.
 
 ## RTL freeze
 
