@@ -25,13 +25,14 @@ and the runs are in [runs/](runs/runs.rst).
 
 **Status: signed off, release 1.0.** The RTL passes its bench, coverage and
 mutants, and is frozen. The closing run is r11 (runs/r11-closure.rst), `make
-signoff NUM_CORES=8` from a clean checkout of 83b0fc5; with its views
-committed (1d57ad7), `signoff run signoff/niu.toml --release` on that build
-gave SIGNOFF PASS, 29 checks passed (runs/r11-release.txt), and every own
-check in `make checks` passed. Closed since r10: slew (electrical passes at
+signoff NUM_CORES=8` from a clean checkout of 83b0fc5; r12 rebuilt it from
+a clean checkout on a new machine, exactly, with SIGNOFF PASS and every own
+check passing in one `make signoff` (runs/r12-reproduction.rst), and
+`signoff run signoff/niu.toml --release` on r12's build at the release
+commit gave SIGNOFF PASS, 29 checks passed (runs/r12-release.txt). Closed since r10: slew (electrical passes at
 SS, TT and FF in both modes) and the last macro clock lead (at most 20.9 ps
-at SS against 25 ps). `signoff/pending` is empty. The hand-off views of r11
-are in [views/](views/README.md), the hold cells by cause in
+at SS against 25 ps). `signoff/pending` is empty. The hand-off views (r11's, which r12
+rebuilt byte for byte) are in [views/](views/README.md), the hold cells by cause in
 [doc/hold_report.rst](doc/hold_report.rst) and the notes for the top in
 [doc/integration.rst](doc/integration.rst), all figures from r12.
 
@@ -79,13 +80,24 @@ that name an older run were not re-read since.
 
 ## Release
 
-Release 1.0 is commit 1d57ad7 with the build of r11: `make signoff
-NUM_CORES=8` from a clean checkout of 83b0fc5 (whose stages 1d57ad7 does not
-change: it adds r11's views, figures and an empty pending list), then
-`signoff run signoff/niu.toml --release` on that build at 1d57ad7: SIGNOFF
-PASS, 29 passed; not applicable: lock (the clone holds no locked limits;
-`signoff run --only lock` in the main checkout passed), frozen, antenna,
-levels, faults (runs/r11-release.txt).
+Release 1.0 is commit 86cb6a8. The last commit that changes an input of a
+flow stage is 83b0fc5; 1d57ad7 commits r11's views and empties the pending
+list, and 86cb6a8 adds only the bench's aresetn-after-fresetn case.
+Its runs:
+
+- r11, `make signoff NUM_CORES=8` from a clean checkout of 83b0fc5, then
+  `signoff run --release` on that build at 1d57ad7 (r11's views
+  committed): SIGNOFF PASS, 29 passed (runs/r11-release.txt).
+- r12, `make signoff NUM_CORES=8` from a clean checkout of 58dd2f8 on a
+  new machine: exit status 0, SIGNOFF PASS (28 passed with `--record`),
+  every own check passed, and r11's database, views and figures repeated
+  exactly (runs/r12-reproduction.rst). `signoff run signoff/niu.toml
+  --release` on r12's build at 86cb6a8: SIGNOFF PASS, 29 passed; not
+  applicable: lock (the clone holds no locked limits; `--only lock` in the
+  main checkout passed), frozen, antenna, levels, faults
+  (runs/r12-release.txt).
+
+Later commits change records and documents only.
 
 Closed at 1.0: every sign-off check; every own check (clock trees, hold area
 5.75% of 8%, scan, four-state simulation, SLVT share, floorplan, func paths
