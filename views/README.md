@@ -2,7 +2,9 @@
 
 These are the NIU's hand-off views for release 1.0, made by `make views`
 from the final database of r11, `make signoff NUM_CORES=8` from a clean
-checkout of 83b0fc5 (runs/r11-closure.rst). `signoff/niu.toml` names each of
+checkout of 83b0fc5 (runs/r11-closure.rst). r12, `make signoff
+NUM_CORES=8` from a clean checkout of 58dd2f8 on a new machine, made the
+same six files byte for byte (runs/r12-reproduction.rst). `signoff/niu.toml` names each of
 them in a `[[rebuilt]]` entry, so that every sign-off run compares it with the
 view that its own build has just made.
 
