@@ -27,6 +27,7 @@ r10   VT ECO in rounds         +5.6         0         +2.0 sh  0         0      
 r11   ECO grt, slew, leaves    +0.6 (grt)   0         +5.0     0         \-       \-    \-
 r11   clean checkout, PASS     +8.8         0         +1.9 sh  0         0        75222 12841
 r12   clean checkout, PASS     +8.8         0         +1.9 sh  0         0        75222 12841
+r13   release commit, PASS     +8.8         0         +1.9 sh  0         0        75222 12841
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
 The r06 final row is the recorded sign-off run on r06's route after the
@@ -70,3 +71,7 @@ with no stage input changed since r11: it passed in one go and repeated r11
 exactly, views byte for byte and every figure (runs/r12-reproduction.rst).
 It also gave the worst paths, the power split and the shift-mode hold
 deltas on the release database.
+
+r13 is ``make signoff`` from a clean checkout of the release commit
+86cb6a8, then ``signoff run --release`` on its build: SIGNOFF PASS, 29
+passed, with the same database as r12 (runs/r13-release.rst).

@@ -28,8 +28,10 @@ mutants, and is frozen. The closing run is r11 (runs/r11-closure.rst), `make
 signoff NUM_CORES=8` from a clean checkout of 83b0fc5; r12 rebuilt it from
 a clean checkout on a new machine, exactly, with SIGNOFF PASS and every own
 check passing in one `make signoff` (runs/r12-reproduction.rst), and
-`signoff run signoff/niu.toml --release` on r12's build at the release
-commit gave SIGNOFF PASS, 29 checks passed (runs/r12-release.txt). Closed since r10: slew (electrical passes at
+r13, `make signoff` from a clean checkout of the release commit 86cb6a8
+followed by `signoff run signoff/niu.toml --release` on its build, gave
+SIGNOFF PASS, 29 checks passed, with every own check passing
+(runs/r13-release.rst). Closed since r10: slew (electrical passes at
 SS, TT and FF in both modes) and the last macro clock lead (at most 20.9 ps
 at SS against 25 ps). `signoff/pending` is empty. The hand-off views (r11's, which r12
 rebuilt byte for byte) are in [views/](views/README.md), the hold cells by cause in
@@ -96,6 +98,14 @@ Its runs:
   applicable: lock (the clone holds no locked limits; `--only lock` in the
   main checkout passed), frozen, antenna, levels, faults
   (runs/r12-release.txt).
+- r13, the release run: `make signoff NUM_CORES=8` from a clean checkout of
+  86cb6a8: exit status 0, SIGNOFF PASS (28 passed with `--record`), every
+  own check passed; then `signoff run signoff/niu.toml --release` on that
+  build at 86cb6a8: SIGNOFF PASS, 29 passed; not applicable: lock (`--only
+  lock` in the main checkout passed), frozen, antenna, levels, faults
+  (runs/r13-release.rst, runs/r13-release.txt). Its views, netlist and
+  figures equal r12's; its GDS and SPEF differ from r12's only in their
+  dates.
 
 Later commits change records and documents only.
 
