@@ -44,8 +44,10 @@ Rows marked r11 come from r11 (`make signoff NUM_CORES=8` from a clean
 checkout of 83b0fc5, and the sign-off runs on its build at 1d57ad7). r12
 (`make signoff NUM_CORES=8` from a clean checkout of 58dd2f8, which changes
 no stage input) rebuilt the same database and gave every r11 figure again
-(runs/r12-reproduction.rst); rows marked r12 were first read there. Rows
-that name an older run were not re-read since.
+(runs/r12-reproduction.rst); rows marked r12 were first read there. r13,
+the release run from a clean checkout of 86cb6a8, gave every sign-off and
+own-check figure of r12 again (runs/r13-release.rst). Rows that name an
+older run were not re-read since.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
