@@ -29,7 +29,7 @@ IN_eco_route = flow/eco_route_extract.tcl flow/eco_route.tcl flow/route_prepare.
 	flow/route_detail_prepare.tcl flow/supply_connect.tcl
 IN_eco_vt    = flow/eco_vt_extract.tcl flow/eco_vt_shift.tcl flow/eco_vt.tcl flow/supply_connect.tcl
 IN_finish    = flow/config_eco.mk flow/final_rc.tcl flow/final_report.tcl \
-	flow/final_shift_report.tcl flow/final_image.tcl flow/layout_image.py
+	flow/final_shift_report.tcl flow/final_image.tcl flow/layout_image.py flow/gds_dateless.py
 FIRST_synth     = 1_1_yosys_canonicalize.rtlil
 FIRST_floorplan = 2_1_floorplan.odb
 FIRST_place     = 3_1_place_gp_skip_io.odb
@@ -73,7 +73,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place shift-hold cts grt route route-check eco eco-route eco-vt final final-shift final-image place-report bumps
+.PHONY: synth floorplan place shift-hold cts grt route route-check eco eco-route eco-vt final final-gds final-shift final-image place-report bumps
 
 # Each stage makes the one before it first, by a make of its own, so that the
 # stage's cell list does not pass to the earlier ones. ORFS then redoes only
@@ -188,8 +188,14 @@ final:
 	$(MAKE) eco-vt
 	$(call stage_check,finish)
 	$(ORFS) finish
-	$(MAKE) final-shift final-image
+	$(MAKE) final-gds final-shift final-image
 	$(call stage_record,finish)
+
+# KLayout's merge writes the date of the run into the library and every
+# structure header, so 6_final.gds is written again from the merge with those
+# dates at zero, and a rebuild of one database gives the same bytes.
+final-gds:
+	python3 flow/gds_dateless.py $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds
 
 # shift-mode slack and the layout pictures of the final database
 final-shift:
@@ -330,3 +336,5 @@ views:
 	  $(VIEWS_RUN) NIU_VIEWS_CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl \
 	    RUN_LOG_NAME_STEM=7_2_views_$$corner || exit 1; \
 	done
+	gzip -n -9 -c $(VIEWS_DIR)/niu.gds >$(VIEWS_DIR)/niu.gds.gz
+	gzip -n -9 -c $(VIEWS_DIR)/niu.v >$(VIEWS_DIR)/niu.v.gz

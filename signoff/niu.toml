@@ -111,3 +111,11 @@ built = "build/views/niu_func.sdc"
 [[rebuilt]]
 committed = "views/niu_shift.sdc"
 built = "build/views/niu_shift.sdc"
+
+[[rebuilt]]
+committed = "views/niu.gds.gz"
+built = "build/views/niu.gds.gz"
+
+[[rebuilt]]
+committed = "views/niu.v.gz"
+built = "build/views/niu.v.gz"

@@ -1,22 +1,67 @@
 # NIU hand-off views
 
-These are the NIU's hand-off views for release 1.0, made by `make views`
-from the final database of r11, `make signoff NUM_CORES=8` from a clean
-checkout of 83b0fc5 (runs/r11-closure.rst). r12, `make signoff
-NUM_CORES=8` from a clean checkout of 58dd2f8 on a new machine, made the
-same six files byte for byte (runs/r12-reproduction.rst). `signoff/niu.toml` names each of
-them in a `[[rebuilt]]` entry, so that every sign-off run compares it with the
-view that its own build has just made.
+These are the NIU's hand-off views for release 1.0.1, made by `make views`
+from the final database, `build/flow/results/asap7/niu/base/6_final.odb`.
+That database is the one that r11 made for release 1.0 and that r12 and r13
+rebuilt exactly from clean checkouts (runs/r11-closure.rst,
+runs/r12-reproduction.rst, runs/r13-release.rst). `signoff/niu.toml` names
+each file below in a `[[rebuilt]]` entry, so every sign-off run compares it
+with the view that its own build has just made.
 
 | file | contents |
 |---|---|
+| `niu.gds.gz` | layout, the GDS that sign-off's drc and lvs read, compressed |
+| `niu.v.gz` | final netlist, compressed |
 | `niu.lef` | abstract: size, pins on M4 and M6 (M4 squares on the north and south edges), VDD and VSS on the M9 straps, M1 to M8 obstructed |
 | `niu_slow.lib`, `niu_typical.lib`, `niu_fast.lib` | timing model at SS, TT and FF, each written in a session of its own from the func SDC without a driving cell, on extracted wires |
 | `niu_func.sdc`, `niu_shift.sdc` | the block's constraints in both modes, copies of `constraints/` |
 
-The GDS, the final netlist and the SPEF are not here, because the repository
-holds no GDS, netlist or SPEF. `make views` writes them to `build/views` from
-the same database (`niu.gds`, `niu.v`, `niu_slow.spef` and the others).
+## Layout
+
+`niu.gds.gz` is `build/flow/results/asap7/niu/base/6_final.gds`, the file
+that sign-off reads as `files.gds`, compressed with `gzip -n -9`, which
+stores no file name or time. The flow's KLayout merge writes
+`6_1_merged.gds` with the date of the run in the library header and in every
+structure header, so `make final` writes `6_final.gds` from it with those
+dates set to zero (`flow/gds_dateless.py`), as KLayout's own writer does
+without time stamps. Nothing else in the stream changes. A rebuild of the same
+database then gives the same bytes.
+
+| file | SHA-256 |
+|---|---|
+| `6_final.gds` (uncompressed) | `f8e12cdac60ce5491647ac34b145a85b138557b1dd180053e645b22183fb9ad3` |
+| `niu.gds.gz` | `d0286edb76c5d1bc8879fe0f6def785901a38f351af78f9449f4744fe29b1b54` |
+
+The fakeregfile macros have no layout in the platform, so the GDS holds
+their cells empty, as the flow allows them (`GDS_ALLOW_EMPTY`). The top must
+merge each macro's own layout.
+
+## Netlist
+
+`niu.v.gz` is `niu.v`, which `flow/views.tcl` writes from the final database
+with `write_verilog`, leaving out cells without signal pins (fill, decap and
+taps). It is the same file, byte for byte, as the flow's own
+`6_final.v` and as the netlist that sign-off exports from the database
+(`build/signoff/niu/layout/final.v`), which its checks of the final netlist
+read. It has no supply ports or pins: the
+cells' VDD and VSS are implicit, and the LEF's VDD and VSS pins on M9 are the
+block's supplies.
+
+No sign-off check reads `niu.v` beside the GDS directly. lvs holds the GDS to
+`6_final.odb`, every cell, wire, via and pin, and the netlist is written from
+that same database. equiv proves the exported netlist against synthesis
+register by register, with scan_en and test_mode at 0.
+
+| file | SHA-256 |
+|---|---|
+| `niu.v` (uncompressed) | `5d36fb4ee00717f4cb9cc6d090e8b812023b963db7b0cf8eb459620805958ab4` |
+| `niu.v.gz` | `dc408fe707d81c8239567f110b291642caa5b2f94d5bc4cb6fc1000af2896a2f` |
+
+## Not here
+
+The SPEF is not committed. `make views` writes it to `build/views` from the
+same database (`niu_slow.spef` and the others, one extraction under each
+corner's name, since ASAP7 has one set of extraction rules).
 
 The timing models carry the clock latencies and func-mode port timing of
 their corner, and leave out the block's 5% OCV derate, the macro's 10% and
