@@ -17,30 +17,31 @@ Views
 
 ``make views`` builds the hand-off views from the final database into
 ``build/views``, and ``make signoff`` builds them before it runs the
-sign-off command. The LEF, the timing models and the constraints are
-committed under ``views/``, where sign-off compares the LEF and the timing
-models with the ones just built. The GDS, the netlist and the SPEF are not
-committed, since the project keeps no GDS, netlist or SPEF in its
-repository; ``make views`` rebuilds them exactly from a clean checkout at the
-same thread count.
+sign-off command. Every view but the SPEF is committed under ``views/``,
+the GDS and the netlist compressed with ``gzip -n``, and sign-off compares
+each committed view with the one just built. views/README.md gives the
+digests. The SPEF is not committed, and ``make views`` rebuilds it exactly
+from a clean checkout at the same thread count.
 
-================================= =========== =====================================
-file                              committed   contents
-================================= =========== =====================================
-``niu.lef``                       yes         abstract: pins on M4 and M6, M1 to M8
-                                              blocked, VDD and VSS as pins on the M9
-                                              straps
-``niu_slow.lib`` and the others   yes         timing model at SS, TT and FF, each
-                                              written in its own session from the
-                                              functional SDC without a driving cell
-``niu_func.sdc``, ``niu_shift.sdc`` yes       the block's constraints for both modes
-``niu.gds``                       no          the layout, with the macros as
-                                              references
-``niu.v``                         no          the final netlist, without tap, fill
-                                              and decap cells
-``niu_slow.spef`` and the others  no          parasitics per corner (ASAP7 has one
-                                              rule set, so the three are alike)
-================================= =========== =====================================
+==================================== =========== =====================================
+file                                 committed   contents
+==================================== =========== =====================================
+``niu.lef``                          yes         abstract: pins on M4 and M6, M1 to M8
+                                                 blocked, VDD and VSS as pins on the M9
+                                                 straps
+``niu_slow.lib`` and the others      yes         timing model at SS, TT and FF, each
+                                                 written in its own session from the
+                                                 functional SDC without a driving cell
+``niu_func.sdc``, ``niu_shift.sdc``  yes         the block's constraints for both modes
+``niu.gds.gz``                       yes         the layout that sign-off checked,
+                                                 with the dates in its headers at zero
+                                                 and the macros as empty references
+``niu.v.gz``                         yes         the final netlist, without tap, fill
+                                                 and decap cells and without supply
+                                                 pins
+``niu_slow.spef`` and the others     no          parasitics per corner (ASAP7 has one
+                                                 rule set, so the three are alike)
+==================================== =========== =====================================
 
 The timing models carry the clock latencies of the propagated trees and the
 port timing of func mode at their corner. They leave out the block's 5% OCV
@@ -171,15 +172,15 @@ The block draws 92.90 mW at TT on the bench's workload, as r12's sign-off
 run measured it, split by ``scripts/power_groups.py``
 (runs/r12-power-groups.txt):
 
-===================================== ===== =====
-group                                 cells mW
-===================================== ===== =====
+==================================== ====== =====
+group                                 cells    mW
+==================================== ====== =====
 eight macros                              8 70.54
 clock tree (buffers, gates, muxes)    2,579  8.88
 registers (flops, lockup latches)    19,022  8.99
 logic                                46,156  4.12
 hold buffers and delay cells          7,465  0.37
-===================================== ===== =====
+==================================== ====== =====
 
 Each macro counts its Liberty power (about 5.8 mW here) and 3 mW more, the
 locked limits' figure for each SRAM macro (``[power] macro_mw``). Leakage is 1.25 mW at TT; sign-off measured no other corner's power. The

@@ -45,19 +45,31 @@ check-hold:
 	@$(call check_tcl,hold_area,hold_area,CHECK_DB=$(HOLD_DB))
 
 # Hold cells by the paths they serve, one session for each mode and corner
-# and two sessions at a time, gathered into doc/hold_report.rst. A session
-# that fails leaves the document as it was.
-HOLD_REPORT_DB   ?= $(FINAL_DB)
-HOLD_REPORT_SPEF ?= $(wildcard $(basename $(HOLD_REPORT_DB)).spef)
-HOLD_REPORT      ?= doc/hold_report.rst
-HOLD_SESSIONS     = func_slow func_typical func_fast shift_slow shift_typical shift_fast
-HOLD_TABLES       = $(HOLD_SESSIONS:%=$(CHECK_BUILD)/hold_cause_%.txt)
+# and two sessions at a time, gathered into doc/hold_report.rst with the flow
+# step that inserted each cell. A session that fails leaves the document as
+# it was. The document names the digest of the database's DEF, which repeats
+# from one rebuild to the next where the database's own does not.
+HOLD_REPORT_DB     ?= $(FINAL_DB)
+HOLD_REPORT_SPEF   ?= $(wildcard $(basename $(HOLD_REPORT_DB)).spef)
+HOLD_REPORT_DEF    ?= $(basename $(HOLD_REPORT_DB)).def
+HOLD_REPORT_STAGES ?= $(addprefix $(dir $(HOLD_REPORT_DB)),4_1_cts.odb 4_2_cts_shift_hold.odb \
+	5_1_grt_orfs.odb 5_1_grt_eco.odb)
+HOLD_REPORT        ?= doc/hold_report.rst
+HOLD_SESSIONS       = func_slow func_typical func_fast shift_slow shift_typical shift_fast
+HOLD_TABLES         = $(HOLD_SESSIONS:%=$(CHECK_BUILD)/hold_cause_%.txt)
+HOLD_STAGE_TABLE    = $(CHECK_BUILD)/hold_stages.txt
 
 hold-report:
-	@rm -f $(HOLD_TABLES)
-	@$(MAKE) --no-print-directory -k -j2 CHECK_THREADS=2 $(HOLD_SESSIONS:%=hold-cause-%) || \
+	@rm -f $(HOLD_TABLES) $(HOLD_STAGE_TABLE)
+	@$(MAKE) --no-print-directory -k -j2 CHECK_THREADS=2 $(HOLD_SESSIONS:%=hold-cause-%) hold-stages || \
 	  { echo "FAIL hold-report: a session failed, $(HOLD_REPORT) left as it was"; exit 1; }
-	@python3 scripts/hold_report.py --database $(HOLD_REPORT_DB) --out $(HOLD_REPORT) $(HOLD_TABLES)
+	@python3 scripts/hold_report.py --database $(HOLD_REPORT_DB) --def $(HOLD_REPORT_DEF) \
+	  --stages $(HOLD_STAGE_TABLE) --out $(HOLD_REPORT) $(HOLD_TABLES)
+
+.PHONY: hold-stages
+hold-stages:
+	@$(call check_tcl,hold_stages,hold_stages,CHECK_DB=$(HOLD_REPORT_DB) \
+	  CHECK_STAGE_DBS='$(HOLD_REPORT_STAGES)' CHECK_TABLE=$(HOLD_STAGE_TABLE))
 
 .PHONY: $(HOLD_SESSIONS:%=hold-cause-%)
 $(HOLD_SESSIONS:%=hold-cause-%): hold-cause-%:

@@ -174,21 +174,16 @@ run_check hold_cause {
   }
 
   # scan pins in func
-  # OpenSTA times the SI hold checks whatever SE is, although the Liberty
-  # conditions them on SE high, so func would claim every chain link. With
-  # scan_en low nothing is captured from SI, so the SI pins and the lockup
-  # latches, which only feed them, are set false for hold here.
+  # OpenSTA does not apply the SE condition that the Liberty puts on the SI
+  # hold checks, so sign-off times every chain link in func mode too, on the
+  # func clocks. They stay timed here, so that a cell which only func needs on
+  # a chain link counts as needed.
   if { $mode == "func" } {
     set scan_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI"]
-    set lockups [get_cells -quiet scan_lockup_*]
-    if { $lockups != {} } {
-      lappend scan_pins {*}[get_pins -of_objects $lockups -filter "lib_pin_name == D"]
-    }
     if { $scan_pins == {} } {
       error "no SI pins in $database"
     }
-    set_false_path -hold -to $scan_pins
-    note "[llength $scan_pins] SI and lockup latch D pins set false for hold in func mode"
+    note "[llength $scan_pins] SI pins timed for hold in func mode, as in sign-off"
   }
 
   # own delay and worst slack of each cell

@@ -23,6 +23,15 @@ CELL_FIELDS = ("kind", "master", "area", "delay", "slack", "margin", "needed", "
                "start", "start_tree", "end", "end_tree", "end_kind")
 HEADERS = ("mode", "corner", "database", "wires", "hold_margin", "standard_area", "searched")
 UNNEEDED = ("cross", "chain", "macro", "functional", "untimed")
+# flow step of each stage database, in flow order; the ECO's delay cells are
+# told from its buffers by kind
+STEPS = (
+    ("4_1_cts.odb", "buffer", "repair after the trees, flow SDC (POST_CTS_TCL)"),
+    ("4_2_cts_shift_hold.odb", "buffer", "shift-mode hold repair after the trees"),
+    ("5_1_grt_orfs.odb", "buffer", "repair at global route, flow SDC"),
+    ("5_1_grt_eco.odb", "delay", "global-route ECO, delay cells on shift-mode pins"),
+    ("5_1_grt_eco.odb", "buffer", "global-route ECO, hold repair"),
+)
 LIMIT_PCT = 8.0
 LARGEST = 5
 
@@ -89,39 +98,100 @@ def read_table(path):
     return table
 
 
+def read_stages(path):
+    stages = {"cells": {}}
+    ended = False
+    with open(path) as stream:
+        for count, line in enumerate(stream, 1):
+            where = f"{path}:{count}"
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            if ended:
+                raise Failure(f"{where}: line after the end: {line}")
+            key, _, rest = line.partition(" ")
+            fields = rest.split()
+            if key == "end" and not rest:
+                ended = True
+            elif key == "database" and len(fields) == 1:
+                stages["database"] = fields[0]
+            elif key == "stages" and fields:
+                stages["stages"] = fields
+            elif key == "cell" and len(fields) == 2:
+                if fields[0] in stages["cells"]:
+                    raise Failure(f"{where}: {fields[0]} twice")
+                stages["cells"][fields[0]] = fields[1]
+            else:
+                raise Failure(f"{where}: unexpected line: {line}")
+    if not ended:
+        raise Failure(f"{path}: no end line, the session stopped while writing")
+    for key in ("database", "stages"):
+        if key not in stages:
+            raise Failure(f"{path}: no {key} line")
+    known = {stage for stage, _, _ in STEPS}
+    for stage in stages["stages"]:
+        if stage not in known:
+            raise Failure(f"{path}: no flow step is known for {stage}")
+    return stages
+
+
+def step_of(stage, kind, where):
+    if stage == "-":
+        return "after the global-route ECO"
+    for known, known_kind, step in STEPS:
+        if known == stage and known_kind == kind:
+            return step
+    for known, _, step in STEPS:
+        if known == stage:
+            return step
+    raise Failure(f"{where}: no flow step is known for {stage}")
+
+
 def crosses(path):
     return path["start_tree"] == "port" or path["end_tree"] == "port" or path["start_tree"] != path["end_tree"]
 
 
-# The first cause that a needing path gives wins, in this order. Cells that
-# func needs are never scan causes.
-def classify(needing, func_needed):
+# The cause of one needing path. A chain link is scan in either mode, since
+# func times the SI pins too. In shift mode every path between two trees or
+# from a port is cross-domain scan.
+def path_cause(path):
+    if path["end_kind"] in ("SI", "lockup"):
+        return "cross" if crosses(path) else "chain"
+    if path["mode"] == "shift" and crosses(path):
+        return "cross"
+    if path["end_kind"] == "macro":
+        return "macro"
+    return "functional"
+
+
+# A cell that a func path to a D or macro pin needs serves the function
+# first. Otherwise the first cause that a needing path gives wins, in the
+# order cross-domain scan, chains, macro pins, functional paths, and the
+# worst path of that cause decides.
+def classify(needing):
     if not needing:
         return "none", None
     worst_first = sorted(needing, key=lambda path: path["margin"])
-    tests = [("macro", lambda path: path["end_kind"] == "macro")]
-    if not func_needed:
-        tests = [("cross", crosses),
-                 ("chain", lambda path: path["end_kind"] in ("SI", "lockup"))] + tests
-    for cause, test in tests:
+    for path in worst_first:
+        if path["mode"] == "func" and path_cause(path) in ("macro", "functional"):
+            return path_cause(path), path
+    for cause in CAUSES[:-1]:
         for path in worst_first:
-            if test(path):
+            if path_cause(path) == cause:
                 return cause, path
-    if func_needed:
-        worst_first = [path for path in worst_first if path["mode"] == "func"]
-    return "functional", worst_first[0]
+    raise Failure(f"no cause for the path to {worst_first[0]['end']}")
 
 
 def paragraph(text):
     return textwrap.wrap(text, 79, break_on_hyphens=False) + [""]
 
 
-def database_label(path):
+def digest_of(path):
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
             digest.update(block)
-    return f"``{os.path.basename(path)}`` (sha256 {digest.hexdigest()[:12]})"
+    return digest.hexdigest()[:12]
 
 
 def grid(header, rows):
@@ -137,6 +207,8 @@ def grid(header, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--database", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="the DEF written from the database")
+    parser.add_argument("--stages", required=True, help="table of scripts/hold_stages.tcl")
     parser.add_argument("--out", required=True)
     parser.add_argument("tables", nargs="+")
     arguments = parser.parse_args()
@@ -167,6 +239,18 @@ def main():
             if table[key] != first[key]:
                 raise Failure(f"{table['path']} has {key} {table[key]}, {first['path']} {first[key]}")
 
+    # flow step of each cell
+    stages = read_stages(arguments.stages)
+    if stages["database"] != os.path.basename(arguments.database):
+        raise Failure(f"{arguments.stages} read {stages['database']}, not {arguments.database}")
+    if stages["cells"].keys() != first["cells"].keys():
+        raise Failure(f"{arguments.stages} and {first['path']} see different cells")
+    step_names = [step for _, _, step in STEPS] + ["after the global-route ECO"]
+    steps = {step: {"cells": 0, "area": 0.0, "unneeded": 0, "unneeded_area": 0.0,
+                    **{cause: 0 for cause in UNNEEDED}} for step in step_names}
+    step_stage = {step: stage for stage, _, step in STEPS}
+    step_stage["after the global-route ECO"] = "-"
+
     # causes
     standard_area = first["standard_area"]
     totals = {cause: {"cells": 0, "area": 0.0, "buffer": 0, "delay": 0, "margin_cells": 0, "margin_area": 0.0}
@@ -180,20 +264,24 @@ def main():
     for name, cell in first["cells"].items():
         needing = []
         timed = []
-        func_needed = False
         for (mode, corner), table in tables.items():
             entry = dict(table["cells"][name], mode=mode, corner=corner)
             if entry["margin"] != "-":
                 timed.append(entry)
             if entry["needed"]:
                 needing.append(entry)
-                func_needed |= mode == "func"
-        cause, path = classify(needing, func_needed)
+        cause, path = classify(needing)
         cause_of[name] = cause
+        step = steps[step_of(stages["cells"][name], cell["kind"], arguments.stages)]
+        step["cells"] += 1
+        step["area"] += cell["area"]
         if cause == "none":
             closest = min(timed, key=lambda entry: entry["margin"]) if timed else None
-            path_cause = classify([closest], closest["mode"] == "func")[0] if closest else "untimed"
-            group = unneeded[path_cause]
+            closest_cause = classify([closest])[0] if closest else "untimed"
+            step["unneeded"] += 1
+            step["unneeded_area"] += cell["area"]
+            step[closest_cause] += 1
+            group = unneeded[closest_cause]
             group["cells"] += 1
             group["area"] += cell["area"]
             group[cell["kind"]] += 1
@@ -220,13 +308,18 @@ def main():
     passed = hold_pct <= LIMIT_PCT
 
     # document
-    label = database_label(arguments.database)
+    if not os.path.isfile(arguments.def_file):
+        raise Failure(f"no DEF {arguments.def_file}")
+    database = os.path.basename(arguments.database)
+    def_name = os.path.basename(arguments.def_file)
+    def_digest = digest_of(arguments.def_file)
     buffers = sum(total["buffer"] for total in totals.values())
     delays = sum(total["delay"] for total in totals.values())
     title = "Hold cells by cause"
     lines = [
         ".. Generated by scripts/hold_cause.tcl and scripts/hold_report.py (make hold-report)",
-        f".. from {label.replace('``', '')}, wires {first['wires']}. Do not edit.",
+        f".. from {database}, whose DEF {def_name} has sha256 {def_digest}, wires {first['wires']}.",
+        ".. Do not edit.",
         "",
         "=" * len(title),
         title,
@@ -236,8 +329,9 @@ def main():
     lines += paragraph(
         f"The NIU's hold cells are the buffers that repair_timing inserts (``hold<n>``, after the tree "
         f"in func and in shift mode and again in the global-route ECO) and the delay cells that the "
-        f"ECO puts ahead of shift-mode hold pins (``niu_eco_shift_hold_<n>``). The database {label} "
-        f"holds {buffers:,} of the first and {delays:,} of the second. Each cell was timed in func "
+        f"ECO puts ahead of shift-mode hold pins (``niu_eco_shift_hold_<n>``). The database "
+        f"``{database}``, whose DEF ``{def_name}`` has the SHA-256 digest {def_digest}, holds "
+        f"{buffers:,} of the first and {delays:,} of the second. Each cell was timed in func "
         f"and shift mode at the slow, typical and fast corners, one corner a session, on wires "
         f"{first['wires']}.")
     margin = first["hold_margin"]
@@ -248,15 +342,18 @@ def main():
         f"gives (HOLD_SLACK_MARGIN). A needed cell without which no session would go below zero "
         f"only keeps that margin, and the first table's last column counts such cells.")
     lines += paragraph(
-        "Func mode holds scan_en low, so the hold checks of the SI pins and of the lockup latches, "
-        "which only feed SI pins, are set false in its sessions. OpenSTA would time them there "
-        "otherwise, since it does not apply the SE condition that the Liberty puts on the SI checks.")
+        "The SI pins and the lockup latches are timed in func mode as well, as sign-off times them. "
+        "OpenSTA does not apply the SE condition that the Liberty puts on the SI hold checks, so "
+        "with scan_en low every chain link is still checked there, on the func clocks.")
     lines += paragraph(
-        "A cell that only shift mode needs is cross-domain scan when one of its needing paths "
-        "launches and captures on different clock trees or starts or ends at a port, and a scan "
-        "chain within one tree when a needing path ends at an SI pin or a lockup latch. Any other "
-        "needed cell that a path into a macro pin needs counts for the macro pins, and the rest for "
-        "functional paths. A cell that no session needs has a line of its own.")
+        "A cell that a func path into a D pin needs serves the functional paths, and one that a "
+        "func path into a macro pin needs serves the macro pins. Any other needed cell is "
+        "cross-domain scan when one of its needing paths ends at an SI pin or a lockup latch and "
+        "launches and captures on different clock trees, or is a shift-mode path between two trees "
+        "or from or to a port. It serves the scan chains within one tree when a needing path ends "
+        "at an SI pin or a lockup latch of the same tree, in either mode. The rest go to the macro "
+        "pins or the functional paths by where their needing path ends. A cell that no session "
+        "needs has a line of its own.")
     lines += ["Causes", "======", ""]
     lines += paragraph(
         f"Shares are of the {standard_area:,.1f} um2 of standard cells. Every hold cell counts "
@@ -289,6 +386,21 @@ def main():
                      f"{group['together_area']:.2f}"])
     lines += grid(["path of a cell no session needs", "buffers", "delay cells", "area um2", "share",
                    "together", "together um2"], rows)
+    lines.append("")
+    lines += paragraph(
+        "Each hold cell comes from one step of the flow, found from the stage databases that the "
+        "flow keeps: a cell belongs to the earliest stage database after which its name stays in "
+        "every later one. The last four columns place the cells that no session needs by the path "
+        "of the table above.")
+    rows = []
+    shown = [cause for cause in UNNEEDED if cause != "untimed" or unneeded[cause]["cells"]]
+    for step in step_names:
+        entry = steps[step]
+        if step == "after the global-route ECO" and not entry["cells"]:
+            continue
+        rows.append([step, step_stage[step], entry["cells"], f"{entry['area']:.2f}", entry["unneeded"],
+                     f"{entry['unneeded_area']:.2f}"] + [entry[cause] for cause in shown])
+    lines += grid(["step", "stage database", "cells", "area um2", "needed by none", "um2"] + shown, rows)
     lines.append("")
     lines += ["Modes and corners", "=================", ""]
     lines += paragraph(
@@ -355,6 +467,10 @@ def main():
         print(f"FIGURE hold_{cause}_area_um2 {total['area']:.2f}")
         print(f"FIGURE hold_{cause}_pct {100.0 * total['area'] / standard_area:.2f}")
         print(f"FIGURE hold_{cause}_margin_only_cells {total['margin_cells']}")
+    for step in step_names:
+        key = step_stage[step].replace(".odb", "").replace("-", "after_eco") + ("_delay" if "delay cells" in step else "")
+        print(f"FIGURE hold_step_{key}_cells {steps[step]['cells']}")
+        print(f"FIGURE hold_step_{key}_unneeded_cells {steps[step]['unneeded']}")
     for cause in UNNEEDED:
         print(f"FIGURE hold_none_{cause}_cells {unneeded[cause]['cells']}")
         print(f"FIGURE hold_none_{cause}_together_cells {unneeded[cause]['together']}")

@@ -160,11 +160,11 @@ KLayout, and for `make model` the Debian package `rumur`.
 | `make place`, `make cts`, `make eco`, `make route`, `make final` | the flow into `build/flow` (`FLOW_BUILD=` to move it) |
 | `make ir-probe` | static drop of a grid variant (`IR_PROBE_PDN=`) on the final database, to judge a grid change before a run |
 | `make signoff` | the flow to GDS, the views, then `signoff run signoff/niu.toml` and the own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC; the LEF, Liberty and SDC are committed in `views/` |
+| `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC; all but the SPEF are committed in `views/`, the GDS and netlist compressed with `gzip -n` |
 | `make ir-map` | picture of sign-off's static drop map after `make signoff` |
 | `make worst-paths` | five worst setup and hold paths of each mode and corner on the final database |
 | `make checks` | own checks: hold area by load, hold cells by the paths they serve (`doc/hold_report.rst`), clock trees, func paths through the shift-mode delay cells, SLVT share, floorplan and scan targets, size, four-state simulation, scan shift |
-| `make hold-report` | hold cells by cause, from six sessions (func and shift at SS, TT and FF) on the final database and its SPEF, written to `doc/hold_report.rst`; `HOLD_REPORT_DB=` names another database |
+| `make hold-report` | hold cells by cause, from six sessions (func and shift at SS, TT and FF, SI pins timed in both modes as in sign-off) on the final database and its SPEF, with the flow step that inserted each cell from the stage databases, written to `doc/hold_report.rst`; `HOLD_REPORT_DB=` names another database, whose DEF the report's digest is taken from |
 | `make model` | the Murphi protocol models (outside CI) |
 
 The test command, which CI runs through `.ci/run`, is
