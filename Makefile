@@ -276,6 +276,13 @@ include scripts/checks.mk
 model:
 	model/murphi/run.sh
 
+# Mutant 103 proof
+PROOF_BUILD ?= build/proof
+
+.PHONY: proof-ott
+proof-ott:
+	formal/proof_ott.sh $(PROOF_BUILD)
+
 # CI: the locked limits, design and bench with mutants, and the flow through
 # placement with its constraints, taps, floorplan and scan held to target.
 # Placement goes on to legalization, since keep-outs are judged on legal cells.

@@ -166,6 +166,7 @@ KLayout, and for `make model` the Debian package `rumur`.
 | `make checks` | own checks: hold area by load, hold cells by the paths they serve (`doc/hold_report.rst`), clock trees, func paths through the shift-mode delay cells, SLVT share, floorplan and scan targets, size, four-state simulation, scan shift |
 | `make hold-report` | hold cells by cause, from six sessions (func and shift at SS, TT and FF, SI pins timed in both modes as in sign-off) on the final database and its SPEF, with the flow step that inserted each cell from the stage databases, written to `doc/hold_report.rst`; `HOLD_REPORT_DB=` names another database, whose DEF the report's digest is taken from |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make proof-ott` | miter proof that sign-off's surviving mutant 103 (tag table, `entry_len` of a write) changes no output of the subordinate port and its tag table, with a planted difference that must fail (`formal/README.rst`; outside CI, about 3 minutes) |
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -210,6 +211,7 @@ counts are no input: runs repeat exactly only at the same `NUM_CORES`.
 | `rtl/` | SystemVerilog, one module per file; wrappers for macros, synchronizers and clock muxes in `rtl/lib/` |
 | `tb/` | the self-checking top-level bench and the macro's model |
 | `model/` | reference model (`niu_model.py`) and Murphi protocol models |
+| `formal/` | the proof of mutant 103, its patches and its record |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS configuration and our hooks by stage |
 | `scripts/` | own checks |
