@@ -28,6 +28,7 @@ r11   ECO grt, slew, leaves    +0.6 (grt)   0         +5.0     0         \-     
 r11   clean checkout, PASS     +8.8         0         +1.9 sh  0         0        75222 12841
 r12   clean checkout, PASS     +8.8         0         +1.9 sh  0         0        75222 12841
 r13   release commit, PASS     +8.8         0         +1.9 sh  0         0        75222 12841
+r14   release 1.0.1, PASS      +8.8         0         +1.9 sh  0         0        75222 12841
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
 The r06 final row is the recorded sign-off run on r06's route after the
@@ -75,3 +76,8 @@ deltas on the release database.
 r13 is ``make signoff`` from a clean checkout of the release commit
 86cb6a8, then ``signoff run --release`` on its build: SIGNOFF PASS, 29
 passed, with the same database as r12 (runs/r13-release.rst).
+
+r14 is ``make signoff`` from a clean checkout of 00e8980, the release commit
+of 1.0.1, then ``signoff run --release`` on its build: the same database as
+r13, with the GDS written without dates and compared, like the netlist, as a
+committed view (runs/r14-release.rst).

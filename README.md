@@ -23,20 +23,19 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 resets); the review of the plan is [doc/design_review.rst](doc/design_review.rst)
 and the runs are in [runs/](runs/runs.rst).
 
-**Status: signed off, release 1.0.** The RTL passes its bench, coverage and
+**Status: signed off, release 1.0.1.** The RTL passes its bench, coverage and
 mutants, and is frozen. The closing run is r11 (runs/r11-closure.rst), `make
-signoff NUM_CORES=8` from a clean checkout of 83b0fc5; r12 rebuilt it from
-a clean checkout on a new machine, exactly, with SIGNOFF PASS and every own
-check passing in one `make signoff` (runs/r12-reproduction.rst), and
-r13, `make signoff` from a clean checkout of the release commit 86cb6a8
-followed by `signoff run signoff/niu.toml --release` on its build, gave
-SIGNOFF PASS, 29 checks passed, with every own check passing
-(runs/r13-release.rst). Closed since r10: slew (electrical passes at
-SS, TT and FF in both modes) and the last macro clock lead (at most 20.9 ps
-at SS against 25 ps). `signoff/pending` is empty. The hand-off views (r11's, which r12
-rebuilt byte for byte) are in [views/](views/README.md), the hold cells by cause in
+signoff NUM_CORES=8` from a clean checkout of 83b0fc5, which r12 and r13
+rebuilt exactly. Release 1.0.1 keeps that layout and adds the GDS and the
+final netlist to the hand-off views. Its release run, r14, is `make signoff
+NUM_CORES=8` from a clean checkout of the release commit 00e8980 followed by
+`signoff run signoff/niu.toml --release` on its build: SIGNOFF PASS, 29
+checks passed, with every own check passing and the same database, views and
+figures as r13 (runs/r14-release.rst). `signoff/pending` is empty. The
+hand-off views, all but the SPEF, are in [views/](views/README.md), the hold
+cells by cause and by the flow step that inserted them in
 [doc/hold_report.rst](doc/hold_report.rst) and the notes for the top in
-[doc/integration.rst](doc/integration.rst), all figures from r12.
+[doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
@@ -46,8 +45,9 @@ checkout of 83b0fc5, and the sign-off runs on its build at 1d57ad7). r12
 no stage input) rebuilt the same database and gave every r11 figure again
 (runs/r12-reproduction.rst); rows marked r12 were first read there. r13,
 the release run from a clean checkout of 86cb6a8, gave every sign-off and
-own-check figure of r12 again (runs/r13-release.rst). Rows that name an
-older run were not re-read since.
+own-check figure of r12 again (runs/r13-release.rst), and r14, the release
+run of 1.0.1 from a clean checkout of 00e8980, gave them all again
+(runs/r14-release.rst). Rows that name an older run were not re-read since.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -59,7 +59,7 @@ older run were not re-read since.
 | AXI throughput each way, both ports | 1000 beats / 1000 aclk | 1000 and 1000 | sign-off bench test=workload, r12 |
 | request latency | 9,622 ps | 8,586 ps | sign-off bench test=latency, r12 |
 | response latency | 10,685 ps | 6,850 ps | sign-off bench test=latency, r12 |
-| hold buffers | 8% of cell area | 5.75% (7,465 cells, 738.0 um2); by the paths that each serves: cross-domain scan 0.47%, chains within one tree 3.42%, macro pins 0.17%, functional 0.46%, needed by no mode and corner alone 1.21% (doc/hold_report.rst) | make checks, r11 |
+| hold buffers | 8% of cell area | 5.75% (7,465 cells, 738.0 um2); by the paths that each serves, SI pins timed in func as in sign-off: cross-domain scan 0.47%, chains within one tree 3.43%, macro pins 0.17%, functional 0.46%, needed by no mode and corner alone 1.21% (doc/hold_report.rst) | make checks, r11; classes r14 |
 | clock skew over registers, SS | 80 ps per domain | fclk 73.1, aclk 63.0, rclk 9.8 ps | make checks, r11 |
 | clock skew with macro clock pins | 80 ps per domain | SS: fclk 73.1, aclk 63.0, rclk 9.8 ps; FF: 45.5, 43.2, 5.6 ps; func and shift alike | make checks, r11 |
 | insertion, SS | 350 ps on fclk, aclk | at most 292.8 and 306.7 ps | make checks, r11 |
@@ -80,9 +80,59 @@ older run were not re-read since.
 | placed density beside the macro rows (DR-10) | | 48.8% west, 48.3% east | make checks, r12 |
 | scan | 16 chains | 16 chains of 1,188 to 1,189 flops, 2 lockup latches; all 16 shift through in simulation of the final netlist | make checks, r11 |
 | coverage | 90% lines and branches | 99.5% and 99.3% | signoff coverage, r11 and r12 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, r12 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor, 103, changes no output of the subordinate port and its tag table under two engine-side assumptions (`make proof-ott`) | signoff mutants, r12 and r14; proof r14 |
 
 ## Release
+
+### 1.0.1
+
+Release 1.0.1 is commit 00e8980. It completes the hand-off and changes
+nothing in the layout: the design, floorplan, constraints, testbench and
+every flow stage input are 1.0's, but for the GDS writer. Its run:
+
+- r14, the release run: `make signoff NUM_CORES=8` from a clean checkout of
+  00e8980 into an empty build: exit status 0, SIGNOFF PASS (28 passed with
+  `--record`), every own check passed; then `signoff run signoff/niu.toml
+  --release` on that build at 00e8980: SIGNOFF PASS, 29 passed, with
+  `rebuilt` comparing eight views; not applicable: lock (`--only lock` in the
+  main checkout passed), frozen, antenna, levels, faults
+  (runs/r14-release.rst, runs/r14-release.txt). `make proof-ott` in the same
+  clone passed.
+
+Changed from 1.0:
+
+- Views. `views/` holds the GDS (`niu.gds.gz`) and the final netlist
+  (`niu.v.gz`) beside the LEF, the three timing models and the two SDCs, and
+  sign-off's `rebuilt` compares all eight with the ones each build makes.
+  `make final` writes `6_final.gds` with the dates of its library and
+  structure headers at zero (`flow/gds_dateless.py`), so a rebuild of the
+  same database gives the same bytes. r14's GDS has SHA-256 f8e12cdac60c,
+  equal to r13's with its dates zeroed, and its netlist equals r13's.
+- Hold report. `doc/hold_report.rst` times the SI pins and lockup latches in
+  its func sessions, as sign-off does, gives each hold cell's flow step
+  (repair after the trees, shift-mode repair, repair at global route, the
+  global-route ECO's delay cells and its repair), and names the digest of
+  `6_final.def`, which repeats across rebuilds. Seven cells moved from the
+  functional and macro classes to the chains; no cell is needed by func alone
+  on a chain link.
+- Proof. `make proof-ott` shows that mutant 103, sign-off's one survivor,
+  changes no output of the subordinate port and its tag table, by
+  k-induction with a planted difference that fails (`formal/README.rst`).
+
+Open at 1.0.1: the proof rests on two engine-side assumptions that it does
+not prove (the commit count stays within the allocated tags while the port
+runs, and the drain for a fabric reset holds the port stopped until the
+next clear), and without them the mutant shows at `rd_addr`; sign-off still
+counts 103 as a survivor. The slew margin rests on one net's
+estimate-to-extraction ratio; the shift margins let the register-path and
+port-to-SI losses of r12's extraction through to the threshold-voltage ECO
+(up to 7.8 ps at the first percentile against 5, and 14.9 ps on three
+scan_in paths); an asynchronous fresetn release can slip the router's credit
+rule by one fclk edge.
+
+Later commits change records and documents only.
+
+### 1.0
 
 Release 1.0 is commit 86cb6a8. The last commit that changes an input of a
 flow stage is 83b0fc5; 1d57ad7 commits r11's views and empties the pending
@@ -109,18 +159,19 @@ Its runs:
   figures equal r12's; its GDS and SPEF differ from r12's only in their
   dates.
 
-Later commits change records and documents only.
+The commits after it, up to 3ebb7ca, change records and documents only.
 
 Closed at 1.0: every sign-off check; every own check (clock trees, hold area
 5.75% of 8%, scan, four-state simulation, SLVT share, floorplan, func paths
 through the shift delay cells). Open or weak at 1.0, each listed in
-runs/r12-reproduction.rst: the GDS and netlist are not committed (`make
-views` rebuilds them), so `[[rebuilt]]` compares the LEF, timing models and
-SDCs; the slew margin rests on one net's estimate-to-extraction ratio; the
+runs/r12-reproduction.rst: the GDS and netlist were not committed (`make
+views` rebuilt them), so `[[rebuilt]]` compared the LEF, timing models and
+SDCs (closed at 1.0.1); the slew margin rests on one net's estimate-to-extraction ratio; the
 shift margins let the register-path and port-to-SI losses of r12's
 extraction through to the threshold-voltage ECO (up to 7.8 ps at the first
 percentile against 5, and 14.9 ps on three scan_in paths); mutant 103
-survives, unobservable by reasoning but not proved; an asynchronous fresetn
+survives, unobservable by reasoning but not proved (proved under two
+assumptions at 1.0.1); an asynchronous fresetn
 release can slip the router's credit rule by one fclk edge. Closed since
 r11: the aresetn window after fresetn is simulated (test=reset_fabric), and
 the integration notes and the power split by group come from r12.

@@ -2,9 +2,11 @@
 
 These are the NIU's hand-off views for release 1.0.1, made by `make views`
 from the final database, `build/flow/results/asap7/niu/base/6_final.odb`.
-That database is the one that r11 made for release 1.0 and that r12 and r13
-rebuilt exactly from clean checkouts (runs/r11-closure.rst,
-runs/r12-reproduction.rst, runs/r13-release.rst). `signoff/niu.toml` names
+That database is the one that r11 made for release 1.0 and that r12, r13 and
+r14 rebuilt exactly from clean checkouts (runs/r11-closure.rst,
+runs/r12-reproduction.rst, runs/r13-release.rst). r14, the release run of
+1.0.1, built every file below byte for byte as committed
+(runs/r14-release.rst). `signoff/niu.toml` names
 each file below in a `[[rebuilt]]` entry, so every sign-off run compares it
 with the view that its own build has just made.
 
