@@ -46,14 +46,19 @@ check-hold:
 
 # Hold cells by the paths they serve, one session for each mode and corner
 # and two sessions at a time, gathered into doc/hold_report.rst with the flow
-# step that inserted each cell. A session that fails leaves the document as
-# it was. The document names the digest of the database's DEF, which repeats
-# from one rebuild to the next where the database's own does not.
+# step that inserted each cell, the ECO's slew buffers behind hold cells, the
+# other buffers by generator and the threshold-voltage steps after the route.
+# A session that fails leaves the document as it was. The document names the
+# digest of the database's DEF, which repeats from one rebuild to the next
+# where the database's own does not.
 HOLD_REPORT_DB     ?= $(FINAL_DB)
 HOLD_REPORT_SPEF   ?= $(wildcard $(basename $(HOLD_REPORT_DB)).spef)
 HOLD_REPORT_DEF    ?= $(basename $(HOLD_REPORT_DB)).def
 HOLD_REPORT_STAGES ?= $(addprefix $(dir $(HOLD_REPORT_DB)),4_1_cts.odb 4_2_cts_shift_hold.odb \
 	5_1_grt_orfs.odb 5_1_grt_eco.odb)
+# the routed database before the threshold-voltage ECO, and that ECO's report
+HOLD_REPORT_VT_DB  ?= $(dir $(HOLD_REPORT_DB))5_3_fillcell.odb
+HOLD_REPORT_VT_RPT ?= $(dir $(HOLD_REPORT_DB))../../../../reports/asap7/niu/base/niu_eco_vt.txt
 HOLD_REPORT        ?= doc/hold_report.rst
 HOLD_SESSIONS       = func_slow func_typical func_fast shift_slow shift_typical shift_fast
 HOLD_TABLES         = $(HOLD_SESSIONS:%=$(CHECK_BUILD)/hold_cause_%.txt)
@@ -64,12 +69,12 @@ hold-report:
 	@$(MAKE) --no-print-directory -k -j2 CHECK_THREADS=2 $(HOLD_SESSIONS:%=hold-cause-%) hold-stages || \
 	  { echo "FAIL hold-report: a session failed, $(HOLD_REPORT) left as it was"; exit 1; }
 	@python3 scripts/hold_report.py --database $(HOLD_REPORT_DB) --def $(HOLD_REPORT_DEF) \
-	  --stages $(HOLD_STAGE_TABLE) --out $(HOLD_REPORT) $(HOLD_TABLES)
+	  --stages $(HOLD_STAGE_TABLE) --vt-report $(HOLD_REPORT_VT_RPT) --out $(HOLD_REPORT) $(HOLD_TABLES)
 
 .PHONY: hold-stages
 hold-stages:
 	@$(call check_tcl,hold_stages,hold_stages,CHECK_DB=$(HOLD_REPORT_DB) \
-	  CHECK_STAGE_DBS='$(HOLD_REPORT_STAGES)' CHECK_TABLE=$(HOLD_STAGE_TABLE))
+	  CHECK_STAGE_DBS='$(HOLD_REPORT_STAGES)' CHECK_VT_DB=$(HOLD_REPORT_VT_DB) CHECK_TABLE=$(HOLD_STAGE_TABLE))
 
 .PHONY: $(HOLD_SESSIONS:%=hold-cause-%)
 $(HOLD_SESSIONS:%=hold-cause-%): hold-cause-%:
@@ -140,3 +145,48 @@ check-scan:
 	  >$(CHECK_BUILD)/scan_sim.log 2>&1; status=$$?; \
 	grep -E 'SCAN SIM|passed|failed' $(CHECK_BUILD)/scan_sim.log | tail -5; \
 	[ $$status -eq 0 ] && tail -1 $(CHECK_BUILD)/scan_sim.log | grep -q '^SCAN SIM PASS$$'
+
+# Clock arrival at each scan flop after the tree (placement estimate) and at
+# the end (extracted), by mode and corner, compared leaf by leaf. Eight
+# sessions, four at a time.
+LEAF_ARRIVAL_CTS_DB   ?= $(CHECK_RESULTS)/4_1_cts.odb
+LEAF_ARRIVAL_FINAL_DB ?= $(FINAL_DB)
+LEAF_ARRIVAL_SPEF     ?= $(basename $(LEAF_ARRIVAL_FINAL_DB)).spef
+LEAF_ARRIVAL_DIR      ?= $(CHECK_BUILD)/leaf_arrival
+LEAF_ARRIVAL_RUNS     ?= func_typical func_fast shift_typical shift_fast
+LEAF_ARRIVAL_SESSIONS  = $(foreach run,$(LEAF_ARRIVAL_RUNS),$(run)_cts $(run)_final)
+
+.PHONY: leaf-arrival $(LEAF_ARRIVAL_SESSIONS:%=leaf-arrival-%)
+leaf-arrival:
+	@mkdir -p $(LEAF_ARRIVAL_DIR)
+	@rm -f $(LEAF_ARRIVAL_SESSIONS:%=$(LEAF_ARRIVAL_DIR)/%.txt)
+	@$(MAKE) --no-print-directory -k -j4 CHECK_THREADS=1 $(LEAF_ARRIVAL_SESSIONS:%=leaf-arrival-%) || \
+	  { echo "FAIL leaf-arrival: a session failed"; exit 1; }
+	@python3 scripts/leaf_arrival.py --out $(LEAF_ARRIVAL_DIR)/leaf_arrival.txt \
+	  $(LEAF_ARRIVAL_SESSIONS:%=$(LEAF_ARRIVAL_DIR)/%.txt)
+
+$(LEAF_ARRIVAL_SESSIONS:%=leaf-arrival-%): leaf-arrival-%:
+	@$(call check_tcl,leaf_arrival,leaf_arrival_$*,CHECK_MODE=$(word 1,$(subst _, ,$*)) \
+	  CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_STAGE=$(word 3,$(subst _, ,$*)) \
+	  CHECK_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc CHECK_TABLE=$(LEAF_ARRIVAL_DIR)/$*.txt \
+	  $(if $(filter cts,$(word 3,$(subst _, ,$*))),CHECK_WIRES=placement CHECK_DB=$(LEAF_ARRIVAL_CTS_DB), \
+	    CHECK_WIRES=extracted CHECK_DB=$(LEAF_ARRIVAL_FINAL_DB) CHECK_SPEF=$(LEAF_ARRIVAL_SPEF)))
+
+# Hold of the chain links within one tree right after the tree, before any
+# repair, in the placement order (4_1_cts_trees.odb) and in the order by leaf
+# (4_1_cts_ordered.odb), in both modes at TT and FF.
+CHAIN_HOLD_DIR     ?= $(CHECK_BUILD)/chain_hold
+CHAIN_HOLD_MARGIN  ?= 5
+CHAIN_HOLD_RUNS     = $(foreach order,trees ordered,$(foreach mode,func shift,$(foreach corner,typical fast,$(order)_$(mode)_$(corner))))
+
+.PHONY: chain-hold $(CHAIN_HOLD_RUNS:%=chain-hold-%)
+chain-hold:
+	@mkdir -p $(CHAIN_HOLD_DIR)
+	@$(MAKE) --no-print-directory -k -j4 CHECK_THREADS=1 CHECK_BUILD=$(CHAIN_HOLD_DIR) \
+	  $(CHAIN_HOLD_RUNS:%=chain-hold-%) || { echo "FAIL chain-hold: a session failed"; exit 1; }
+	@for run in $(CHAIN_HOLD_RUNS); do \
+	  grep '^NOTE' $(CHAIN_HOLD_DIR)/chain_hold_$$run.log | sed "s/^NOTE/$$run:/"; done
+
+$(CHAIN_HOLD_RUNS:%=chain-hold-%): chain-hold-%:
+	@$(call check_tcl,chain_hold,chain_hold_$*,CHECK_DB=$(CHECK_RESULTS)/4_1_cts_$(word 1,$(subst _, ,$*)).odb \
+	  CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_CORNER=$(word 3,$(subst _, ,$*)) CHECK_MARGIN=$(CHAIN_HOLD_MARGIN))
