@@ -345,3 +345,4 @@ views:
 	done
 	gzip -n -9 -c $(VIEWS_DIR)/niu.gds >$(VIEWS_DIR)/niu.gds.gz
 	gzip -n -9 -c $(VIEWS_DIR)/niu.v >$(VIEWS_DIR)/niu.v.gz
+	gzip -n -9 -c $(VIEWS_DIR)/niu_pg.v >$(VIEWS_DIR)/niu_pg.v.gz

@@ -18,7 +18,7 @@ Views
 ``make views`` builds the hand-off views from the final database into
 ``build/views``, and ``make signoff`` builds them before it runs the
 sign-off command. Every view but the SPEF is committed under ``views/``,
-the GDS and the netlist compressed with ``gzip -n``, and sign-off compares
+the GDS and the two netlists compressed with ``gzip -n``, and sign-off compares
 each committed view with the one just built. views/README.md gives the
 digests. The SPEF is not committed, and ``make views`` rebuilds it exactly
 from a clean checkout at the same thread count.
@@ -39,6 +39,10 @@ file                                 committed   contents
 ``niu.v.gz``                         yes         the final netlist, without tap, fill
                                                  and decap cells and without supply
                                                  pins
+``niu_pg.v.gz``                      yes         the final netlist for LVS and
+                                                 power-aware simulation, with VDD and
+                                                 VSS ports, both on every cell, and
+                                                 tap, fill and decap cells included
 ``niu_slow.spef`` and the others     no          parasitics per corner (ASAP7 has one
                                                  rule set, so the three are alike)
 ==================================== =========== =====================================

@@ -117,6 +117,30 @@ foreach inst [$block getInsts] {
 write_verilog -remove_cells $physical_masters $views/niu.v
 puts "NIU views: niu.v has [expr { [llength [$block getInsts]] - $left_out }] cells, $left_out without signal pins left out"
 
+# netlist with supplies
+# This one keeps every cell, taps, fill and decap cells as well, since LVS
+# compares it with the GDS, which holds them all.
+set cells 0
+set loose_pins 0
+foreach inst [$block getInsts] {
+  incr cells
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type ni {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != $type } {
+      incr loose_pins
+    }
+  }
+}
+if { $loose_pins > 0 } {
+  error "$loose_pins supply pins of cells are on no supply net"
+}
+write_verilog -include_pwr_gnd $views/niu_pg.v
+puts "NIU views: niu_pg.v has $cells cells, each with its VDD and VSS pins on the supply nets"
+
 # parasitics
 # ASAP7 has one set of extraction rules, so every corner's SPEF is the same
 # extraction under the corner's name.

@@ -119,3 +119,7 @@ built = "build/views/niu.gds.gz"
 [[rebuilt]]
 committed = "views/niu.v.gz"
 built = "build/views/niu.v.gz"
+
+[[rebuilt]]
+committed = "views/niu_pg.v.gz"
+built = "build/views/niu_pg.v.gz"

@@ -1,0 +1,166 @@
+============
+NIU releases
+============
+
+The NIU is hardened once in ASAP7 and the same block is placed in all 64
+tiles, so a release is one final database with its hand-off views and the
+sign-off record of a clean build. The newest release comes first.
+
+1.0.1
+=====
+
+Release 1.0.1 is commit 00e8980. It completes the hand-off and changes
+nothing in the layout. The design, floorplan, constraints, testbench and every
+input of a flow stage are 1.0's, apart from the GDS writer.
+
+Release run
+-----------
+
+r14 is the release run. ``make signoff NUM_CORES=8`` from a clean checkout of
+00e8980 into an empty build ended with exit status 0 and SIGNOFF PASS (28
+passed with ``--record``), and every own check passed. ``signoff run
+signoff/niu.toml --release`` on that build at 00e8980 then gave SIGNOFF PASS
+with 29 passed, ``rebuilt`` comparing eight views. Lock, frozen, antenna,
+levels and faults were not applicable there, and ``--only lock`` in the main
+checkout passed. ``make proof-ott`` in the same clone passed. The records are
+runs/r14-release.rst and runs/r14-release.txt.
+
+Changes from 1.0
+----------------
+
+Views
+   ``views/`` holds the GDS (``niu.gds.gz``) and the final netlist
+   (``niu.v.gz``) beside the LEF, the three timing models and the two SDCs,
+   and sign-off's ``rebuilt`` compares all eight with the ones each build
+   makes. ``make final`` writes ``6_final.gds`` with the dates of its library
+   and structure headers at zero (``flow/gds_dateless.py``), so a rebuild of
+   the same database gives the same bytes. r14's GDS has SHA-256
+   f8e12cdac60c, equal to r13's with its dates zeroed, and its netlist equals
+   r13's.
+
+Hold report
+   ``doc/hold_report.rst`` times the SI pins and lockup latches in its func
+   sessions, as sign-off does. It gives each hold cell's flow step (repair
+   after the trees, shift-mode repair, repair at global route, and the
+   global-route ECO's delay cells and its repair) and names the digest of
+   ``6_final.def``, which repeats across rebuilds. Seven cells moved from the
+   functional and macro classes to the chains, and no cell on a chain link is
+   needed by func alone.
+
+Proof
+   ``make proof-ott`` shows that mutant 103, sign-off's one survivor, changes
+   no output of the subordinate port and its tag table. It uses k-induction,
+   with a planted difference that must fail (``formal/README.rst``).
+
+Open at 1.0.1
+-------------
+
+- The proof rests on two engine-side assumptions that it does not prove: the
+  commit count stays within the allocated tags while the port runs, and the
+  drain for a fabric reset holds the port stopped until the next clear.
+  Without them the mutant shows at ``rd_addr``, and sign-off still counts 103
+  as a survivor.
+- The slew margin rests on one net's estimate-to-extraction ratio.
+- The shift margins let the register-path and port-to-SI losses of r12's
+  extraction through to the threshold-voltage ECO (up to 7.8 ps at the first
+  percentile against 5, and 14.9 ps on three scan_in paths).
+- An asynchronous fresetn release can slip the router's credit rule by one
+  fclk edge.
+
+The commit after 00e8980, 70d1e41, adds r14's records and changes documents
+only.
+
+1.0
+===
+
+Release 1.0 is commit 86cb6a8. The last commit that changes an input of a
+flow stage is 83b0fc5. After it, 1d57ad7 commits r11's views and empties the
+pending list, and 86cb6a8 adds only the bench's aresetn-after-fresetn case.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 22 20
+
+   * - run
+     - what was run
+     - result
+     - record
+   * - r11
+     - ``make signoff NUM_CORES=8`` from a clean checkout of 83b0fc5, then
+       ``signoff run --release`` on that build at 1d57ad7, with r11's views
+       committed
+     - SIGNOFF PASS, 29 passed
+     - runs/r11-release.txt
+   * - r12
+     - ``make signoff NUM_CORES=8`` from a clean checkout of 58dd2f8 on a new
+       machine, then ``signoff run signoff/niu.toml --release`` on its build
+       at 86cb6a8
+     - exit status 0, SIGNOFF PASS (28 passed with ``--record``), every own
+       check passed, then SIGNOFF PASS with 29 passed
+     - runs/r12-reproduction.rst, runs/r12-release.txt
+   * - r13, the release run
+     - ``make signoff NUM_CORES=8`` from a clean checkout of 86cb6a8, then
+       ``signoff run signoff/niu.toml --release`` on that build at 86cb6a8
+     - exit status 0, SIGNOFF PASS (28 passed with ``--record``), every own
+       check passed, then SIGNOFF PASS with 29 passed
+     - runs/r13-release.rst, runs/r13-release.txt
+
+r12 repeated r11's database, views and figures exactly. r13's views, netlist
+and figures equal r12's, and its GDS and SPEF differ from r12's only in their
+dates. In the release runs of r12 and r13, lock, frozen, antenna, levels and
+faults were not applicable, and r12's clone held no locked limits. Lock passed
+with ``--only lock`` in the main checkout both times.
+
+The commits after 86cb6a8, up to 3ebb7ca, change records and documents only.
+
+Closed and open at 1.0
+----------------------
+
+Every sign-off check and every own check was closed at 1.0. The own checks
+are the clock trees, hold area (5.75% of 8%), scan, four-state simulation,
+SLVT share, floorplan and the func paths through the shift delay cells.
+
+These items were open or weak at 1.0, each listed in
+runs/r12-reproduction.rst:
+
+- The GDS and netlist were not committed (``make views`` rebuilt them), so
+  ``[[rebuilt]]`` compared the LEF, timing models and SDCs only. This was
+  closed at 1.0.1.
+- The slew margin rests on one net's estimate-to-extraction ratio.
+- The shift margins let the register-path and port-to-SI losses of r12's
+  extraction through to the threshold-voltage ECO (up to 7.8 ps at the first
+  percentile against 5, and 14.9 ps on three scan_in paths).
+- Mutant 103 survives, unobservable by reasoning but not proved. It was
+  proved under two assumptions at 1.0.1.
+- An asynchronous fresetn release can slip the router's credit rule by one
+  fclk edge.
+
+Two items were closed after r11. The aresetn window after fresetn is
+simulated (test=reset_fabric), and the integration notes and the power split
+by group come from r12.
+
+RTL freeze
+----------
+
+The RTL was frozen before 1.0 at commit f0e4ec6, the last change to
+``rtl/``, with ``GROUP_TABLE_DEPTH`` at 8. The outline at the freeze comes
+from r06's floorplan (``make floorplan``, report lines ``NIU floorplan``). It
+counts the synthesized standard cells with the scan flops swapped in, and the
+eight macros.
+
+======================================= ========================================
+quantity                                value
+======================================= ========================================
+standard-cell area, scan netlist        11,208.3 um2
+macro area, 8 x fakeregfile_128x64      2,247.2 um2
+core area at 53%                        25,387.7 um2, 225.3 x 112.7 um at 2:1
+core, rounded to the row and macro grid 224.64 x 114.48 um (52.3%)
+die, with 2.16 um margins               228.96 x 118.824 um
+die area                                27,205.9 um2
+======================================= ========================================
+
+The die area, 27,206 um2, was proposed at the freeze as the locked goal on
+die_area_um2.

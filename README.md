@@ -20,22 +20,45 @@ VSS, blue at no drop to red at 3%).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst) (ports, packets, registers, ordering and
-resets); the review of the plan is [doc/design_review.rst](doc/design_review.rst)
-and the runs are in [runs/](runs/runs.rst).
+resets). The review of the plan is [doc/design_review.rst](doc/design_review.rst),
+the runs are in [runs/](runs/runs.rst) and the release notes in
+[doc/releases.rst](doc/releases.rst).
 
-**Status: signed off, release 1.0.1.** The RTL passes its bench, coverage and
-mutants, and is frozen. The closing run is r11 (runs/r11-closure.rst), `make
-signoff NUM_CORES=8` from a clean checkout of 83b0fc5, which r12 and r13
-rebuilt exactly. Release 1.0.1 keeps that layout and adds the GDS and the
-final netlist to the hand-off views. Its release run, r14, is `make signoff
-NUM_CORES=8` from a clean checkout of the release commit 00e8980 followed by
-`signoff run signoff/niu.toml --release` on its build: SIGNOFF PASS, 29
-checks passed, with every own check passing and the same database, views and
-figures as r13 (runs/r14-release.rst). `signoff/pending` is empty. The
-hand-off views, all but the SPEF, are in [views/](views/README.md), the hold
-cells by cause and by the flow step that inserted them in
-[doc/hold_report.rst](doc/hold_report.rst) and the notes for the top in
-[doc/integration.rst](doc/integration.rst).
+## Status
+
+**Signed off, release 1.0.1.** The RTL passes its bench, coverage and
+mutants. It is frozen at commit f0e4ec6, the last change to `rtl/`, with
+`GROUP_TABLE_DEPTH` at 8, and a later RTL change needs a reason from a report,
+a review or a failing test, named in the commit.
+
+The closing run is r11 (runs/r11-closure.rst), `make signoff NUM_CORES=8`
+from a clean checkout of 83b0fc5, which r12 and r13 rebuilt exactly. Release
+1.0.1 keeps that layout and adds the GDS and the final netlist to the hand-off
+views. Its release run, r14, is `make signoff NUM_CORES=8` from a clean
+checkout of the release commit 00e8980 followed by `signoff run
+signoff/niu.toml --release` on its build. It gave SIGNOFF PASS with 29 checks
+passed, every own check passing and the same database, views and figures as
+r13 (runs/r14-release.rst). `signoff/pending` is empty.
+
+The hand-off views, all but the SPEF, are in [views/](views/README.md). A
+second netlist with VDD and VSS on every cell, `niu_pg.v.gz`, was added to
+them after 1.0.1, written from r14's database. The hold cells by cause and by the flow
+step that inserted them are in [doc/hold_report.rst](doc/hold_report.rst), and
+the notes for the top in [doc/integration.rst](doc/integration.rst).
+
+These items are open:
+
+- The proof of mutant 103 (`make proof-ott`) rests on two engine-side
+  assumptions that it does not prove. The commit count must stay within the
+  allocated tags while the port runs, and the drain for a fabric reset must
+  hold the port stopped until the next clear. Without them the mutant shows
+  at `rd_addr`, and sign-off still counts 103 as a survivor.
+- The slew margin rests on one net's estimate-to-extraction ratio.
+- The shift margins let the register-path and port-to-SI losses of r12's
+  extraction through to the threshold-voltage ECO (up to 7.8 ps at the first
+  percentile against 5, and 14.9 ps on three scan_in paths).
+- An asynchronous fresetn release can slip the router's credit rule by one
+  fclk edge.
 
 ## Targets
 
@@ -82,120 +105,6 @@ run of 1.0.1 from a clean checkout of 00e8980, gave them all again
 | coverage | 90% lines and branches | 99.5% and 99.3% | signoff coverage, r11 and r12 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor, 103, changes no output of the subordinate port and its tag table under two engine-side assumptions (`make proof-ott`) | signoff mutants, r12 and r14; proof r14 |
 
-## Release
-
-### 1.0.1
-
-Release 1.0.1 is commit 00e8980. It completes the hand-off and changes
-nothing in the layout: the design, floorplan, constraints, testbench and
-every flow stage input are 1.0's, but for the GDS writer. Its run:
-
-- r14, the release run: `make signoff NUM_CORES=8` from a clean checkout of
-  00e8980 into an empty build: exit status 0, SIGNOFF PASS (28 passed with
-  `--record`), every own check passed; then `signoff run signoff/niu.toml
-  --release` on that build at 00e8980: SIGNOFF PASS, 29 passed, with
-  `rebuilt` comparing eight views; not applicable: lock (`--only lock` in the
-  main checkout passed), frozen, antenna, levels, faults
-  (runs/r14-release.rst, runs/r14-release.txt). `make proof-ott` in the same
-  clone passed.
-
-Changed from 1.0:
-
-- Views. `views/` holds the GDS (`niu.gds.gz`) and the final netlist
-  (`niu.v.gz`) beside the LEF, the three timing models and the two SDCs, and
-  sign-off's `rebuilt` compares all eight with the ones each build makes.
-  `make final` writes `6_final.gds` with the dates of its library and
-  structure headers at zero (`flow/gds_dateless.py`), so a rebuild of the
-  same database gives the same bytes. r14's GDS has SHA-256 f8e12cdac60c,
-  equal to r13's with its dates zeroed, and its netlist equals r13's.
-- Hold report. `doc/hold_report.rst` times the SI pins and lockup latches in
-  its func sessions, as sign-off does, gives each hold cell's flow step
-  (repair after the trees, shift-mode repair, repair at global route, the
-  global-route ECO's delay cells and its repair), and names the digest of
-  `6_final.def`, which repeats across rebuilds. Seven cells moved from the
-  functional and macro classes to the chains; no cell is needed by func alone
-  on a chain link.
-- Proof. `make proof-ott` shows that mutant 103, sign-off's one survivor,
-  changes no output of the subordinate port and its tag table, by
-  k-induction with a planted difference that fails (`formal/README.rst`).
-
-Open at 1.0.1: the proof rests on two engine-side assumptions that it does
-not prove (the commit count stays within the allocated tags while the port
-runs, and the drain for a fabric reset holds the port stopped until the
-next clear), and without them the mutant shows at `rd_addr`; sign-off still
-counts 103 as a survivor. The slew margin rests on one net's
-estimate-to-extraction ratio; the shift margins let the register-path and
-port-to-SI losses of r12's extraction through to the threshold-voltage ECO
-(up to 7.8 ps at the first percentile against 5, and 14.9 ps on three
-scan_in paths); an asynchronous fresetn release can slip the router's credit
-rule by one fclk edge.
-
-Later commits change records and documents only.
-
-### 1.0
-
-Release 1.0 is commit 86cb6a8. The last commit that changes an input of a
-flow stage is 83b0fc5; 1d57ad7 commits r11's views and empties the pending
-list, and 86cb6a8 adds only the bench's aresetn-after-fresetn case.
-Its runs:
-
-- r11, `make signoff NUM_CORES=8` from a clean checkout of 83b0fc5, then
-  `signoff run --release` on that build at 1d57ad7 (r11's views
-  committed): SIGNOFF PASS, 29 passed (runs/r11-release.txt).
-- r12, `make signoff NUM_CORES=8` from a clean checkout of 58dd2f8 on a
-  new machine: exit status 0, SIGNOFF PASS (28 passed with `--record`),
-  every own check passed, and r11's database, views and figures repeated
-  exactly (runs/r12-reproduction.rst). `signoff run signoff/niu.toml
-  --release` on r12's build at 86cb6a8: SIGNOFF PASS, 29 passed; not
-  applicable: lock (the clone holds no locked limits; `--only lock` in the
-  main checkout passed), frozen, antenna, levels, faults
-  (runs/r12-release.txt).
-- r13, the release run: `make signoff NUM_CORES=8` from a clean checkout of
-  86cb6a8: exit status 0, SIGNOFF PASS (28 passed with `--record`), every
-  own check passed; then `signoff run signoff/niu.toml --release` on that
-  build at 86cb6a8: SIGNOFF PASS, 29 passed; not applicable: lock (`--only
-  lock` in the main checkout passed), frozen, antenna, levels, faults
-  (runs/r13-release.rst, runs/r13-release.txt). Its views, netlist and
-  figures equal r12's; its GDS and SPEF differ from r12's only in their
-  dates.
-
-The commits after it, up to 3ebb7ca, change records and documents only.
-
-Closed at 1.0: every sign-off check; every own check (clock trees, hold area
-5.75% of 8%, scan, four-state simulation, SLVT share, floorplan, func paths
-through the shift delay cells). Open or weak at 1.0, each listed in
-runs/r12-reproduction.rst: the GDS and netlist were not committed (`make
-views` rebuilt them), so `[[rebuilt]]` compared the LEF, timing models and
-SDCs (closed at 1.0.1); the slew margin rests on one net's estimate-to-extraction ratio; the
-shift margins let the register-path and port-to-SI losses of r12's
-extraction through to the threshold-voltage ECO (up to 7.8 ps at the first
-percentile against 5, and 14.9 ps on three scan_in paths); mutant 103
-survives, unobservable by reasoning but not proved (proved under two
-assumptions at 1.0.1); an asynchronous fresetn
-release can slip the router's credit rule by one fclk edge. Closed since
-r11: the aresetn window after fresetn is simulated (test=reset_fabric), and
-the integration notes and the power split by group come from r12.
-
-## RTL freeze
-
-The RTL is frozen at commit f0e4ec6, the last change to `rtl/`, with
-`GROUP_TABLE_DEPTH` at 8. Later RTL changes need a reason from a report, a
-review or a failing test, named in the commit.
-
-The outline at the freeze, from r06's floorplan (`make floorplan`, report
-`NIU floorplan` lines), counts the synthesized standard cells with the scan
-flops swapped in and the eight macros:
-
-| quantity | value |
-|---|---|
-| standard-cell area, scan netlist | 11,208.3 um2 |
-| macro area, 8 x fakeregfile_128x64 | 2,247.2 um2 |
-| core area at 53% | 25,387.7 um2, 225.3 x 112.7 um at 2:1 |
-| core, rounded to the row and macro grid | 224.64 x 114.48 um (52.3%) |
-| die, with 2.16 um margins | 228.96 x 118.824 um |
-| die area | 27,205.9 um2 |
-
-The die area, 27,206 um2, is proposed as the locked goal on die_area_um2.
 
 ## Building
 
@@ -211,7 +120,7 @@ KLayout, and for `make model` the Debian package `rumur`.
 | `make place`, `make cts`, `make eco`, `make route`, `make final` | the flow into `build/flow` (`FLOW_BUILD=` to move it) |
 | `make ir-probe` | static drop of a grid variant (`IR_PROBE_PDN=`) on the final database, to judge a grid change before a run |
 | `make signoff` | the flow to GDS, the views, then `signoff run signoff/niu.toml` and the own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC; all but the SPEF are committed in `views/`, the GDS and netlist compressed with `gzip -n` |
+| `make views` | hand-off views: GDS, LEF, Liberty, the netlist without and with supply pins, SPEF, SDC; all but the SPEF are committed in `views/`, the GDS and netlists compressed with `gzip -n` |
 | `make ir-map` | picture of sign-off's static drop map after `make signoff` |
 | `make worst-paths` | five worst setup and hold paths of each mode and corner on the final database |
 | `make checks` | own checks: hold area by load, hold cells by the paths they serve (`doc/hold_report.rst`), clock trees, func paths through the shift-mode delay cells, SLVT share, floorplan and scan targets, size, four-state simulation, scan shift |
@@ -267,5 +176,5 @@ counts are no input: runs repeat exactly only at the same `NUM_CORES`.
 | `flow/` | ORFS configuration and our hooks by stage |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interfaces, design review |
+| `doc/` | specification, interfaces, design review, integration notes, hold report, release notes |
 | `runs/` | run table, run records, layout picture |

@@ -6,7 +6,9 @@ That database is the one that r11 made for release 1.0 and that r12, r13 and
 r14 rebuilt exactly from clean checkouts (runs/r11-closure.rst,
 runs/r12-reproduction.rst, runs/r13-release.rst). r14, the release run of
 1.0.1, built every file below byte for byte as committed
-(runs/r14-release.rst). `signoff/niu.toml` names
+(runs/r14-release.rst), apart from `niu_pg.v.gz`. That netlist was added
+after the release and made by `make views` from r14's `6_final.odb`.
+`signoff/niu.toml` names
 each file below in a `[[rebuilt]]` entry, so every sign-off run compares it
 with the view that its own build has just made.
 
@@ -14,6 +16,7 @@ with the view that its own build has just made.
 |---|---|
 | `niu.gds.gz` | layout, the GDS that sign-off's drc and lvs read, compressed |
 | `niu.v.gz` | final netlist, compressed |
+| `niu_pg.v.gz` | final netlist with VDD and VSS on every cell, tap, fill and decap cells included, compressed |
 | `niu.lef` | abstract: size, pins on M4 and M6 (M4 squares on the north and south edges), VDD and VSS on the M9 straps, M1 to M8 obstructed |
 | `niu_slow.lib`, `niu_typical.lib`, `niu_fast.lib` | timing model at SS, TT and FF, each written in a session of its own from the func SDC without a driving cell, on extracted wires |
 | `niu_func.sdc`, `niu_shift.sdc` | the block's constraints in both modes, copies of `constraints/` |
@@ -58,6 +61,42 @@ register by register, with scan_en and test_mode at 0.
 |---|---|
 | `niu.v` (uncompressed) | `5d36fb4ee00717f4cb9cc6d090e8b812023b963db7b0cf8eb459620805958ab4` |
 | `niu.v.gz` | `dc408fe707d81c8239567f110b291642caa5b2f94d5bc4cb6fc1000af2896a2f` |
+
+## Netlist with supplies
+
+`niu_pg.v.gz` is `niu_pg.v`, which `flow/views.tcl` writes in the same
+session as `niu.v` with `write_verilog -include_pwr_gnd`, for LVS and
+power-aware simulation at the top. The module has VDD and VSS as `inout`
+ports, and every instance connects `.VDD(VDD)` and `.VSS(VSS)`. Unlike
+`niu.v` it keeps the cells without signal pins, because the GDS holds them
+and LVS compares the two. The script stops if any supply pin of a cell is on
+no supply net.
+
+| cells | instances |
+|---|---|
+| standard cells with signal pins, tie cells aside | 74,224 |
+| tie cells (TIEHIx1, TIELOx1) | 998 |
+| fakeregfile_128x64 macros | 8 |
+| tap cells (TAPCELL_ASAP7_75t_L) | 2,824 |
+| decap cells (DECAPx1 to DECAPx10) | 46,237 |
+| fill cells (FILLER, FILLERxp5) | 41,913 |
+| total, each with VDD and VSS connected | 166,204 |
+
+The first two rows are the 75,222 standard cells of `niu.v`. Apart from the
+two supply ports, the supply pins and the 90,974 cells without signal pins,
+the file matches `niu.v`, with every other port, wire and instance the same
+and every signal connection the same. Two runs of `make views` on r14's
+database wrote it with the same bytes.
+
+The platform's behavioural cell models (`verilog/stdcell` in the ASAP7
+platform) have no supply pins, so a simulation of `niu_pg.v` needs cell
+models that have them. No sign-off check reads this netlist beyond the
+`rebuilt` comparison, and no LVS of it against the GDS has been run.
+
+| file | SHA-256 |
+|---|---|
+| `niu_pg.v` (uncompressed) | `9b6333df61de2fcf218bc82e908a463b2b7cc588641efa73191033cf533e8039` |
+| `niu_pg.v.gz` | `d0bdba6597f6d05aabe228003da47b57d403b934217d3b53ac21c7534da1ca54` |
 
 ## Not here
 
