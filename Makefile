@@ -20,11 +20,13 @@ IN_floorplan = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.t
 	flow/pdn.tcl flow/pdn_check.tcl flow/niu_util.tcl
 IN_place     = flow/scan_stitch.tcl flow/place_report.tcl
 IN_cts       = flow/cts_roots.tcl flow/cts_util.tcl flow/cts_macro_taps.tcl \
-	flow/cts_test_trunk.tcl flow/post_cts.tcl flow/stage_report.tcl flow/cts_shift_hold.tcl
+	flow/cts_test_trunk.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/stage_report.tcl \
+	flow/cts_shift_hold.tcl
 IN_grt       = flow/route_prepare.tcl flow/route_global_repair.tcl flow/route_check.tcl
 IN_route     = flow/route_detail_prepare.tcl
 IN_eco       = flow/config_eco.mk flow/eco.tcl flow/eco_leaves.tcl flow/eco_macro_leaves.tcl \
-	flow/eco_shift_pins.tcl flow/eco_util.tcl flow/supply_connect.tcl
+	flow/eco_shift_pins.tcl flow/eco_util.tcl flow/supply_connect.tcl flow/eco_prune.py \
+	flow/eco_prune_session.tcl flow/eco_prune.tcl
 IN_eco_route = flow/eco_route_extract.tcl flow/eco_route.tcl flow/route_prepare.tcl \
 	flow/route_detail_prepare.tcl flow/supply_connect.tcl
 IN_eco_vt    = flow/eco_vt_extract.tcl flow/eco_vt_shift.tcl flow/eco_vt.tcl flow/supply_connect.tcl
@@ -126,7 +128,9 @@ grt:
 # ECO at global route: shift-mode hold misses found in a session of their
 # own, the macro clock leaves in another, then delay cells, port buffers and
 # repair on the global route's wires (flow/eco_shift_pins.tcl,
-# flow/eco_leaves.tcl, flow/eco.tcl). The ECO reads ORFS's global route
+# flow/eco_leaves.tcl, flow/eco.tcl). Hold cells that no mode and corner
+# needs are then taken out one at a time (flow/eco_prune.py, timed in six
+# sessions of flow/eco_prune_session.tcl, applied by flow/eco_prune.tcl). The ECO reads ORFS's global route
 # from a copy (5_1_grt_orfs.odb) and writes its result over 5_1_grt.odb, from
 # which ORFS's detailed route starts. The copy is taken again only when ORFS
 # has written 5_1_grt.odb since the ECO last ended (5_1_grt_eco.done).
@@ -142,6 +146,13 @@ $(RESULTS)/5_1_grt_eco.odb: $(RESULTS)/5_1_grt.odb
 	$(call orfs_run,eco_shift_pins,5_1_eco_shift_pins,)
 	$(call orfs_run,eco_leaves,5_1_eco_leaves,)
 	$(call orfs_run,eco,5_1_eco,)
+	mkdir -p $(RUN_COPIES) && cp flow/eco_prune_session.tcl $(RUN_COPIES)/5_1_eco_prune_session.tcl
+	python3 flow/eco_prune.py --work $(abspath $(FLOW_BUILD))/prune --out $(RESULTS)/5_1_eco_prune.txt \
+	  --logs $(abspath $(FLOW_BUILD))/logs/asap7/niu/base \
+	  --run "$(ORFS) run NUM_CORES=1 RUN_SCRIPT=$(RUN_COPIES)/5_1_eco_prune_session.tcl" \
+	  >$(REPORTS)/niu_eco_prune_order.txt 2>&1 || { cat $(REPORTS)/niu_eco_prune_order.txt; exit 1; }
+	cat $(REPORTS)/niu_eco_prune_order.txt
+	$(call orfs_run,eco_prune,5_1_eco_prune,)
 	touch $(RESULTS)/5_1_grt_eco.done $(RESULTS)/5_1_grt_eco.odb
 
 # detailed route only from a global route without overflow and with slack

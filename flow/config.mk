@@ -145,6 +145,23 @@ export NIU_TRUNK_DELAY_CELLS    = HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
   HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export NIU_CLOCK_LAYERS         = M4 M5 M6 M7
 
+# clock tree: scan chains ordered by leaf (scan_restitch.tcl)
+# Right after the tree, each chain takes its flops in falling order of their
+# leaf's fast-corner clock arrival, the nearest first within a band of
+# NIU_SCAN_LEAF_TOLERANCE ps. A step to a flop that is clocked later costs
+# NIU_SCAN_LATE_COST um of wire per ps, and a step to another leaf counts
+# from NIU_SCAN_EXTRACTION_MARGIN ps before the current arrival: on r14's
+# build, extraction moved the arrival difference of two leaves within 30 um
+# by 4.4 ps at the 90th percentile and 9.5 ps at the 99th (make
+# leaf-arrival). On r14's tree these settings left 501 of 18,996 links
+# below 5 ps of hold slack before repair, for 2.6 times the placement
+# order's wire. The order stops the flow beyond NIU_SCAN_WIRE_LIMIT times
+# that wire.
+export NIU_SCAN_LEAF_TOLERANCE    = 5
+export NIU_SCAN_LATE_COST         = 10
+export NIU_SCAN_EXTRACTION_MARGIN = 4.5
+export NIU_SCAN_WIRE_LIMIT        = 3.0
+
 # clock tree: timing repair
 # Repair runs in POST_CTS_TCL once the SDC is read again with the tree built,
 # from its own path since SDC_FILE is unset by then. A block's hold reads 4

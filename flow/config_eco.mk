@@ -10,19 +10,23 @@ export NIU_ECO_SHIFT_PINS   = $(RESULTS_DIR)/5_1_eco_shift_pins.txt
 # had less than 10 ps, against 543 within 6 ps in func, so the func margin
 # stays at 5 and what the extracted wires take from it is left to the
 # threshold-voltage ECO after the route. In shift each class of path has its
-# own margin, from what r08's extracted wires took from its global route's
-# estimate (make shift-hold-delta, runs/r10-closure.rst): the ring node's
-# registers lost up to 35.3 ps at SS, macro pins 15.7 ps at FF, input ports
-# to D pins 21.8 ps on a few paths with 11.7 ps at FF and 3.7 ps at the
-# first percentile, and scan chains and register paths 4.7 to 5.3 ps at the
-# first percentile. The slew margin (percent) covers one u_axi_mgr net that
+# own margin, set from what the extracted wires took from the global route's
+# estimate (make shift-hold-delta) on r08 and on r12, whichever took more,
+# since the two runs differed two- to threefold in both directions. Worst
+# path, r08 and r12: ring node 35.3 and 12.7 ps, macro pins 15.7 and 6.9,
+# input ports to D 21.8 and 9.9, input ports to SI 5.0 and 14.9. The two
+# register classes (chain SI, register to D) keep 5 ps, their first
+# percentile, because about 3,000 endpoints at FF lie between 5 and 8 ps and
+# padding them would cost more area than the tail that the threshold-voltage
+# ECO takes. The slew margin (percent) covers one u_axi_mgr net that
 # went from 5 misses at global route to 54 on extracted wires (405 ps
 # against 320). At 30 it stayed open on r10: that net (97 loads on a
 # BUFx10 within 17 x 8 um) read 205 ps at its farthest load on the global
 # route's wires at SS and 329 ps extracted, 1.6 times as much, so the margin
-# must be at least 1 - 1/1.6 = 37.5%.
+# must be at least 1 - 1/1.6 = 37.5%. It stays at 40 until that ratio has
+# been measured on many nets.
 export NIU_ECO_HOLD_MARGIN  = 5
-export NIU_ECO_SHIFT_MARGINS = ring_node 40 macro 15 port_to_D 10 port_to_SI 5 \
+export NIU_ECO_SHIFT_MARGINS = ring_node 40 macro 16 port_to_D 22 port_to_SI 15 \
   chain_SI 5 register_to_D 5
 export NIU_ECO_SLEW_MARGIN  = 40
 export NIU_ECO_PORT_BUFFER  = BUFx2_ASAP7_75t_L
@@ -34,6 +38,8 @@ export NIU_ECO_SLEW_BUFFER  = BUFx4f_ASAP7_75t_L
 export NIU_ECO_PORT_HOLD_DISTANCE = 20
 export NIU_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_L 14 HB2xp67_ASAP7_75t_L 20 \
   HB3xp67_ASAP7_75t_L 27 HB4xp67_ASAP7_75t_L 34
+# Hold cells that no session needs, taken out after the ECO (eco_prune.tcl)
+export NIU_ECO_PRUNE_LIST = $(RESULTS_DIR)/5_1_eco_prune.txt
 # Macro clock leaves (eco_macro_leaves.tcl): rounds of tap choice on the
 # global route's wires, then rounds of one size step slower for a pin that
 # still leads (five sizes lie below the tree's BUFx12f), and how far (um) a

@@ -39,6 +39,15 @@ puts "NIU clock rule: NIU_CLOCK_1W2S on $ruled clock nets"
 set ::clock_tree_built 1
 source $::env(NIU_FLOW_SDC)
 estimate_parasitics -placement
+
+# scan chains ordered by leaf
+# The databases on either side of the new order are kept for the judgment
+# of chain-link hold before repair (make chain-hold).
+write_db $::env(RESULTS_DIR)/4_1_cts_trees.odb
+source $::env(NIU_FLOW)/scan_restitch.tcl
+estimate_parasitics -placement
+write_db $::env(RESULTS_DIR)/4_1_cts_ordered.odb
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
