@@ -174,10 +174,10 @@ $(LEAF_ARRIVAL_SESSIONS:%=leaf-arrival-%): leaf-arrival-%:
 
 # Hold of the chain links within one tree right after the tree, before any
 # repair, in the placement order (4_1_cts_trees.odb) and in the order by leaf
-# (4_1_cts_ordered.odb), in both modes at TT and FF.
+# (4_1_cts_ordered.odb), in both modes at SS, TT and FF.
 CHAIN_HOLD_DIR     ?= $(CHECK_BUILD)/chain_hold
 CHAIN_HOLD_MARGIN  ?= 5
-CHAIN_HOLD_RUNS     = $(foreach order,trees ordered,$(foreach mode,func shift,$(foreach corner,typical fast,$(order)_$(mode)_$(corner))))
+CHAIN_HOLD_RUNS     = $(foreach order,trees ordered,$(foreach mode,func shift,$(foreach corner,slow typical fast,$(order)_$(mode)_$(corner))))
 
 .PHONY: chain-hold $(CHAIN_HOLD_RUNS:%=chain-hold-%)
 chain-hold:

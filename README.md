@@ -125,6 +125,8 @@ KLayout, and for `make model` the Debian package `rumur`.
 | `make worst-paths` | five worst setup and hold paths of each mode and corner on the final database |
 | `make checks` | own checks: hold area by load, hold cells by the paths they serve (`doc/hold_report.rst`), clock trees, func paths through the shift-mode delay cells, SLVT share, floorplan and scan targets, size, four-state simulation, scan shift |
 | `make hold-report` | hold cells by cause, from six sessions (func and shift at SS, TT and FF, SI pins timed in both modes as in sign-off) on the final database and its SPEF, with the flow step that inserted each cell from the stage databases, written to `doc/hold_report.rst`; `HOLD_REPORT_DB=` names another database, whose DEF the report's digest is taken from |
+| `make chain-hold` | hold of the scan chain links within one tree right after the trees, before repair, in the placement order and in the order by leaf, in both modes at SS, TT and FF |
+| `make leaf-arrival` | how far extraction moves the clock arrival of each leaf against the estimate after the tree, by mode and corner, the margin of the chain order |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make proof-ott` | miter proof that sign-off's surviving mutant 103 (tag table, `entry_len` of a write) changes no output of the subordinate port and its tag table, with a planted difference that must fail (`formal/README.rst`; outside CI, about 3 minutes) |
 
@@ -136,33 +138,8 @@ It runs `signoff run signoff/niu.toml --only lock,design,bench,coverage,mutants`
 flow through global placement with the SDC check, `signoff run --early` on the
 placed database, and the floorplan and scan check.
 
-The flow's stages and their hooks (`flow/`):
-
-| stage | what our hooks add to ORFS |
-|---|---|
-| synth | Yosys with read_slang, clock gates (ICGx1) ahead of flop mapping, hierarchy kept for the units |
-| floorplan | outline from 53% and 2:1, pins by edge and band, macro rows, every flop swapped for its SDFH scan twin, grid to M9 |
-| place | scan chains stitched by location after global placement, with lockup latches where a chain changes domain |
-| cts | clock roots at each mux, gates split per cluster, macro clock pins tapped after the tree, the tclk trunk's delay cells, the 1W2S clock rule, repair with the SDC read again, then shift-mode hold repair in a session of its own |
-| grt | slew and timing repair on global-route wires; detailed route only with no overflow and slack near the limits |
-| eco | on the global route's wires, before the one detailed route: shift-mode hold pins found with a margin for each class of path, macro clock leaf buffers moved to their pin channels and tapped from the tree net whose latency meets their registers (a session of its own), then delay cells on the shift-mode pins, a buffer at each input port that meets logic and each output port driven by logic, hold, slew and setup repair, and an incremental global route |
-| route | clock rule widths set legal, then ORFS's detailed route of the ECO's global route |
-| eco-vt | threshold-voltage swaps on the routed database, which need no new route: faster cells on setup misses at SS, slower ones on hold misses at TT and FF, launching registers included, and slower launching registers of shift-mode hold misses found in a session of its own |
-| eco-route | not part of `make final` yet: on the routed database with extracted wires, in shift mode, a buffer at each output port driven by no buffer, slew repair, delay cells on hold pins within 2 ps, then an incremental global and detailed route; on r08's route that route ended with 742 violations (r09) |
-| finish | fill, extraction, GDS, the shift-mode report and the layout picture |
-
-Content, not dates, decides what make redoes (`scripts/stage_inputs.py`).
-Each make first gives every committed file whose content has not changed
-since the last make the date that it had then (table
-`build/source_dates.tsv`), so that a new checkout of the same sources does not
-look newer than the build beside it. Each stage (synth, floorplan, place,
-cts, grt, eco, route, eco-vt, finish, and eco-route) keeps the SHA-256 of its input files in
-`build/stages/`; when they differ, the stage's first result is removed, so
-that ORFS redoes the stage and, by its date rules, every later one. Settings
-that only the ECO and the final stage read are in `flow/config_eco.mk`; a
-change in `flow/config.mk` redoes every stage. A stage that finds results but
-no record takes them as made from the present inputs and says so. Thread
-counts are no input: runs repeat exactly only at the same `NUM_CORES`.
+The flow's stages, hooks, scan chains and rebuild rules are described in
+[doc/flow.rst](doc/flow.rst).
 
 ## Layout of the repository
 
@@ -176,5 +153,5 @@ counts are no input: runs repeat exactly only at the same `NUM_CORES`.
 | `flow/` | ORFS configuration and our hooks by stage |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interfaces, design review, integration notes, hold report, release notes |
+| `doc/` | specification, interfaces, design review, flow, integration notes, hold report, release notes |
 | `runs/` | run table, run records, layout picture |
