@@ -165,7 +165,7 @@ proc prune_list { } {
       }
       if { $net != "NULL" && [$iterm isOutputSignal] } {
         foreach load [$net getITerms] {
-          if { [string match niu_eco_slew_buffer_* [[$load getInst] getName]] } {
+          if { [regexp {(^|/)niu_eco_slew_buffer_[0-9]+$} [[$load getInst] getName]] } {
             set on_port 1
           }
         }
@@ -186,6 +186,9 @@ puts "NIU prune: $mode at $corner ready"
 while { [gets $requests line] >= 0 } {
   set command [lindex $line 0]
   set argument [lindex $line 1]
+  if { $command == "quit" } {
+    break
+  }
   if { [catch {
     switch $command {
       list { set answer [prune_list] }
@@ -210,7 +213,6 @@ while { [gets $requests line] >= 0 } {
         set scene [sta::find_scene $corner]
         set answer [format %.3f [sta::format_time [sta::worst_slack_scene $scene min] 3]]
       }
-      quit { break }
       default { error "unknown request $command" }
     }
   } message] } {
