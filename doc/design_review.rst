@@ -323,3 +323,79 @@ specification.
        completed with SLVERR.
      - ``test=multicast``
      - passes (multicast)
+
+Release 1.1 plan review
+=======================
+
+The plan for release 1.1 (hold-cell area recovery) was read against the 1.0
+records and scripts before the work, and six cases were found. Each fix is in
+the flow, and the run that covers it is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 33 17 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R11-1
+     - Removing every hold cell that is unneeded on its own, side by side,
+       removes both cells of a pair that a path needs together (959 of 1.0's
+       1,737 unneeded cells, on cross-domain scan, macro-pin and functional
+       paths, where shift hold at FF has +1.9 ps).
+     - serious
+     - ``flow/eco_prune.py`` takes the cell with most spare slack first and
+       times all six sessions again before the next.
+     - hold in both modes at SS, TT and FF after the global-route ECO (r15)
+       and in the release run (r16)
+     - r15, r16: 152 cells out, none put back; sign-off hold +2.1 ps func and +2.0 ps shift at FF
+   * - R11-2
+     - Sign-off times SI and lockup-latch pins in func, and 1.0's worst func
+       hold at FF (+2.1 ps) is a chain link, so a chain cell that shift does
+       not need, or a reordered link, could break func hold.
+     - serious
+     - The SI and lockup-latch pins are timed in func in the removal
+       sessions, in ``make chain-hold`` and in the hold report.
+     - chain-link hold by mode and corner after the trees (r15, r16); func
+       hold at FF in r16
+     - r16: chain misses at FF 1,619 to 49, same in both modes; func hold at FF +2.1 ps
+   * - R11-3
+     - Raising the register-class margins to r12's first-percentile loss
+       (7.8 ps) pads about 3,000 endpoints at FF between 5 and 8 ps, 1.5 to
+       2.5% of cell area, and slows paths where SS setup has +8.8 ps.
+     - serious
+     - Register classes keep 5 ps and the tail is left to the
+       threshold-voltage ECO. Only the input-port margins go up.
+     - hold report by cause and func setup at SS, before and after (r16)
+     - r16: register classes at 5 ps; func setup at SS +7.3 ps against +8.8 (-1.5 ps)
+   * - R11-4
+     - Margins set from r12 alone, while the losses moved two- to threefold
+       between r08 and r12 in both directions, and r12 measured no slew
+       population.
+     - serious
+     - No shift margin below the larger of r08's and r12's worst loss (macro
+       16 ps, input port to D 22, input port to SI 15, ring node 40). The
+       slew margin stays at 40%.
+     - the margins in ``flow/config_eco.mk`` and the r16 record; sign-off
+       electrical (r16)
+     - r16: margins set; electrical 13 of 13; slew ratio still one net's
+   * - R11-5
+     - The 573 unneeded delay cells are inserted by the global-route ECO
+       itself, so moving hold repair to that stage does not remove them.
+     - serious
+     - Each unneeded cell is traced to the step that inserted it, and the
+       removal runs after the ECO's own insertions.
+     - the hold report's table by flow step, r14 against r16
+     - r16: traced by step; 801 of 858 ECO delay cells unneeded at the end, steps not changed
+   * - R11-6
+     - The 3.0% target can be met by moving repair into forms that the hold
+       report does not count (slew buffers behind delay cells, routed-ECO
+       cells).
+     - serious
+     - The hold report counts every cell inserted for hold in any form, fails
+       on a buffer of unknown origin and states the threshold-voltage steps.
+     - hold report of the release run (r16)
+     - r16: report stopped on 4 slew buffers left by a pruning bug, fixed and not rebuilt

@@ -6,6 +6,62 @@ The NIU is hardened once in ASAP7 and the same block is placed in all 64
 tiles, so a release is one final database with its hand-off views and the
 sign-off record of a clean build. The newest release comes first.
 
+1.1 (not released)
+==================
+
+Release 1.1 recovers hold-cell area. The RTL stays frozen at f0e4ec6 and the
+testbench is 1.0.1's. Its release run, r16 (``make signoff NUM_CORES=8`` from
+a clean checkout of adde392), brought the hold cells from 5.78% to 2.61% of the
+standard-cell area and passed every sign-off check but ``rebuilt``, which
+compared 1.0.1's views. r16's views are committed since and pass ``rebuilt``.
+Two own checks failed, so 1.1 is not released and 1.0.1 stays the signed-off
+release. The records are runs/r15-hold-recovery.rst and runs/r16-release.rst.
+
+Changes from 1.0.1
+------------------
+
+Scan chains by leaf
+   Right after the trees, ``flow/scan_restitch.tcl`` orders each chain by the
+   fast-corner clock arrival of its flops' leaves, latest first, keeping its
+   flops, lockup latch and ports. Chain links that miss hold before any
+   repair fell from 1,619 to 49 at FF, 424 to 0 at TT and 140 to 0 at SS, in
+   both modes. The chains' wire grew from 26,300 to 67,889 um.
+
+Pruning at global route
+   At the end of the ECO, ``flow/eco_prune.py`` times six sessions (func and
+   shift at SS, TT and FF) and takes out the hold cells that all of them can
+   spare, one at a time and most spare slack first. It took out 152 cells.
+
+Margins
+   The shift margins of the input ports and the macro pins are no lower than
+   the larger of r08's and r12's worst loss (input port to D 22 ps, input
+   port to SI 15, macro pins 16). The register classes stay at 5 ps and the
+   slew margin at 40%.
+
+Hold report
+   ``make hold-report`` counts every cell inserted for hold (the ECO's slew
+   buffers behind hold cells included), states the threshold-voltage steps,
+   and stops on a buffer or delay cell that no known generator names.
+
+Views
+   ``views/niu_pg.v.gz`` is the final netlist with VDD and VSS on every cell,
+   compared by its own ``rebuilt`` entry. The README is shorter, the release
+   notes are here and the flow is described in doc/flow.rst.
+
+Open at 1.1
+-----------
+
+- aclk's skew over its registers is 80.8 ps at SS against the requirement's
+  80 ps. One clock net (``clknet_3_0__leaf_aclk_root_buffer_net``) routed
+  with 39.6 ps of wire delay to a leaf buffer, against 21.2 ps in 1.0.1.
+- The pruning took out the hold cells ahead of four ECO slew buffers, because
+  its test compared names without their hierarchy prefix, and the hold report
+  stopped on them. The test is fixed after r16 and not yet rebuilt.
+- Func setup at SS is +7.3 ps against 1.0.1's +8.8 ps. Hold at FF is +2.1 ps
+  in func and +2.0 ps in shift (+2.1 and +1.9 in 1.0.1).
+- The open items of 1.0.1 below still stand, apart from the input-port
+  margins, which now cover their measured losses.
+
 1.0.1
 =====
 

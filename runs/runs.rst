@@ -28,6 +28,8 @@ r11   ECO grt, slew, leaves    +0.6 (grt)   0         +5.0     0         \-     
 r11   clean checkout, PASS     +8.8         0         +1.9 sh  0         0        75222 12841
 r12   clean checkout, PASS     +8.8         0         +1.9 sh  0         0        75222 12841
 r13   release commit, PASS     +8.8         0         +1.9 sh  0         0        75222 12841
+r15   ECO grt, chains by leaf  +1.8 (grt)   0         +5.0     0         \-       \-    12424
+r16   clean checkout, 1.1      +7.3         0         +2.0 sh  0         0        71219 12424
 r14   release 1.0.1, PASS      +8.8         0         +1.9 sh  0         0        75222 12841
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
@@ -81,3 +83,9 @@ r14 is ``make signoff`` from a clean checkout of 00e8980, the release commit
 of 1.0.1, then ``signoff run --release`` on its build: the same database as
 r13, with the GDS written without dates and compared, like the netlist, as a
 committed view (runs/r14-release.rst).
+
+r15 is the development build of 1.1 judged at the trees and at global route
+(runs/r15-hold-recovery.rst). r16 is ``make signoff`` from a clean checkout of
+adde392: every sign-off check passed but ``rebuilt`` (1.0.1's views), and two
+own checks failed, aclk skew 80.8 ps at SS and the hold report on four orphan
+slew buffers (runs/r16-release.rst).

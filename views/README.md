@@ -1,14 +1,8 @@
 # NIU hand-off views
 
-These are the NIU's hand-off views for release 1.0.1, made by `make views`
-from the final database, `build/flow/results/asap7/niu/base/6_final.odb`.
-That database is the one that r11 made for release 1.0 and that r12, r13 and
-r14 rebuilt exactly from clean checkouts (runs/r11-closure.rst,
-runs/r12-reproduction.rst, runs/r13-release.rst). r14, the release run of
-1.0.1, built every file below byte for byte as committed
-(runs/r14-release.rst), apart from `niu_pg.v.gz`. That netlist was added
-after the release and made by `make views` from r14's `6_final.odb`.
-`signoff/niu.toml` names
+These are the NIU's hand-off views for release 1.1, made by `make views`
+from the final database, `build/flow/results/asap7/niu/base/6_final.odb`, of
+r16, the release run of 1.1 (runs/r16-release.rst). `signoff/niu.toml` names
 each file below in a `[[rebuilt]]` entry, so every sign-off run compares it
 with the view that its own build has just made.
 
@@ -34,8 +28,8 @@ database then gives the same bytes.
 
 | file | SHA-256 |
 |---|---|
-| `6_final.gds` (uncompressed) | `f8e12cdac60ce5491647ac34b145a85b138557b1dd180053e645b22183fb9ad3` |
-| `niu.gds.gz` | `d0286edb76c5d1bc8879fe0f6def785901a38f351af78f9449f4744fe29b1b54` |
+| `6_final.gds` (uncompressed) | `62020bad19f8cee7b84f68cf21dabbe397b18aad628dbb561b5f9b2e55ac2e8b` |
+| `niu.gds.gz` | `97cc351cd7f7989dda6d67348b9c13f040a707144ddd812b18b552a23160e257` |
 
 The fakeregfile macros have no layout in the platform, so the GDS holds
 their cells empty, as the flow allows them (`GDS_ALLOW_EMPTY`). The top must
@@ -59,8 +53,8 @@ register by register, with scan_en and test_mode at 0.
 
 | file | SHA-256 |
 |---|---|
-| `niu.v` (uncompressed) | `5d36fb4ee00717f4cb9cc6d090e8b812023b963db7b0cf8eb459620805958ab4` |
-| `niu.v.gz` | `dc408fe707d81c8239567f110b291642caa5b2f94d5bc4cb6fc1000af2896a2f` |
+| `niu.v` (uncompressed) | `aeb30b637e65ee9198b43e8779fe4df652ea315af65824922abf9605139b3e0e` |
+| `niu.v.gz` | `abda4d02e2230b6d578bc4f10cbcb7250b09784cfd56b081a393b2c6fe30a251` |
 
 ## Netlist with supplies
 
@@ -74,19 +68,19 @@ no supply net.
 
 | cells | instances |
 |---|---|
-| standard cells with signal pins, tie cells aside | 74,224 |
+| standard cells with signal pins, tie cells aside | 70,221 |
 | tie cells (TIEHIx1, TIELOx1) | 998 |
 | fakeregfile_128x64 macros | 8 |
 | tap cells (TAPCELL_ASAP7_75t_L) | 2,824 |
-| decap cells (DECAPx1 to DECAPx10) | 46,237 |
-| fill cells (FILLER, FILLERxp5) | 41,913 |
-| total, each with VDD and VSS connected | 166,204 |
+| decap cells (DECAPx1 to DECAPx10) | 47,904 |
+| fill cells (FILLER, FILLERxp5) | 41,275 |
+| total, each with VDD and VSS connected | 163,230 |
 
-The first two rows are the 75,222 standard cells of `niu.v`. Apart from the
-two supply ports, the supply pins and the 90,974 cells without signal pins,
-the file matches `niu.v`, with every other port, wire and instance the same
-and every signal connection the same. Two runs of `make views` on r14's
-database wrote it with the same bytes.
+The first two rows are the 71,219 standard cells of `niu.v`. Apart from the
+two supply ports, the supply pins and the 92,003 cells without signal pins,
+the file matches `niu.v`. On r14's database (release 1.0.1) two runs of
+`make views` wrote it with the same bytes, and r16's clean build wrote the
+committed bytes.
 
 The platform's behavioural cell models (`verilog/stdcell` in the ASAP7
 platform) have no supply pins, so a simulation of `niu_pg.v` needs cell
@@ -95,8 +89,8 @@ models that have them. No sign-off check reads this netlist beyond the
 
 | file | SHA-256 |
 |---|---|
-| `niu_pg.v` (uncompressed) | `9b6333df61de2fcf218bc82e908a463b2b7cc588641efa73191033cf533e8039` |
-| `niu_pg.v.gz` | `d0bdba6597f6d05aabe228003da47b57d403b934217d3b53ac21c7534da1ca54` |
+| `niu_pg.v` (uncompressed) | `f71ce12be32295cd3b9dac296ecd15d4a254ee2a9bc2725789ccd8360ef101ad` |
+| `niu_pg.v.gz` | `ec882428cffce1a8d29b92287d3c4df3a98130f7bbb158b7e9cc9c33beafaa58` |
 
 ## Not here
 
