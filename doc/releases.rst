@@ -54,6 +54,10 @@ Open at 1.1
 - aclk's skew over its registers is 80.8 ps at SS against the requirement's
   80 ps. One clock net (``clknet_3_0__leaf_aclk_root_buffer_net``) routed
   with 39.6 ps of wire delay to a leaf buffer, against 21.2 ps in 1.0.1.
+  The threshold-voltage ECO now steps the clock cell of a tree's latest
+  registers one flavour faster while that tree's skew is over 78 ps. On
+  r16's routed database it gave 77.6 ps, with the own clock check passing in
+  all six sessions. It has not been through a rebuild or sign-off.
 - The pruning took out the hold cells ahead of four ECO slew buffers, because
   its test compared names without their hierarchy prefix, and the hold report
   stopped on them. The test is fixed after r16 and not yet rebuilt.

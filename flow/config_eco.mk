@@ -51,7 +51,13 @@ export NIU_MACRO_LEAF_SIZE_STEPS = 5
 # no fclk net but the root has a pin within 30 um.
 export NIU_MACRO_LEAF_REACH  = 60
 
-# The threshold-voltage ECO (eco_vt.tcl) also loads the typical corner.
+# The threshold-voltage ECO (eco_vt.tcl) also loads the typical corner. A
+# tree whose skew over its registers at SS exceeds the limit (ps) gets up to
+# that many steps on the clock cell of its latest registers. The limit keeps
+# 2 ps below the requirement's 80 ps for the difference between the flow's
+# SDC and the own clock check's func.sdc.
+export NIU_ECO_VT_SKEW_LIMIT  = 78
+export NIU_ECO_VT_SKEW_ROUNDS = 4
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TC_NLDM_DFF_LIB_FILE) $(ADDITIONAL_LIBS)
 
 # final report

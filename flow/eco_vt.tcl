@@ -10,7 +10,9 @@
 # loads all three) go one step slower, and a
 # step that brings the slow corner's worst setup slack under the setup margin
 # is taken back. Clock cells, registers, macros and cells set dont_touch
-# (the ECO's delay cells on macro clock pins) are left as they are.
+# (the ECO's delay cells on macro clock pins) are left as they are, apart
+# from the clock cell of the latest registers of a tree whose skew at SS is
+# over NIU_ECO_VT_SKEW_LIMIT.
 # Reads 5_3_fillcell.odb (ORFS's detailed route with its fill) and its
 # extraction 5_5_eco_vt.spef, writes 5_5_eco_vt.odb and copies it over
 # 5_route.odb for the final stage.
@@ -215,6 +217,64 @@ for { set round 0 } { $round < 10 } { incr round } {
 }
 niu_vt_note "NIU eco vt: $hold_swaps cells one step slower for hold, $hold_undone steps taken back for setup"
 niu_vt_note [format "NIU eco vt after: setup WNS %.1f ps (slow), hold WNS %.1f ps (%s)" \
+  [niu_vt_worst slow max] [niu_vt_worst $hold_corners min] $hold_corners]
+
+# clock skew over each tree's registers at SS
+# The trees are balanced on estimated wires, and one routed clock net can
+# come out slower than its estimate (r16: aclk at 80.8 ps against 80, from
+# one net with 39.6 ps of wire delay to a leaf buffer where r14 had 21.2).
+# The gate or buffer that drives the latest registers goes one step faster,
+# and the step is taken back if the skew does not fall or setup at SS or
+# hold at TT and FF falls below its margin.
+source $::env(NIU_FLOW)/cts_util.tcl
+proc niu_vt_skew { pins } {
+  set earliest ""
+  set latest ""
+  foreach pin $pins {
+    set arrival [niu_clock_latency $pin slow]
+    if { $earliest == "" || $arrival < $earliest } {
+      set earliest $arrival
+    }
+    if { $latest == "" || $arrival > [lindex $latest 0] } {
+      set latest [list $arrival $pin]
+    }
+  }
+  return [list [expr { [lindex $latest 0] - $earliest }] [lindex $latest 1]]
+}
+set skew_limit $::env(NIU_ECO_VT_SKEW_LIMIT)
+set skew_steps 0
+dict for {tree pins} [niu_tree_registers] {
+  lassign [niu_vt_skew $pins] skew pin
+  set start $skew
+  for { set round 0 } { $round < $::env(NIU_ECO_VT_SKEW_ROUNDS) && $skew > $skew_limit } { incr round } {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    set inst [$driver getInst]
+    set target [niu_vt_step $inst $faster]
+    if { $target == "" } {
+      niu_vt_note "NIU eco vt: $tree skew [format %.1f $skew] ps, [$inst getName] has no faster flavour"
+      break
+    }
+    set setup_before [niu_vt_worst slow max]
+    set hold_before [niu_vt_worst $hold_corners min]
+    set was [[$inst getMaster] getName]
+    replace_cell [$inst getName] $target
+    lassign [niu_vt_skew $pins] new_skew new_pin
+    if { $new_skew >= $skew
+         || [niu_vt_worst slow max] < min($setup_margin, $setup_before)
+         || [niu_vt_worst $hold_corners min] < min($hold_margin, $hold_before) } {
+      replace_cell [$inst getName] $was
+      niu_vt_note "NIU eco vt: $tree skew [format %.1f $skew] ps, [$inst getName] to $target taken back"
+      break
+    }
+    niu_vt_note [format "NIU eco vt: %s skew %.1f to %.1f ps, %s to %s" $tree $skew $new_skew [$inst getName] $target]
+    set skew $new_skew
+    set pin $new_pin
+    incr skew_steps
+  }
+  niu_vt_note [format "NIU eco vt: %s skew over its registers at SS %.1f ps, %.1f before the steps" $tree $skew $start]
+}
+niu_vt_note "NIU eco vt: $skew_steps clock cells one step faster for skew"
+niu_vt_note [format "NIU eco vt after skew: setup WNS %.1f ps (slow), hold WNS %.1f ps (%s)" \
   [niu_vt_worst slow max] [niu_vt_worst $hold_corners min] $hold_corners]
 
 source $::env(NIU_FLOW)/supply_connect.tcl

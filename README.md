@@ -62,7 +62,10 @@ These items are open:
 - The register-path losses of extraction beyond their 5 ps margin are left
   to the threshold-voltage ECO (up to 7.8 ps at the first percentile in r12).
   The input-port margins now cover r08's and r12's worst losses.
-- aclk skew 80.8 ps at SS in r16, and the pruning fix, as above.
+- aclk skew 80.8 ps at SS in r16, and the pruning fix, as above. The
+  threshold-voltage ECO now also steps the clock cell of a tree's latest
+  registers one flavour faster while the tree's skew is over 78 ps (77.6 ps
+  on r16's routed database). Neither fix has been rebuilt.
 - Each chain's wire grew to 2.6 times its placement order's (67,889 um for
   26,300), and the routed wire by 6.2%.
 - An asynchronous fresetn release can slip the router's credit rule by one
