@@ -66,8 +66,8 @@ These items are open:
   threshold-voltage ECO now also steps the clock cell of a tree's latest
   registers one flavour faster while the tree's skew is over 78 ps (77.6 ps
   on r16's routed database). Neither fix has been rebuilt.
-- Each chain's wire grew to 2.6 times its placement order's (67,889 um for
-  26,300), and the routed wire by 6.2%.
+- The chains' flop-to-flop wire grew to 2.6 times that of their placement
+  order (67,889 um against 26,300), and the routed wire by 6.2%.
 - An asynchronous fresetn release can slip the router's credit rule by one
   fclk edge.
 
