@@ -57,6 +57,19 @@ proc flow_setting { name } {
   error "the flow prints no $name"
 }
 
+# Liberty of one corner, the macro's view with it
+proc read_corner_liberty { corner } {
+  switch $corner {
+    slow { set libraries [flow_setting WC_NLDM_LIB_FILES] }
+    typical { set libraries [flow_setting TC_NLDM_LIB_FILES] }
+    fast { set libraries [flow_setting BC_NLDM_LIB_FILES] }
+    default { error "CHECK_CORNER is slow, typical or fast, not $corner" }
+  }
+  foreach library [concat $libraries [flow_setting ADDITIONAL_LIBS]] {
+    read_liberty $library
+  }
+}
+
 proc microns { dbu } {
   return [ord::dbu_to_microns $dbu]
 }

@@ -15,15 +15,7 @@ run_check clock_tree {
   set prefix ${mode}_${corner}
 
   # libraries
-  switch $corner {
-    slow { set libraries [flow_setting WC_NLDM_LIB_FILES] }
-    typical { set libraries [flow_setting TC_NLDM_LIB_FILES] }
-    fast { set libraries [flow_setting BC_NLDM_LIB_FILES] }
-    default { error "CHECK_CORNER is slow, typical or fast, not $corner" }
-  }
-  foreach library [concat $libraries [flow_setting ADDITIONAL_LIBS]] {
-    read_liberty $library
-  }
+  read_corner_liberty $corner
 
   set block [read_database [required_env CHECK_DB]]
   set trees [find_clock_trees $block]

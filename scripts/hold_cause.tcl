@@ -92,15 +92,7 @@ run_check hold_cause {
   # libraries
   # One corner a session: with several loaded, the fast corner's min
   # arrivals took the slow corner's delays and hid its hold misses.
-  switch $corner {
-    slow { set libraries [flow_setting WC_NLDM_LIB_FILES] }
-    typical { set libraries [flow_setting TC_NLDM_LIB_FILES] }
-    fast { set libraries [flow_setting BC_NLDM_LIB_FILES] }
-    default { error "CHECK_CORNER is slow, typical or fast, not $corner" }
-  }
-  foreach library [concat $libraries [flow_setting ADDITIONAL_LIBS]] {
-    read_liberty $library
-  }
+  read_corner_liberty $corner
 
   set block [read_database $database]
   find_clock_trees $block

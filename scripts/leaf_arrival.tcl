@@ -18,15 +18,7 @@ run_check leaf_arrival {
   # libraries
   # One corner a session: with several loaded, the delays of one corner
   # leak into the arrivals of the other.
-  switch $corner {
-    slow { set libraries [flow_setting WC_NLDM_LIB_FILES] }
-    typical { set libraries [flow_setting TC_NLDM_LIB_FILES] }
-    fast { set libraries [flow_setting BC_NLDM_LIB_FILES] }
-    default { error "CHECK_CORNER is slow, typical or fast, not $corner" }
-  }
-  foreach library [concat $libraries [flow_setting ADDITIONAL_LIBS]] {
-    read_liberty $library
-  }
+  read_corner_liberty $corner
 
   set block [read_database $database]
   find_clock_trees $block
