@@ -190,3 +190,31 @@ chain-hold:
 $(CHAIN_HOLD_RUNS:%=chain-hold-%): chain-hold-%:
 	@$(call check_tcl,chain_hold,chain_hold_$*,CHECK_DB=$(CHECK_RESULTS)/4_1_cts_$(word 1,$(subst _, ,$*)).odb \
 	  CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_CORNER=$(word 3,$(subst _, ,$*)) CHECK_MARGIN=$(CHAIN_HOLD_MARGIN))
+
+# Worst load-pin slew of every signal net at SS on the global route's
+# estimate (after the ECO) and on the final extraction, and their ratio
+# against the ECO's slew margin.
+SLEW_RATIO_GRT_DB   ?= $(CHECK_RESULTS)/5_1_grt.odb
+SLEW_RATIO_FINAL_DB ?= $(FINAL_DB)
+SLEW_RATIO_DIR      ?= $(CHECK_BUILD)/slew_ratio
+SLEW_RATIO_MARGIN   ?= $(shell sed -n 's/^export NIU_ECO_SLEW_MARGIN *= *//p' flow/config_eco.mk)
+SLEW_RATIO_LIMIT    ?= $(shell sed -n 's/^export NIU_ECO_SLEW_LIMIT *= *//p' flow/config_eco.mk)
+
+.PHONY: slew-ratio slew-ratio-grt slew-ratio-final
+slew-ratio:
+	@mkdir -p $(SLEW_RATIO_DIR)
+	@rm -f $(SLEW_RATIO_DIR)/grt.txt $(SLEW_RATIO_DIR)/final.txt
+	@$(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 slew-ratio-grt slew-ratio-final || \
+	  { echo "FAIL slew-ratio: a session failed"; exit 1; }
+	@python3 scripts/slew_ratio.py $(SLEW_RATIO_DIR)/grt.txt $(SLEW_RATIO_DIR)/final.txt \
+	  --limit $(SLEW_RATIO_LIMIT) --margin $(SLEW_RATIO_MARGIN) >$(SLEW_RATIO_DIR)/slew_ratio.txt
+	@cat $(SLEW_RATIO_DIR)/slew_ratio.txt
+
+slew-ratio-grt:
+	@$(call check_tcl,slew_ratio,slew_ratio_grt,CHECK_CORNER=slow CHECK_SDC=constraints/func.sdc \
+	  CHECK_DB=$(SLEW_RATIO_GRT_DB) CHECK_SPEF= CHECK_TABLE=$(SLEW_RATIO_DIR)/grt.txt)
+
+slew-ratio-final:
+	@$(call check_tcl,slew_ratio,slew_ratio_final,CHECK_CORNER=slow CHECK_SDC=constraints/func.sdc \
+	  CHECK_DB=$(SLEW_RATIO_FINAL_DB) CHECK_SPEF=$(basename $(SLEW_RATIO_FINAL_DB)).spef \
+	  CHECK_TABLE=$(SLEW_RATIO_DIR)/final.txt)
