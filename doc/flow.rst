@@ -40,7 +40,9 @@ eco-vt      threshold-voltage swaps on the routed database, which need no new
             route: faster cells on setup misses at SS, slower ones on hold
             misses at TT and FF, launching registers included, and slower
             launching registers of shift-mode hold misses found in a session of
-            its own
+            its own, and while a tree's skew over its registers is above 78 ps
+            at SS, the clock cell of its latest registers one flavour faster
+            (``flow/eco_vt.tcl``)
 eco-route   not part of ``make final``: on the routed database with extracted
             wires, in shift mode, a buffer at each output port driven by no
             buffer, slew repair, delay cells on hold pins within 2 ps, then an
@@ -90,3 +92,26 @@ one. A change in ``flow/config.mk`` redoes every stage. A stage that finds
 results but no record takes them as made from the present inputs and says so.
 Thread counts are no input, and runs repeat exactly only at the same
 ``NUM_CORES``.
+
+Repository
+==========
+
+The repository is arranged by kind of file.
+
+================ =============================================================
+folder           contents
+================ =============================================================
+``rtl/``         SystemVerilog, one module per file; wrappers for macros,
+                 synchronizers and clock muxes in ``rtl/lib/``
+``tb/``          the self-checking top-level bench and the macro's model
+``model/``       reference model (``niu_model.py``) and Murphi protocol
+                 models
+``formal/``      the proof of mutant 103, its patches and its record
+``constraints/`` ``func.sdc`` and ``shift.sdc``
+``flow/``        ORFS configuration and our hooks by stage
+``scripts/``     own checks
+``signoff/``     sign-off configuration, locked limits, pending items
+``doc/``         specification, interfaces, design review, flow, integration
+                 notes, hold report, release notes
+``runs/``        run table, run records, layout picture
+================ =============================================================

@@ -139,6 +139,7 @@ KLayout, and for `make model` the Debian package `rumur`.
 | `make checks` | own checks: hold area by load, hold cells by the paths they serve (`doc/hold_report.rst`), clock trees, func paths through the shift-mode delay cells, SLVT share, floorplan and scan targets, size, four-state simulation, scan shift |
 | `make hold-report` | hold cells by cause, from six sessions (func and shift at SS, TT and FF, SI pins timed in both modes as in sign-off) on the final database and its SPEF, with the flow step that inserted each cell from the stage databases, written to `doc/hold_report.rst`; `HOLD_REPORT_DB=` names another database, whose DEF the report's digest is taken from |
 | `make chain-hold` | hold of the scan chain links within one tree right after the trees, before repair, in the placement order and in the order by leaf, in both modes at SS, TT and FF |
+| `make slew-ratio` | extracted against global-route slew at SS, net by net, against the ECO's slew margin |
 | `make leaf-arrival` | how far extraction moves the clock arrival of each leaf against the estimate after the tree, by mode and corner, the margin of the chain order |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make proof-ott` | miter proof that sign-off's surviving mutant 103 (tag table, `entry_len` of a write) changes no output of the subordinate port and its tag table, with a planted difference that must fail (`formal/README.rst`; outside CI, about 3 minutes) |
@@ -151,20 +152,5 @@ It runs `signoff run signoff/niu.toml --only lock,design,bench,coverage,mutants`
 flow through global placement with the SDC check, `signoff run --early` on the
 placed database, and the floorplan and scan check.
 
-The flow's stages, hooks, scan chains and rebuild rules are described in
-[doc/flow.rst](doc/flow.rst).
-
-## Layout of the repository
-
-| folder | contents |
-|---|---|
-| `rtl/` | SystemVerilog, one module per file; wrappers for macros, synchronizers and clock muxes in `rtl/lib/` |
-| `tb/` | the self-checking top-level bench and the macro's model |
-| `model/` | reference model (`niu_model.py`) and Murphi protocol models |
-| `formal/` | the proof of mutant 103, its patches and its record |
-| `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | ORFS configuration and our hooks by stage |
-| `scripts/` | own checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interfaces, design review, flow, integration notes, hold report, release notes |
-| `runs/` | run table, run records, layout picture |
+The flow's stages, hooks, scan chains, rebuild rules and the repository's
+folders are described in [doc/flow.rst](doc/flow.rst).
