@@ -202,6 +202,12 @@ VT_LINES = (
                 r"(\d+) taken back for setup"), ("shift", "shift_undone")),
     (re.compile(r"NIU eco vt: (\d+) cells one step slower for hold, (\d+) steps taken back for setup"),
      ("hold", "hold_undone")),
+    (re.compile(r"NIU eco vt: \w+ skew \S+ ps, \S+ has no faster flavour"), ()),
+    (re.compile(r"NIU eco vt: \w+ skew \S+ ps, \S+ to \S+ taken back"), ()),
+    (re.compile(r"NIU eco vt: \w+ skew \S+ to \S+ ps, \S+ to \S+"), ()),
+    (re.compile(r"NIU eco vt: \w+ skew over its registers at SS \S+ ps, \S+ before the steps"), ()),
+    (re.compile(r"NIU eco vt: (\d+) clock cells one step faster for skew"), ("skew",)),
+    (re.compile(r"NIU eco vt after skew: setup WNS \S+ ps \(slow\), hold WNS \S+ ps \(.*\)"), ()),
     (re.compile(r"NIU eco vt: supplies connected, \d+ dont_touch cells among them"), ()),
 )
 
@@ -224,7 +230,7 @@ def read_vt_report(path):
                 if key in counts:
                     raise Failure(f"{path}:{count}: a second count of {key}: {line}")
                 counts[key] = int(value)
-    for key in ("setup", "shift", "hold"):
+    for key in ("setup", "shift", "hold", "skew"):
         if key not in counts:
             raise Failure(f"{path}: no count of the {key} steps")
     return counts
@@ -448,9 +454,10 @@ def main():
             "change": sum(entry["area_after"] - entry["area_before"] for entry in changed),
         }
     vt_hold = vt_counts["shift"] + vt_counts["hold"]
-    vt_both_ways = vt_counts["setup"] - vt_rows["faster"]["steps"]
+    vt_faster = vt_counts["setup"] + vt_counts["skew"]
+    vt_both_ways = vt_faster - vt_rows["faster"]["steps"]
     if vt_both_ways < 0 or vt_hold - vt_rows["slower"]["steps"] != vt_both_ways:
-        raise Failure(f"{arguments.vt_report} counts {vt_counts['setup']} steps faster and {vt_hold} slower, "
+        raise Failure(f"{arguments.vt_report} counts {vt_faster} steps faster and {vt_hold} slower, "
                       f"where the masters of {stages['vt_base']} and {stages['database']} give "
                       f"{vt_rows['faster']['steps']} and {vt_rows['slower']['steps']}")
     if abs(vt_rows["slower"]["change"]) > 1e-6:
@@ -646,7 +653,7 @@ def main():
         f"slow). Its steps are found by comparing, instance by instance, the masters of "
         f"``{stages['vt_base']}``, which the ECO reads, with those of ``{database}``.")
     rows = []
-    for direction, purpose in (("slower", "hold"), ("faster", "setup")):
+    for direction, purpose in (("slower", "hold"), ("faster", "setup and skew")):
         row = vt_rows[direction]
         rows.append([f"{direction}, for {purpose}", row["steps"], row["cells"], row["register"], row["hold"],
                      row["other"], f"{row['area']:.2f}", f"{row['change']:.2f}"])
@@ -660,7 +667,8 @@ def main():
         agreement = "as the masters show"
     lines += paragraph(
         f"The ECO's report ({os.path.basename(arguments.vt_report)}) counts {vt_counts['setup']:,} steps "
-        f"for setup, and for hold {vt_counts['shift']:,} on the launching registers of shift-mode hold "
+        f"for setup, {vt_counts['skew']:,} on clock cells for skew, and for hold "
+        f"{vt_counts['shift']:,} on the launching registers of shift-mode hold "
         f"misses and {vt_counts['hold']:,} on other cells, {agreement}. A flavour step keeps the "
         f"cell's size, so the {vt_rows['slower']['steps']:,} steps for hold on "
         f"{vt_rows['slower']['cells']:,} cells add no area to the hold cells above.")
