@@ -2,7 +2,7 @@
 
 These are the NIU's hand-off views for release 1.1, made by `make views`
 from the final database, `build/flow/results/asap7/niu/base/6_final.odb`, of
-r16, the release run of 1.1 (runs/r16-release.rst). `signoff/niu.toml` names
+r17, the release run of 1.1 (runs/r17-release.rst). `signoff/niu.toml` names
 each file below in a `[[rebuilt]]` entry, so every sign-off run compares it
 with the view that its own build has just made.
 
@@ -28,8 +28,8 @@ database then gives the same bytes.
 
 | file | SHA-256 |
 |---|---|
-| `6_final.gds` (uncompressed) | `62020bad19f8cee7b84f68cf21dabbe397b18aad628dbb561b5f9b2e55ac2e8b` |
-| `niu.gds.gz` | `97cc351cd7f7989dda6d67348b9c13f040a707144ddd812b18b552a23160e257` |
+| `6_final.gds` (uncompressed) | `c39e97562a0288e44e8773a93d502c11029f5826294f9bcac4f78c966ccdd8a4` |
+| `niu.gds.gz` | `50ddc299503059a5747d87b1d078ec7f37508e8b06b0acfce0dbaeb20edb3cb4` |
 
 The fakeregfile macros have no layout in the platform, so the GDS holds
 their cells empty, as the flow allows them (`GDS_ALLOW_EMPTY`). The top must
@@ -53,8 +53,8 @@ register by register, with scan_en and test_mode at 0.
 
 | file | SHA-256 |
 |---|---|
-| `niu.v` (uncompressed) | `aeb30b637e65ee9198b43e8779fe4df652ea315af65824922abf9605139b3e0e` |
-| `niu.v.gz` | `abda4d02e2230b6d578bc4f10cbcb7250b09784cfd56b081a393b2c6fe30a251` |
+| `niu.v` (uncompressed) | `953d0f04a1cff57c976b9dd0ed24d258c54d34609c06e3573b663052d3f3242b` |
+| `niu.v.gz` | `58d6aa93eb528a46e1a8a2ee0a32ca4c5d8ea8d0012cfd6c426b77276ab38dbe` |
 
 ## Netlist with supplies
 
@@ -68,18 +68,18 @@ no supply net.
 
 | cells | instances |
 |---|---|
-| standard cells with signal pins, tie cells aside | 70,221 |
+| standard cells with signal pins, tie cells aside | 70,223 |
 | tie cells (TIEHIx1, TIELOx1) | 998 |
 | fakeregfile_128x64 macros | 8 |
 | tap cells (TAPCELL_ASAP7_75t_L) | 2,824 |
-| decap cells (DECAPx1 to DECAPx10) | 47,904 |
-| fill cells (FILLER, FILLERxp5) | 41,275 |
-| total, each with VDD and VSS connected | 163,230 |
+| decap cells (DECAPx1 to DECAPx10) | 47,902 |
+| fill cells (FILLER, FILLERxp5) | 41,273 |
+| total, each with VDD and VSS connected | 163,228 |
 
-The first two rows are the 71,219 standard cells of `niu.v`. Apart from the
-two supply ports, the supply pins and the 92,003 cells without signal pins,
+The first two rows are the 71,221 standard cells of `niu.v`. Apart from the
+two supply ports, the supply pins and the 91,999 cells without signal pins,
 the file matches `niu.v`. On r14's database (release 1.0.1) two runs of
-`make views` wrote it with the same bytes, and r16's clean build wrote the
+`make views` wrote it with the same bytes, and r17's clean build wrote the
 committed bytes.
 
 The platform's behavioural cell models (`verilog/stdcell` in the ASAP7
@@ -89,8 +89,8 @@ models that have them. No sign-off check reads this netlist beyond the
 
 | file | SHA-256 |
 |---|---|
-| `niu_pg.v` (uncompressed) | `f71ce12be32295cd3b9dac296ecd15d4a254ee2a9bc2725789ccd8360ef101ad` |
-| `niu_pg.v.gz` | `ec882428cffce1a8d29b92287d3c4df3a98130f7bbb158b7e9cc9c33beafaa58` |
+| `niu_pg.v` (uncompressed) | `09d9ba7aa5f1cfe13cc140cb06a6124206c1921b4a85ecfe7b727c2ea30371c0` |
+| `niu_pg.v.gz` | `73ed60f703ef9e040ddbe59287abcc5c44e4a7eebd57de7af15560d0b2be2c18` |
 
 ## Not here
 
