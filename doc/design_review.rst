@@ -350,8 +350,8 @@ the flow, and the run that covers it is named.
      - ``flow/eco_prune.py`` takes the cell with most spare slack first and
        times all six sessions again before the next.
      - hold in both modes at SS, TT and FF after the global-route ECO (r15)
-       and in the release run (r16)
-     - r15, r16: 152 cells out, none put back; sign-off hold +2.1 ps func and +2.0 ps shift at FF
+       and in the release runs (r16, r17)
+     - r17: 150 cells out, none put back; sign-off hold +2.0 ps at FF in func and in shift
    * - R11-2
      - Sign-off times SI and lockup-latch pins in func, and 1.0's worst func
        hold at FF (+2.1 ps) is a chain link, so a chain cell that shift does
@@ -360,8 +360,8 @@ the flow, and the run that covers it is named.
      - The SI and lockup-latch pins are timed in func in the removal
        sessions, in ``make chain-hold`` and in the hold report.
      - chain-link hold by mode and corner after the trees (r15, r16); func
-       hold at FF in r16
-     - r16: chain misses at FF 1,619 to 49, same in both modes; func hold at FF +2.1 ps
+       hold at FF in r16 and r17
+     - r16: chain misses at FF 1,619 to 49, same in both modes; r17 (same chains): func hold at FF +2.0 ps
    * - R11-3
      - Raising the register-class margins to r12's first-percentile loss
        (7.8 ps) pads about 3,000 endpoints at FF between 5 and 8 ps, 1.5 to
@@ -369,8 +369,8 @@ the flow, and the run that covers it is named.
      - serious
      - Register classes keep 5 ps and the tail is left to the
        threshold-voltage ECO. Only the input-port margins go up.
-     - hold report by cause and func setup at SS, before and after (r16)
-     - r16: register classes at 5 ps; func setup at SS +7.3 ps against +8.8 (-1.5 ps)
+     - hold report by cause and func setup at SS, before and after (r16, r17)
+     - r17: register classes at 5 ps; func setup at SS +7.2 ps against +8.8, lost on a path that the repair after the trees buffered differently
    * - R11-4
      - Margins set from r12 alone, while the losses moved two- to threefold
        between r08 and r12 in both directions, and r12 measured no slew
@@ -380,16 +380,16 @@ the flow, and the run that covers it is named.
        16 ps, input port to D 22, input port to SI 15, ring node 40). The
        slew margin stays at 40%.
      - the margins in ``flow/config_eco.mk`` and the r16 record; sign-off
-       electrical (r16)
-     - r16: margins set; electrical 13 of 13; slew ratio still one net's
+       electrical (r16, r17); ``make slew-ratio`` on r16
+     - r17: electrical 13 of 13; worst slew ratio 1.568 over 3,363 nets, covered by 36.2%
    * - R11-5
      - The 573 unneeded delay cells are inserted by the global-route ECO
        itself, so moving hold repair to that stage does not remove them.
      - serious
      - Each unneeded cell is traced to the step that inserted it, and the
        removal runs after the ECO's own insertions.
-     - the hold report's table by flow step, r14 against r16
-     - r16: traced by step; 801 of 858 ECO delay cells unneeded at the end, steps not changed
+     - the hold report's table by flow step, r14 against r16 and r17
+     - r17: traced by step; 803 of 858 ECO delay cells unneeded at the end, steps not changed
    * - R11-6
      - The 3.0% target can be met by moving repair into forms that the hold
        report does not count (slew buffers behind delay cells, routed-ECO
@@ -397,5 +397,5 @@ the flow, and the run that covers it is named.
      - serious
      - The hold report counts every cell inserted for hold in any form, fails
        on a buffer of unknown origin and states the threshold-voltage steps.
-     - hold report of the release run (r16)
-     - r16: report stopped on 4 slew buffers left by a pruning bug, fixed and not rebuilt
+     - hold report of the release runs (r16, r17)
+     - r17: 3,490 cells, 2.61%, 31 slew buffers counted; 19 hold and 11 faster threshold-voltage steps

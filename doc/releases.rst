@@ -6,16 +6,27 @@ The NIU is hardened once in ASAP7 and the same block is placed in all 64
 tiles, so a release is one final database with its hand-off views and the
 sign-off record of a clean build. The newest release comes first.
 
-1.1 (not released)
-==================
+1.1
+===
 
-Release 1.1 recovers hold-cell area. The RTL stays frozen at f0e4ec6 and the
-testbench is 1.0.1's. Its release run, r16 (``make signoff NUM_CORES=8`` from
-a clean checkout of adde392), brought the hold cells from 5.78% to 2.61% of the
-standard-cell area and passed every sign-off check but ``rebuilt``, which
-compared 1.0.1's views. r16's views are committed since and pass ``rebuilt``.
-Two own checks failed, so 1.1 is not released and 1.0.1 stays the signed-off
-release. The records are runs/r15-hold-recovery.rst and runs/r16-release.rst.
+Release 1.1 is commit 12d595f. It recovers hold-cell area, from 5.78% to
+2.61% of the standard-cell area. The RTL stays frozen at f0e4ec6 and the
+testbench is 1.0.1's.
+
+Release run
+-----------
+
+r17 is the release run. ``make signoff NUM_CORES=8`` from a clean checkout of
+d71f03a into an empty build took 2 h 35 min. Sign-off passed every check but
+``rebuilt``, which compared r16's committed views, and the hold report stopped
+on the threshold-voltage ECO's new skew lines, which its parser did not yet
+read. r17's views were committed in 12d595f with the parser fixed, and no
+stage input changed. ``signoff run signoff/niu.toml --release`` on r17's build
+at 12d595f then gave SIGNOFF PASS with 29 passed, ``rebuilt`` comparing nine
+views. Lock, frozen, antenna, levels and faults were not applicable there, and
+``--only lock`` in the main checkout passed. ``make -k checks`` on the same
+build at 12d595f passed every own check. The record is runs/r17-release.rst.
+The commits after 12d595f add records and change comments only.
 
 Changes from 1.0.1
 ------------------
@@ -30,41 +41,75 @@ Scan chains by leaf
 Pruning at global route
    At the end of the ECO, ``flow/eco_prune.py`` times six sessions (func and
    shift at SS, TT and FF) and takes out the hold cells that all of them can
-   spare, one at a time and most spare slack first. It took out 152 cells.
+   spare, one at a time and most spare slack first. It took out 150 cells,
+   keeping those that drive an ECO slew buffer.
 
 Margins
    The shift margins of the input ports and the macro pins are no lower than
    the larger of r08's and r12's worst loss (input port to D 22 ps, input
    port to SI 15, macro pins 16). The register classes stay at 5 ps and the
-   slew margin at 40%.
+   slew margin at 40%, which ``make slew-ratio`` showed to cover the worst
+   of 3,363 nets (a ratio of 1.568 needs 36.2%).
+
+Clock skew step
+   The threshold-voltage ECO steps the clock cell of a tree's latest
+   registers one flavour faster while the tree's skew over its registers is
+   above 78 ps at SS, and takes the step back if skew, setup or hold gets
+   worse. In r17 it took aclk from 81.3 to 76.9 ps.
 
 Hold report
    ``make hold-report`` counts every cell inserted for hold (the ECO's slew
    buffers behind hold cells included), states the threshold-voltage steps,
-   and stops on a buffer or delay cell that no known generator names.
+   and stops on a buffer or delay cell that no known generator names, or on a
+   line of the ECO's report that it does not know.
 
 Views
    ``views/niu_pg.v.gz`` is the final netlist with VDD and VSS on every cell,
    compared by its own ``rebuilt`` entry. The README is shorter, the release
    notes are here and the flow is described in doc/flow.rst.
 
+Figures against 1.0.1
+---------------------
+
+============================== ================ ================
+figure                         1.0.1 (r14)      1.1 (r17)
+============================== ================ ================
+hold cells, share of cell area 5.78%            2.61%
+hold cells                     7,498            3,490
+chain class                    4,314 cells      557 cells
+func setup, SS                 +8.8 ps          +7.2 ps
+func hold, FF                  +2.1 ps          +2.0 ps
+shift hold, FF                 +1.9 ps          +2.0 ps
+aclk skew over registers, SS   63.0 ps          76.9 ps
+standard cells                 75,222           71,221
+standard-cell area             12,841.0 um2     12,424.5 um2
+power, TT, workload            92.90 mW         92.98 mW
+routed wire                    598,589 um       635,818 um
+============================== ================ ================
+
+Func setup at SS lost 1.6 ps and func hold at FF 0.1 ps. The worst setup path
+is now an fclk path from ``u_inject_buffer/desc_read_pointer[1]``, which
+drives over 130 loads, into the packetizer. The repair after the trees
+buffered that pointer with one 92-load stage where 1.0.1 had three, and the
+same path had +68.7 ps in 1.0.1. aclk's skew rose by the route of one clock
+net (r16) and the skew step brought it under 78 ps.
+
 Open at 1.1
 -----------
 
-- aclk's skew over its registers is 80.8 ps at SS against the requirement's
-  80 ps. One clock net (``clknet_3_0__leaf_aclk_root_buffer_net``) routed
-  with 39.6 ps of wire delay to a leaf buffer, against 21.2 ps in 1.0.1.
-  The threshold-voltage ECO now steps the clock cell of a tree's latest
-  registers one flavour faster while that tree's skew is over 78 ps. On
-  r16's routed database it gave 77.6 ps, with the own clock check passing in
-  all six sessions. It has not been through a rebuild or sign-off.
-- The pruning took out the hold cells ahead of four ECO slew buffers, because
-  its test compared names without their hierarchy prefix, and the hold report
-  stopped on them. The test is fixed after r16 and not yet rebuilt.
-- Func setup at SS is +7.3 ps against 1.0.1's +8.8 ps. Hold at FF is +2.1 ps
-  in func and +2.0 ps in shift (+2.1 and +1.9 in 1.0.1).
+- Most of the hold cells that no session needs at the end are the ECO's
+  shift-mode delay cells (803 of 858), placed with margins from the larger of
+  two runs' losses. The steps that insert hold cells were not changed,
+  beyond the pruning after them.
+- Func setup at SS is 1.6 ps below 1.0.1's, for the reason above, which was
+  not traced further.
+- The chains' wire is 2.6 times that of their placement order, within the
+  bound of 3.
+- ``make chain-hold`` and ``make leaf-arrival`` were not run on r17's build.
+  Its chain report and every stage report up to the ECO are r16's files.
 - The open items of 1.0.1 below still stand, apart from the input-port
-  margins, which now cover their measured losses.
+  margins, which now cover their measured losses, and the slew margin, now
+  measured over many nets.
 
 1.0.1
 =====

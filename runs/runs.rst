@@ -31,6 +31,7 @@ r13   release commit, PASS     +8.8         0         +1.9 sh  0         0      
 r15   ECO grt, chains by leaf  +1.8 (grt)   0         +5.0     0         \-       \-    12424
 r16   clean checkout, 1.1      +7.3         0         +2.0 sh  0         0        71219 12424
 r14   release 1.0.1, PASS      +8.8         0         +1.9 sh  0         0        75222 12841
+r17   release 1.1, PASS        +7.2         0         +2.0     0         0        71221 12425
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
 The r06 final row is the recorded sign-off run on r06's route after the
@@ -89,3 +90,8 @@ r15 is the development build of 1.1 judged at the trees and at global route
 adde392: every sign-off check passed but ``rebuilt`` (1.0.1's views), and two
 own checks failed, aclk skew 80.8 ps at SS and the hold report on four orphan
 slew buffers (runs/r16-release.rst).
+
+r17 is ``make signoff`` from a clean checkout of d71f03a, then ``signoff run
+--release`` on its build at 12d595f, the release of 1.1: SIGNOFF PASS, every
+own check passing, hold cells at 2.61% of the standard-cell area, and hold at
+FF +2.0 ps in both modes (runs/r17-release.rst).

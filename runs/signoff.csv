@@ -5,16 +5,16 @@ niu,bench_eject_flits_per_kcycle,1000
 niu,bench_inject_flits_per_kcycle,1000
 niu,bench_request_latency_ps,8586
 niu,bench_response_latency_ps,6850
-niu,cell_area_um2,12424.3
+niu,cell_area_um2,12424.5
 niu,core_area_um2,25716.8
 niu,die_area_um2,27205.9
 niu,excepted_endpoints,3898
 niu,exceptions,22
-niu,hold_slack_ns,0.002017
+niu,hold_slack_ns,0.002003
 niu,max_delays_ns,13.937
 niu,period_ns,0.937
-niu,power_mw,92.9804
-niu,setup_slack_ns,0.007349
+niu,power_mw,92.9827
+niu,setup_slack_ns,0.00715
 niu,synth_cells,64318
 niu,timed_endpoints,82927
-niu,wire_length_um,635895
+niu,wire_length_um,635818

@@ -8,14 +8,14 @@ fabric, aclk up to 1 GHz from the cluster, rclk 100 MHz for the register ring)
 plus a scan clock, and holds eight two-clock 128 x 64 register-file macros. It
 is hardened once in ASAP7 and placed 64 times.
 
-![routed layout](runs/r16-routed.png)
+![routed layout](runs/r17-routed.png)
 
-The picture is r16's final database, the design that this checkout builds
-(made by flow/final_image.tcl, reduced with ImageMagick): routed, filled,
-adapter west of the macro rows, engine east of them, injection macros on the
-north edge and ejection macros on the south edge. Sign-off's static drop map
-of release 1.0's database is [runs/r11-ir-drop.png](runs/r11-ir-drop.png)
-(scripts/ir_map.py, VDD above VSS, blue at no drop to red at 3%).
+The picture is the final database of release 1.1 from r17 (made by
+flow/final_image.tcl, reduced with ImageMagick): routed, filled, adapter west
+of the macro rows, engine east of them, injection macros on the north edge and
+ejection macros on the south edge. Sign-off's static drop map of the same
+database is [runs/r17-ir-drop.png](runs/r17-ir-drop.png) (scripts/ir_map.py,
+VDD above VSS, blue at no drop to red at 3%).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst) (ports, packets, registers, ordering and
@@ -25,31 +25,21 @@ the runs are in [runs/](runs/runs.rst) and the release notes in
 
 ## Status
 
-**Signed off: release 1.0.1** (commit 00e8980, release run r14,
-runs/r14-release.rst). The RTL passes its bench, coverage and mutants. It is
-frozen at commit f0e4ec6, the last change to `rtl/`, with `GROUP_TABLE_DEPTH`
-at 8, and a later RTL change needs a reason from a report, a review or a
-failing test, named in the commit.
+**Signed off: release 1.1** (commit 12d595f, release run r17,
+runs/r17-release.rst). `make signoff NUM_CORES=8` from a clean checkout
+built the database, every own check passed on it, and `signoff run --release`
+on that build gave SIGNOFF PASS with all 9 views compared. 1.1 recovers
+hold-cell area: the scan chains are ordered by clock-tree leaf after the
+trees, hold cells that no mode and corner needs are taken out at global
+route, and the hold cells fell from 5.78% to 2.61% of the standard-cell area.
+The RTL is frozen at commit f0e4ec6, the last change to `rtl/`, and a later
+RTL change needs a reason from a report, a review or a failing test, named in
+the commit.
 
-**Not yet released: 1.1, hold-cell area recovery.** This checkout orders the
-scan chains by clock-tree leaf after the trees, takes out at global route the
-hold cells that no mode and corner needs, and sets the shift margins from the
-larger of r08's and r12's losses (doc/releases.rst). r16, `make signoff
-NUM_CORES=8` from a clean checkout of adde392, brought the hold cells from
-5.78% to 2.61% of the standard-cell area (3.0% targeted) and passed every
-sign-off check but `rebuilt`, which compared the views of 1.0.1. Its views
-are now committed and pass `rebuilt`. Two own checks failed and stand in
-`signoff/pending`: aclk's skew over its registers is 80.8 ps at SS against
-80 ps, and the hold report stopped on four slew buffers whose hold cells the
-pruning took out by a naming bug, fixed since and not yet rebuilt
-(runs/r16-release.rst).
-
-The hand-off views of this checkout, all but the SPEF, are in
-[views/](views/README.md), including a netlist with VDD and VSS on every cell
-(`niu_pg.v.gz`). Those of 1.0.1 are in its release commit. The hold cells by
-cause and flow step are in [doc/hold_report.rst](doc/hold_report.rst) for
-1.0.1 and in runs/r16-hold-report.txt for r16, and the notes for the top in
-[doc/integration.rst](doc/integration.rst).
+The hand-off views, all but the SPEF, are in [views/](views/README.md),
+including a netlist with VDD and VSS on every cell (`niu_pg.v.gz`). The hold
+cells by cause and flow step are in [doc/hold_report.rst](doc/hold_report.rst)
+and the notes for the top in [doc/integration.rst](doc/integration.rst).
 
 These items are open:
 
@@ -58,66 +48,58 @@ These items are open:
   allocated tags while the port runs, and the drain for a fabric reset must
   hold the port stopped until the next clear. Without them the mutant shows
   at `rd_addr`, and sign-off still counts 103 as a survivor.
-- The slew margin rests on one net's estimate-to-extraction ratio.
-- The register-path losses of extraction beyond their 5 ps margin are left
-  to the threshold-voltage ECO (up to 7.8 ps at the first percentile in r12).
-  The input-port margins now cover r08's and r12's worst losses.
-- aclk skew 80.8 ps at SS in r16, and the pruning fix, as above. The
-  threshold-voltage ECO now also steps the clock cell of a tree's latest
-  registers one flavour faster while the tree's skew is over 78 ps (77.6 ps
-  on r16's routed database). Neither fix has been rebuilt.
-- The chains' flop-to-flop wire grew to 2.6 times that of their placement
-  order (67,889 um against 26,300), and the routed wire by 6.2%.
+- Register-path losses of extraction beyond their 5 ps margin are left to the
+  threshold-voltage ECO, and most of the ECO's shift-mode delay cells are
+  unneeded once extracted (803 of 858), the cost of margins set from the
+  larger of two runs' losses.
+- Func setup at SS is 1.6 ps below 1.0.1's. The new worst path is an fclk
+  path from a pointer with over 130 loads, buffered differently after the
+  trees (runs/r17-release.rst).
+- The chains' flop-to-flop wire is 2.6 times that of their placement order
+  (67,889 um against 26,300), and the routed wire grew by 6.2%.
 - An asynchronous fresetn release can slip the router's credit rule by one
   fclk edge.
 
 ## Targets
 
-Rows marked r11 come from r11 (`make signoff NUM_CORES=8` from a clean
-checkout of 83b0fc5, and the sign-off runs on its build at 1d57ad7). r12
-(`make signoff NUM_CORES=8` from a clean checkout of 58dd2f8, which changes
-no stage input) rebuilt the same database and gave every r11 figure again
-(runs/r12-reproduction.rst); rows marked r12 were first read there. r13,
-the release run from a clean checkout of 86cb6a8, gave every sign-off and
-own-check figure of r12 again (runs/r13-release.rst), and r14, the release
-run of 1.0.1 from a clean checkout of 00e8980, gave them all again
-(runs/r14-release.rst). Rows that name an older run were not re-read since.
-The last column is r16, `make signoff NUM_CORES=8` from a clean checkout of
-adde392, the 1.1 flow that this checkout builds (runs/r16-release.rst).
+Every figure of the 1.1 column comes from r17, the release run of 1.1
+(`make signoff NUM_CORES=8` from a clean checkout of d71f03a, then `signoff
+run --release` on its build at 12d595f), unless it names another run. The
+1.0.1 column comes from r11 to r14, whose clean builds gave the same database
+(runs/r14-release.rst).
 
-| target | limit | 1.0.1 | run | r16, adde392 (1.1, not released) |
-|---|---|---|---|---|
-| setup, func, SS | 0 ps | +8.8 ps; TT +145.9, FF +220.1; shift +4,549.5 ps | r11 | +7.3 ps; TT +154.1, FF +230.5; shift +4,523.6 ps |
-| hold, func | 0 ps | +12.5, +7.8 and +2.1 ps at SS, TT and FF | r11 | +13.6, +9.2 and +2.1 ps |
-| hold, shift | 0 ps | +12.5, +7.8 and +1.9 ps at SS, TT and FF | r11 | +13.6, +9.2 and +2.0 ps |
-| placed setup, func, SS | within 5% of the period | +17.6 ps, ideal clocks | r06, r08 | placement equal to r14's |
-| link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000 | sign-off bench test=workload, r12 | 1000 and 1000 |
-| AXI throughput each way, both ports | 1000 beats / 1000 aclk | 1000 and 1000 | sign-off bench test=workload, r12 | 1000 and 1000 |
-| request latency | 9,622 ps | 8,586 ps | sign-off bench test=latency, r12 | 8,586 ps |
-| response latency | 10,685 ps | 6,850 ps | sign-off bench test=latency, r12 | 6,850 ps |
-| hold buffers | 8% of cell area | 5.75% (7,465 cells, 738.0 um2); by the paths that each serves, SI pins timed in func as in sign-off: cross-domain scan 0.47%, chains within one tree 3.43%, macro pins 0.17%, functional 0.46%, needed by no mode and corner alone 1.21% (doc/hold_report.rst) | make checks, r11; classes r14 | 2.61% (3,484 cells, 323.9 um2): cross-domain scan 0.55%, chains within one tree 0.46%, macro pins 0.16%, functional 0.50%, needed by no mode and corner 0.94%; four slew buffers counted apart (runs/r16-hold-report.txt) |
-| clock skew over registers, SS | 80 ps per domain | fclk 73.1, aclk 63.0, rclk 9.8 ps | make checks, r11 | fclk 69.8, **aclk 80.8 (missed)**, rclk 9.6 ps |
-| clock skew with macro clock pins | 80 ps per domain | SS: fclk 73.1, aclk 63.0, rclk 9.8 ps; FF: 45.5, 43.2, 5.6 ps; func and shift alike | make checks, r11 | SS: fclk 69.8, **aclk 80.8**, rclk 9.6 ps; FF: 42.0, 64.0, 5.2 ps |
-| insertion, SS | 350 ps on fclk, aclk | at most 292.8 and 306.7 ps | make checks, r11 | at most 295.9 and 324.7 ps |
-| shift insertion spread, SS | 100 ps | 32.4 ps (9.8 at TT, 9.2 at FF) | make checks, r12 | 30.3 ps (7.6 at TT, 9.3 at FF) |
-| macro clock lead (DR-12) | 25 ps ahead at most | 20.9 ps at SS, 12.1 at TT, 11.8 at FF, both modes | make checks, r11 | 19.2 ps at SS, 11.1 at TT, 6.8 at FF |
-| func paths through the shift delay cells | positive slack | 633 cells; worst func setup through them +13.0 ps (SS), worst hold +14.2 ps (FF); 12 on no func path | make checks, r11 | 858 cells; worst func setup through them +25.4 ps, worst hold +57.3 ps; 12 on no func path |
-| SLVT share | 28% of cells | 14.59% of cells (10,975), 9.54% of cell area | make checks, r11 | 15.41% of cells (10,976), 9.86% of cell area |
-| power, TT, test=workload | none; bumps sized for about 50 mW | 92.90 mW; by group: macros 70.54, clock tree 8.88, registers 8.99, logic 4.12, hold cells 0.37 (runs/r12-power-groups.txt) | sign-off power, r11 and r12; groups scripts/power_groups.py, r12 | 92.98 mW: macros 70.56, clock tree 8.94, registers 9.04, logic 4.15, hold cells 0.30 (runs/r16-power-groups.txt) |
-| static IR drop | 3% per rail | 2.55% VDD (17.8 mV), 2.05% VSS (14.4 mV), fed at the bump sites | sign-off ir, make ir-map, r11 | 2.55% (17.8 mV), worst rail |
-| slew | Liberty and SDC limits | passes at SS, TT and FF in both modes | sign-off electrical, r11 | passes |
-| layout rules (DRC) | no class beyond a stock block's | passes | sign-off drc, r11 | passes |
-| GDS against the database | every wire, via and pin | passes | sign-off lvs, r11 | passes |
-| detailed route | 0 violations | 0 | r11 | 0 |
-| global route overflow | 0 | 0, after the ECO too | r11 | 0, after the ECO too |
-| cells | 96,000 locked ceiling; planned 48,000, corrected to 65,000 | 64,318 after synthesis; 75,222 standard cells in the final database | r11 | 64,318 after synthesis; 71,219 standard cells in the final database |
-| starting utilization, outline | 53%, 2:1 | 52.5%, 224.64 x 114.48 um; 58.7% at the end | r11 | 52.5%, same outline; 57.1% at the end |
-| die area (locked goal) | 27,206 um2 | 27,206 um2 | sign-off goals, r11 | 27,206 um2 |
-| placed density beside the macro rows (DR-10) | | 48.8% west, 48.3% east | make checks, r12 | 48.8% west, 48.3% east |
-| scan | 16 chains | 16 chains of 1,188 to 1,189 flops, 2 lockup latches; all 16 shift through in simulation of the final netlist | make checks, r11 | 16 chains of 1,188 to 1,189 flops ordered by leaf, 2 lockup latches; all 16 shift through in simulation of the final netlist; chain wire 67,889 um (26,300 in placement order) |
-| coverage | 90% lines and branches | 99.5% and 99.3% | signoff coverage, r11 and r12 | 99.5% and 99.3% |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor, 103, changes no output of the subordinate port and its tag table under two engine-side assumptions (`make proof-ott`) | signoff mutants, r12 and r14; proof r14 | 30 of 30, 19 of 20 |
-
+| target | limit | 1.1, r17 | 1.0.1 |
+|---|---|---|---|
+| setup, func, SS | 0 ps | +7.2 ps; TT +149.1, FF +224.9; shift +4,523.7 ps | +8.8 ps; TT +145.9, FF +220.1; shift +4,549.5 ps |
+| hold, func | 0 ps | +13.6, +9.2 and +2.0 ps at SS, TT and FF | +12.5, +7.8 and +2.1 ps |
+| hold, shift | 0 ps | +13.6, +9.2 and +2.0 ps at SS, TT and FF | +12.5, +7.8 and +1.9 ps |
+| placed setup, func, SS | within 5% of the period | +17.6 ps, ideal clocks (r06, r08; placement unchanged since) | +17.6 ps |
+| link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000 (sign-off bench, test=workload) | 1000 and 1000 |
+| AXI throughput each way, both ports | 1000 beats / 1000 aclk | 1000 and 1000 (test=workload) | 1000 and 1000 |
+| request latency | 9,622 ps | 8,586 ps (test=latency) | 8,586 ps |
+| response latency | 10,685 ps | 6,850 ps (test=latency) | 6,850 ps |
+| hold buffers | 8% of cell area; 3.0% for 1.1 | 2.61% (3,490 cells, 324.5 um2): cross-domain scan 0.53%, chains within one tree 0.46%, macro pins 0.16%, functional 0.50%, needed by no mode and corner 0.96% (doc/hold_report.rst) | 5.78% (7,498 cells with slew buffers, 741.9 um2); chains within one tree 3.43% |
+| clock skew over registers, SS | 80 ps per domain | fclk 69.6, aclk 76.9, rclk 10.1 ps | fclk 73.1, aclk 63.0, rclk 9.8 ps |
+| clock skew with macro clock pins | 80 ps per domain | SS as above; FF 41.9, 61.7, 5.4 ps; func and shift alike | SS as above; FF 45.5, 43.2, 5.6 ps |
+| insertion, SS | 350 ps on fclk, aclk | at most 295.7 and 319.4 ps | at most 292.8 and 306.7 ps |
+| shift insertion spread, SS | 100 ps | 30.7 ps (8.2 at TT, 9.6 at FF) | 32.4 ps |
+| macro clock lead (DR-12) | 25 ps ahead at most | 19.4 ps at SS, 11.4 at TT, 7.2 at FF | 20.9, 12.1, 11.8 ps |
+| func paths through the shift delay cells | positive slack | 858 cells; worst func setup through them +25.5 ps (SS), worst hold +21.9 ps (FF); 12 on no func path | 633 cells; +13.0 and +14.2 ps |
+| SLVT share | 28% of cells | 15.41% of cells (10,972), 9.86% of cell area | 14.59% of cells |
+| power, TT, test=workload | none; bumps sized for about 50 mW | 92.98 mW: macros 70.56, clock tree 8.94, registers 9.04, logic 4.15, hold cells 0.30 (runs/r17-power-groups.txt) | 92.90 mW; hold cells 0.37 |
+| static IR drop | 3% per rail | 2.55% VDD (17.8 mV), 2.05% VSS (14.4 mV), fed at the bump sites | 2.55% and 2.05% |
+| slew | Liberty and SDC limits | passes at SS, TT and FF in both modes; worst extracted-to-estimate ratio 1.568 against the ECO's 40% margin (r16, runs/r16-slew-ratio.txt) | passes |
+| layout rules (DRC) | no class beyond a stock block's | passes | passes |
+| GDS against the database | every wire, via and pin | passes | passes |
+| detailed route | 0 violations | 0 | 0 |
+| global route overflow | 0 | 0, after the ECO too | 0 |
+| cells | 96,000 locked ceiling | 64,318 after synthesis; 71,221 standard cells in the final database | 64,318; 75,222 |
+| starting utilization, outline | 53%, 2:1 | 52.5%, 224.64 x 114.48 um; 57.4% at the end | 52.5%; 58.7% at the end |
+| die area (locked goal) | 27,206 um2 | 27,206 um2 | 27,206 um2 |
+| placed density beside the macro rows (DR-10) | | 48.8% west, 48.3% east | the same |
+| scan | 16 chains | 16 chains of 1,188 to 1,189 flops ordered by leaf, 2 lockup latches; all 16 shift through in simulation of the final netlist; chain wire 67,889 um (r16, same chains) | placement order, 26,300 um; all 16 shift through |
+| coverage | 90% lines and branches | 99.5% and 99.3% | 99.5% and 99.3% |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor, 103, changes no output of the subordinate port and its tag table under two engine-side assumptions (`make proof-ott`, passed at d71f03a) | the same; proof r14 |
 
 ## Building
 
