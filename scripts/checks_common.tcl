@@ -70,6 +70,15 @@ proc read_corner_liberty { corner } {
   }
 }
 
+# Extracted parasitics of the final database; returns the wires' label
+proc read_extraction { spef } {
+  if { ![file isfile $spef] } {
+    error "no SPEF $spef"
+  }
+  read_spef $spef
+  return "extracted ([file tail $spef])"
+}
+
 proc microns { dbu } {
   return [ord::dbu_to_microns $dbu]
 }

@@ -45,10 +45,7 @@ run_check clock_tree {
     set spef $::env(CHECK_SPEF)
   }
   if { $spef != "" } {
-    if { ![file isfile $spef] } {
-      error "no SPEF $spef"
-    }
-    read_spef $spef
+    read_extraction $spef
   } else {
     source [file join [flow_setting PLATFORM_DIR] setRC.tcl]
     estimate_parasitics -placement

@@ -129,11 +129,7 @@ run_check hold_cause {
   }
   set wires ""
   if { $spef != "" } {
-    if { ![file isfile $spef] } {
-      error "no SPEF $spef"
-    }
-    read_spef $spef
-    set wires "extracted ([file tail $spef])"
+    set wires [read_extraction $spef]
   } else {
     source [file join [flow_setting PLATFORM_DIR] setRC.tcl]
     set wires placement

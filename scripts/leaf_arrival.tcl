@@ -34,12 +34,7 @@ run_check leaf_arrival {
       set wires_text "estimated from the placement, clock nets at $clock_layer"
     }
     extracted {
-      set spef [required_env CHECK_SPEF]
-      if { ![file isfile $spef] } {
-        error "no SPEF $spef"
-      }
-      read_spef $spef
-      set wires_text "extracted ([file tail $spef])"
+      set wires_text [read_extraction [required_env CHECK_SPEF]]
     }
     default { error "CHECK_WIRES is placement or extracted, not $wires" }
   }

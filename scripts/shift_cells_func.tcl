@@ -13,11 +13,7 @@ run_check shift_cells_func {
   read_corner_liberty $corner
 
   set block [read_database [required_env CHECK_DB]]
-  set spef [required_env CHECK_SPEF]
-  if { ![file isfile $spef] } {
-    error "no SPEF $spef"
-  }
-  read_spef $spef
+  read_extraction [required_env CHECK_SPEF]
 
   # The SDC comes after the wires, since its port budgets count from the
   # mean clock arrival of the built trees.

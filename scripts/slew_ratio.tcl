@@ -23,11 +23,7 @@ run_check slew_ratio {
     set spef $::env(CHECK_SPEF)
   }
   if { $spef != "" } {
-    if { ![file isfile $spef] } {
-      error "no SPEF $spef"
-    }
-    read_spef $spef
-    set wires "extracted ([file tail $spef])"
+    set wires [read_extraction $spef]
   } else {
     set guided 0
     foreach net [$block getNets] {

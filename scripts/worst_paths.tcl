@@ -14,11 +14,7 @@ run_check worst_paths {
   read_corner_liberty $corner
 
   read_database [required_env CHECK_DB]
-  set spef [required_env CHECK_SPEF]
-  if { ![file isfile $spef] } {
-    error "no SPEF $spef"
-  }
-  read_spef $spef
+  read_extraction [required_env CHECK_SPEF]
 
   # The SDC comes after the wires, since its port budgets count from the
   # mean clock arrival of the built trees.
