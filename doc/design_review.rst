@@ -381,7 +381,7 @@ the flow, and the run that covers it is named.
        slew margin stays at 40%.
      - the margins in ``flow/config_eco.mk`` and the r16 record; sign-off
        electrical (r16, r17); ``make slew-ratio`` on r16
-     - r17: electrical 13 of 13; worst slew ratio 1.568 over 3,363 nets, covered by 36.2%
+     - r17: electrical 13 of 13; worst slew ratio 1.595 over 3,360 nets, which needs 37.3% (1.568 in r16)
    * - R11-5
      - The 573 unneeded delay cells are inserted by the global-route ECO
        itself, so moving hold repair to that stage does not remove them.

@@ -49,7 +49,7 @@ Margins
    the larger of r08's and r12's worst loss (input port to D 22 ps, input
    port to SI 15, macro pins 16). The register classes stay at 5 ps and the
    slew margin at 40%, which ``make slew-ratio`` showed to cover the worst
-   of 3,363 nets (a ratio of 1.568 needs 36.2%).
+   of 3,360 nets on r17 (a ratio of 1.595 needs 37.3%).
 
 Clock skew step
    The threshold-voltage ECO steps the clock cell of a tree's latest

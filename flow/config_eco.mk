@@ -23,8 +23,8 @@ export NIU_ECO_SHIFT_PINS   = $(RESULTS_DIR)/5_1_eco_shift_pins.txt
 # against 320). At 30 it stayed open on r10: that net (97 loads on a
 # BUFx10 within 17 x 8 um) read 205 ps at its farthest load on the global
 # route's wires at SS and 329 ps extracted, 1.6 times as much, so the margin
-# must be at least 1 - 1/1.6 = 37.5%. Over 3,363 nets of r16 from 100 ps
-# (make slew-ratio) the largest ratio was 1.568, which 36.2% covers.
+# must be at least 1 - 1/1.6 = 37.5%. Over 3,360 nets of r17 from 100 ps
+# (make slew-ratio) the largest ratio was 1.595, which needs 37.3%.
 export NIU_ECO_HOLD_MARGIN  = 5
 export NIU_ECO_SHIFT_MARGINS = ring_node 40 macro 16 port_to_D 22 port_to_SI 15 \
   chain_SI 5 register_to_D 5

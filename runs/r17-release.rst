@@ -176,12 +176,13 @@ The layout picture is ``runs/r17-routed.png``.
 Slew margin
 -----------
 
-``make slew-ratio`` on r16's build (``runs/r16-slew-ratio.txt``) compares
-each signal net's worst load-pin slew at SS on the global route's estimate
-after the ECO with the extracted one. Of 3,363 nets at 100 ps or more
-extracted, the largest ratio is 1.568, which a 36.2% margin covers, and the
-first percentile is 1.32 to 1.48 by band. No net exceeds what the 40% margin
-covers. The threshold-voltage ECO changes some drivers between the two
+``make slew-ratio`` compares each signal net's worst load-pin slew at SS on
+the global route's estimate after the ECO with the extracted one. On r17's
+build (``runs/r17-slew-ratio.txt``), of 3,360 nets at 100 ps or more
+extracted, the largest ratio is 1.595 (``u_axi_sub/net9162``, a BUFx10 net at
+265.8 ps), which needs a 37.3% margin, and the 99th percentile is 1.32 to
+1.60 by band. On r16's build the largest was 1.568. No net exceeds what the
+40% margin covers (1.667), but the worst leaves only 2.7 points of it. The threshold-voltage ECO changes some drivers between the two
 databases, so a few ratios include a flavour step.
 
 Plan items
@@ -195,7 +196,7 @@ Plan items
    are mostly the ECO's delay cells, whose margins item 3 sets.
 3. Margins: register classes 5 ps, input port to SI 15 ps, input port to D 22,
    macro pins 16, ring node 40. The slew margin stays at 40%, now measured
-   over 3,363 nets.
+   over 3,360 nets (worst ratio 1.595, which needs 37.3%).
 4. Measure and release: hold cells 2.61% against 3.0%, every 1.0 target met,
    func setup at SS and hold at FF positive.
 5. Hand-off: ``views/niu_pg.v.gz`` with its ``rebuilt`` entry, the README

@@ -88,7 +88,7 @@ run --release` on its build at 12d595f), unless it names another run. The
 | SLVT share | 28% of cells | 15.41% of cells (10,972), 9.86% of cell area | 14.59% of cells |
 | power, TT, test=workload | none; bumps sized for about 50 mW | 92.98 mW: macros 70.56, clock tree 8.94, registers 9.04, logic 4.15, hold cells 0.30 (runs/r17-power-groups.txt) | 92.90 mW; hold cells 0.37 |
 | static IR drop | 3% per rail | 2.55% VDD (17.8 mV), 2.05% VSS (14.4 mV), fed at the bump sites | 2.55% and 2.05% |
-| slew | Liberty and SDC limits | passes at SS, TT and FF in both modes; worst extracted-to-estimate ratio 1.568 against the ECO's 40% margin (r16, runs/r16-slew-ratio.txt) | passes |
+| slew | Liberty and SDC limits | passes at SS, TT and FF in both modes; worst extracted-to-estimate slew ratio 1.595 over 3,360 nets from 100 ps, which needs 37.3% against the ECO's 40% margin (make slew-ratio, runs/r17-slew-ratio.txt) | passes |
 | layout rules (DRC) | no class beyond a stock block's | passes | passes |
 | GDS against the database | every wire, via and pin | passes | passes |
 | detailed route | 0 violations | 0 | 0 |
