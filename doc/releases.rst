@@ -26,7 +26,8 @@ at 12d595f then gave SIGNOFF PASS with 29 passed, ``rebuilt`` comparing nine
 views. Lock, frozen, antenna, levels and faults were not applicable there, and
 ``--only lock`` in the main checkout passed. ``make -k checks`` on the same
 build at 12d595f passed every own check. The record is runs/r17-release.rst.
-The commits after 12d595f add records and change comments only.
+The commits after 12d595f change records, own-check scripts and one comment
+in ``flow/config_eco.mk``, and no setting of any stage.
 
 Changes from 1.0.1
 ------------------
