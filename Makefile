@@ -282,6 +282,7 @@ bumps:
 
 include scripts/checks.mk
 include eco/eco.mk
+include flow/trial.mk
 
 .PHONY: model ci ci-function ci-place ci-early ci-floorplan ci-eco signoff
 
