@@ -336,22 +336,62 @@ Latency is counted without contention, with aclk at 1.000 ns and fclk at
 
 Throughput is one flit per fclk cycle on the link in each direction, and one
 beat per aclk cycle in each direction on the two AXI ports together. The
-workload that measures it runs writes in both directions at once. The figures
+workload that measures it runs traffic in both directions at once. The figures
 count over these windows:
 
 - inject_flits_per_kcycle and eject_flits_per_kcycle: flits that pass the east
-  pins per 1000 fclk cycles, with sixteen-beat writes offered in both directions
-  faster than the link can carry them, over 2000 fclk cycles after the first
+  pins per 1000 fclk cycles, with the link window's traffic (below) offered
+  faster than the link can carry it, over 2000 fclk cycles after the first
   1000.
 - axi_in_beats_per_kcycle (s_axi W and m_axi R) and axi_out_beats_per_kcycle
   (s_axi R and m_axi W): beats per 1000 aclk cycles with thirty-two-beat writes
   in both directions, over 2000 aclk cycles after the first 1000.
 
-With sixteen-beat writes in both directions the link carries 18 flits for every
-16 beats (a request header and a write response), which takes 16.87 ns against
-16 ns of beats, so the AXI ports reach about 948 beats per 1000 aclk cycles.
 Thirty-two-beat writes need 34 flits (31.86 ns) per 32 beats, which the link
-carries.
+carries, so the AXI ports set the second pair of figures.
+
+In the link window the cluster sends eight-beat writes, and the network sends
+eight-beat writes to the NIU, each followed by a two-beat read of the cluster's
+memory. Headers never pass the aclk side of the buffers, so only data flits
+count against the one beat per ns that the AXI side moves each way (s_axi W
+and m_axi R out, m_axi W and s_axi R in). The packets are:
+
+================================ ========= ===== =================
+packet                           direction flits beats on aclk
+================================ ========= ===== =================
+write request from the cluster   out, VN0  9     8 (s_axi W)
+write response to it             in, VN1   1     0
+write request from the network   in, VN0   9     8 (m_axi W)
+write response to it             out, VN1  1     0
+read request from the network    in, VN0   1     0
+read response to it              out, VN1  3     2 (m_axi R)
+================================ ========= ===== =================
+
+The inbound beats are the network's write beats alone, so the AXI side lets
+the network send one write and one read every 8 ns (0.125 of each per ns). Out
+of the NIU the read data takes 0.25 beats per ns, which leaves 0.75 for s_axi W,
+or 0.094 cluster writes per ns. The offered load is then 9 x 0.094 + (1 + 3) x
+0.125 = 1.344 flits per ns outbound and (9 + 1) x 0.125 + 0.094 = 1.344 flits
+per ns inbound. The link carries 1.067 flits per ns at 0.937 ns and 1.2 at
+0.833 ns, so it is offered 26% and 12% more than it can carry.
+
+With the link full, 1000 fclk cycles carry about 70 cluster writes and 93
+network writes with their reads at any period (9 x 70 + 4 x 93 flits out and
+10 x 93 + 70 flits in). That needs 746 beats out and 744 beats in, 0.9 beats
+per ns at 0.833 ns, so the AXI ports keep up and a packet always waits for the
+link at both ends. The figures therefore reach 1000 only if the NIU sends and
+takes a flit in every fclk cycle. An idle cycle per packet would bring
+inject_flits_per_kcycle down to about 770.
+
+The cluster sends no reads in this window. A read request is a one-flit VN0
+packet, and the packetizer holds each request until its header has left, so it
+starts a VN0 header at most every third fclk cycle. Reads from the cluster
+would leave the link idle in the other two unless VN1 happened to have a flit.
+The network sends one read per write, which keeps responses to 37% of the
+outbound link. The sender alternates between VNs that both have a flit, so
+VN1 gets at least half of the link and its responses do not queue. With more
+reads per write they would, and the inbound requests that they answer would
+hold VN0 credits and slow the inbound link.
 
 Resets
 ======

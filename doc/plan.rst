@@ -419,10 +419,14 @@ write length     flits per N beats      link time       beats per 1000 aclk
 
 Both directions run at the full beat rate only when (N + 2) x 0.937 ns is at
 most N ns, which needs N of at least 30. That is why a write of 1 to 32 beats
-travels as one packet. With 32-beat writes the link is 99.6% busy, so the
-figures that measure the link itself are taken with sixteen-beat writes offered
-faster than it can carry them, and the AXI figures with 32-beat writes. The
-windows and figure names are those of "NIU interfaces" (Latency and throughput).
+travels as one packet. With 32-beat writes the link is 99.6% busy, so the AXI
+figures are taken with 32-beat writes and the figures that measure the link
+itself with a shorter mix, offered faster than the link can carry it at any
+fclk period from 0.833 to 0.937 ns. That mix is eight-beat writes in both
+directions, with a two-beat read from the network after each of its writes,
+which offers 1.344 flits per ns each way against at most 1.2. The windows,
+figure names and the derivation are in "NIU interfaces" (Latency and
+throughput).
 
 Two limits follow from the packet format and are accepted. A long write with a
 partial strobe adds up to four strobe flits, 38 flits for 32 beats, and the
@@ -430,6 +434,13 @@ adapter spends four more aclk cycles writing them, so such writes run at about
 89% of a beat per cycle. Reads move one line per request with a header on each
 response, so reads in both directions at once are held by the link to about
 0.53 beats per ns each way.
+
+A third limit is open. The packetizer loads a request descriptor only into an
+empty stage and never on two cycles in a row, so it starts a VN0 header at
+most every third fclk cycle. A stream of reads (one flit each) then fills at
+most a third of the outbound link, and one of one-beat writes two thirds,
+unless VN1 has flits to send in the other cycles. This was found when the
+link window was widened in release 1.2.1.
 
 Sizes and margins
 =================
@@ -712,11 +723,12 @@ Power
 -----
 
 Sign-off measures power at TT in func mode, with extracted wires, on the
-bench's workload test (``test=workload``): sixteen-beat writes and then 32-beat
-writes in both directions, with fclk at 0.937 ns, aclk at 1 ns and rclk at
-10 ns. The activity comes from a simulation of the final netlist without cell
+bench's workload test (``test=workload``): the link window's mix and then
+32-beat writes in both directions, with fclk at 0.937 ns, aclk at 1 ns and rclk
+at 10 ns. The activity comes from a simulation of the final netlist without cell
 delays, so glitches are not counted, and the figure is the average over the
-run's 9,765 ns. On the release database (r11, rebuilt as r12) it is
+whole run. On the release database (r11, rebuilt as r12), with the
+sixteen-beat link window that the bench ran up to release 1.2, it is
 92.90 mW, where the bump pitch was chosen for
 about 50 mW. The macros take three quarters of it. Their Liberty gives each
 about 5.8 mW on this workload, and sign-off adds 3 mW to each macro
@@ -830,7 +842,7 @@ measured figures are in the README's table and in ``runs/``.
    * - fclk 1.067 GHz, aclk 1 GHz
      - sign-off timing
    * - one flit per fclk cycle each way on the link
-     - ``test=workload`` figures, sixteen-beat writes
+     - ``test=workload`` figures, eight-beat writes and reads
    * - one beat per aclk cycle each way on both AXI ports together
      - ``test=workload`` figures, 32-beat writes
    * - request latency 9.622 ns, response latency 10.685 ns

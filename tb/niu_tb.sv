@@ -660,21 +660,52 @@ module niu_tb;
     cluster.issue(write);
   endfunction
 
-  // workload: sustained writes in both directions
-  task automatic feed(int beats);
-    int node_index;
+  // workload: sustained traffic in both directions
+  inbound_request feed_reads[$];
+
+  // The network follows each of its writes with the given number of two-beat
+  // reads of the cluster's memory. The cluster sends writes only, because a read
+  // request is a one-flit VN0 packet and the packetizer starts a VN0 header at
+  // most every third fclk cycle, so its reads would leave the link idle.
+  task automatic feed(int beats, int reads = 0);
+    int         node_index;
+    int         step;
+    link_packet packet;
     node_index = 0;
+    step = 0;
     while (feeding) begin
       if (cluster.aw_queue.size() < 4) begin
         node_index = (node_index + 1) % (NODES - 1);
         cluster.issue(cluster.new_write(6'(node_index), burst_address(node_index >= int'(node_id) ? node_index + 1 : node_index,
                                                                       beats), beats - 1, 5, 1, 0));
       end
-      if (network.rx_queue[0].size() < 3)
-        network.inject(other_node(), 1'b1, burst_address(node_id, beats), beats - 1, 5, 1, 0, 6'(random_range(0, 63)));
+      if (network.rx_queue[0].size() < 3) begin
+        if (step == 0) begin
+          network.inject(other_node(), 1'b1, burst_address(node_id, beats), beats - 1, 5, 1, 0, 6'(random_range(0, 63)));
+        end else begin
+          packet = stimulus::inbound(other_node(), 1'b0, line_address(node_id), 1, 5, 1, 0, 6'(random_range(0, 63)), 1'b0);
+          network.push_request(packet);
+          if (packet != null) feed_reads.push_back(packet.req);
+        end
+        step = (step + 1) % (reads + 1);
+      end
       @(posedge aclk);
     end
   endtask
+
+  // every read of the link window answered with the data that the cluster returned
+  function automatic void check_feed_reads(string what);
+    foreach (feed_reads[i]) begin
+      if (!feed_reads[i].answered || !feed_reads[i].cluster_done || feed_reads[i].cluster_resp != RESP_OKAY ||
+          feed_reads[i].cluster_data.size() != 2)
+        fail($sformatf("%s: read from node %0d tag %0d: answered %0d, cluster resp %0d with %0d beats", what,
+                       feed_reads[i].source, feed_reads[i].tag, feed_reads[i].answered, feed_reads[i].cluster_resp,
+                       feed_reads[i].cluster_data.size()));
+    end
+    note($sformatf("%s: %0d reads of the cluster's memory answered and checked", what, feed_reads.size()));
+    if (feed_reads.size() == 0) fail($sformatf("%s: no read was offered", what));
+    feed_reads.delete();
+  endfunction
 
   task automatic test_workload();
     longint tx_start;
@@ -688,10 +719,10 @@ module niu_tb;
     bring_up();
     settings_fast();
     network.router_depth = '{16, 16};
-    note("TEST DR-1 workload: sixteen-beat writes in both directions, link flits per 1000 fclk cycles");
+    note("TEST DR-1 workload: eight-beat writes in both directions and reads from the network, link flits per 1000 fclk cycles");
     feeding = 1'b1;
     fork
-      feed(16);
+      feed(8, 1);
     join_none
     fclk_cycles(1000);
     tx_start = network.tx_flits;
@@ -700,7 +731,8 @@ module niu_tb;
     inject_rate = real'(network.tx_flits - tx_start) / 2.0;
     eject_rate = real'(network.rx_flits - rx_start) / 2.0;
     feeding = 1'b0;
-    drain("sixteen-beat workload");
+    drain("link workload");
+    check_feed_reads("link workload");
 
     note("TEST DR-1 workload: thirty-two-beat writes in both directions, AXI beats per 1000 aclk cycles");
     feeding = 1'b1;
