@@ -284,7 +284,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include flow/trial.mk
 
-.PHONY: model ci ci-function ci-place ci-early ci-floorplan ci-eco signoff
+.PHONY: model ci ci-function ci-place ci-early ci-floorplan ci-eco ci-period signoff
 
 model:
 	model/murphi/run.sh
@@ -299,7 +299,7 @@ proof-ott:
 # CI: the locked limits, design and bench with mutants, and the flow through
 # placement with its constraints, taps, floorplan and scan held to target.
 # Placement goes on to legalization, since keep-outs are judged on legal cells.
-ci: ci-function ci-early ci-floorplan ci-eco
+ci: ci-function ci-early ci-floorplan ci-eco ci-period
 
 ci-function:
 	signoff run signoff/niu.toml --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -308,6 +308,12 @@ ci-function:
 ci-eco:
 	$(MAKE) eco-sources
 	signoff run signoff/niu_eco.toml --only design,bench --out build/ci/eco
+
+# the bench at the speed grade's fclk period of 0.833 ns, on 1.1's RTL and on
+# 1.2's patched copies, after ci-eco has made them
+ci-period: ci-eco
+	scripts/bench_period.sh . 0.833 build/ci/period/rtl
+	scripts/bench_period.sh $(ECO_SRC) 0.833 build/ci/period/eco
 
 ci-place:
 	$(ORFS) $(abspath $(RESULTS))/3_place.odb

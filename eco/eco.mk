@@ -98,8 +98,8 @@ credit-eco:
 
 # Own checks on the ECO: the four-state run of the patched RTL, every scan
 # chain shifted through the ECO's netlist, hold cell area, SLVT share, size,
-# clock trees, the credit port paths beside 1.1's and the five worst paths
-# of each mode and corner
+# clock trees, the credit port paths beside 1.1's, the five worst paths of
+# each mode and corner, and the hold report
 ECO_CHECK_SETTINGS = CHECK_RESULTS=$(ECO_RESULTS) CHECK_BUILD=$(ECO_CHECKS) NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
 	SCAN_REPORT=$(REPORTS)/scan_chains.rpt
 
@@ -107,7 +107,17 @@ ECO_CHECK_SETTINGS = CHECK_RESULTS=$(ECO_RESULTS) CHECK_BUILD=$(ECO_CHECKS) NETL
 credit-eco-checks:
 	XPROP_RTL="$(ECO_RTL)" scripts/xprop_sim.sh $(ECO_CHECKS)/xprop
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_SETTINGS) check-scan check-hold check-vt check-size check-clocks \
-	  credit-paths worst-paths
+	  credit-paths worst-paths credit-eco-hold-report
+
+# The hand-off's hold report, doc/hold_report.rst, on the ECO's database. The
+# ECO adds and removes no cell, so the stage databases that date each hold
+# cell and the threshold-voltage report are 1.1's.
+.PHONY: credit-eco-hold-report
+credit-eco-hold-report:
+	$(MAKE) --no-print-directory hold-report CHECK_BUILD=$(ECO_CHECKS) HOLD_REPORT=doc/hold_report.rst \
+	  HOLD_REPORT_DB=$(ECO_RESULTS)/6_final.odb HOLD_REPORT_LABEL="release 1.2, the credit ECO" \
+	  HOLD_REPORT_STAGES='$(addprefix $(RESULTS)/,4_1_cts.odb 4_2_cts_shift_hold.odb 5_1_grt_orfs.odb 5_1_grt_eco.odb)' \
+	  HOLD_REPORT_VT_DB=$(RESULTS)/5_3_fillcell.odb HOLD_REPORT_VT_RPT=$(REPORTS)/niu_eco_vt.txt
 
 signoff-eco:
 	status=0; \

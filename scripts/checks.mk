@@ -45,12 +45,13 @@ check-hold:
 	@$(call check_tcl,hold_area,hold_area,CHECK_DB=$(HOLD_DB))
 
 # Hold cells by the paths they serve, one session for each mode and corner
-# and two sessions at a time, gathered into doc/hold_report.rst with the flow
-# step that inserted each cell, the ECO's slew buffers behind hold cells, the
+# and two sessions at a time, gathered into one document with the flow step
+# that inserted each cell, the ECO's slew buffers behind hold cells, the
 # other buffers by generator and the threshold-voltage steps after the route.
 # A session that fails leaves the document as it was. The document names the
 # digest of the database's DEF, which repeats from one rebuild to the next
-# where the database's own does not.
+# where the database's own does not. The committed doc/hold_report.rst is
+# the released database's (make credit-eco-hold-report).
 HOLD_REPORT_DB     ?= $(FINAL_DB)
 HOLD_REPORT_SPEF   ?= $(wildcard $(basename $(HOLD_REPORT_DB)).spef)
 HOLD_REPORT_DEF    ?= $(basename $(HOLD_REPORT_DB)).def
@@ -59,7 +60,8 @@ HOLD_REPORT_STAGES ?= $(addprefix $(dir $(HOLD_REPORT_DB)),4_1_cts.odb 4_2_cts_s
 # the routed database before the threshold-voltage ECO, and that ECO's report
 HOLD_REPORT_VT_DB  ?= $(dir $(HOLD_REPORT_DB))5_3_fillcell.odb
 HOLD_REPORT_VT_RPT ?= $(dir $(HOLD_REPORT_DB))../../../../reports/asap7/niu/base/niu_eco_vt.txt
-HOLD_REPORT        ?= doc/hold_report.rst
+HOLD_REPORT        ?= $(CHECK_BUILD)/hold_report.rst
+HOLD_REPORT_LABEL  ?=
 HOLD_SESSIONS       = func_slow func_typical func_fast shift_slow shift_typical shift_fast
 HOLD_TABLES         = $(HOLD_SESSIONS:%=$(CHECK_BUILD)/hold_cause_%.txt)
 HOLD_STAGE_TABLE    = $(CHECK_BUILD)/hold_stages.txt
@@ -69,7 +71,8 @@ hold-report:
 	@$(MAKE) --no-print-directory -k -j2 CHECK_THREADS=2 $(HOLD_SESSIONS:%=hold-cause-%) hold-stages || \
 	  { echo "FAIL hold-report: a session failed, $(HOLD_REPORT) left as it was"; exit 1; }
 	@python3 scripts/hold_report.py --database $(HOLD_REPORT_DB) --def $(HOLD_REPORT_DEF) \
-	  --stages $(HOLD_STAGE_TABLE) --vt-report $(HOLD_REPORT_VT_RPT) --out $(HOLD_REPORT) $(HOLD_TABLES)
+	  --stages $(HOLD_STAGE_TABLE) --vt-report $(HOLD_REPORT_VT_RPT) --out $(HOLD_REPORT) \
+	  --label '$(HOLD_REPORT_LABEL)' $(HOLD_TABLES)
 
 .PHONY: hold-stages
 hold-stages:
