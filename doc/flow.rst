@@ -90,6 +90,42 @@ No fill is removed and no cell is legalized again. The ECO is redone in full
 each time it runs (16 minutes in r18, at four threads), so no result of an
 older input survives it.
 
+Make targets
+============
+
+================================ ==============================================================
+command                          what it does
+================================ ==============================================================
+``make place`` to ``final``      the flow into ``build/flow`` (``FLOW_BUILD=`` moves it)
+``make signoff``                 release 1.1's flow to GDS and its views, ``signoff run
+                                 signoff/niu.toml`` and the own checks, the ECO of release 1.2,
+                                 then ``signoff run signoff/niu_eco.toml`` and the ECO's checks
+``make credit-eco``              release 1.2's ECO on 1.1's final database, into
+                                 ``build/flow/results/asap7/niu/eco`` and ``build/eco/views``
+``make credit-eco-checks``       own checks on the ECO: four-state run of the patched RTL, scan
+                                 shift of the ECO's netlist, hold area, SLVT share, size, clock
+                                 trees, the credit port paths and the worst paths
+``make views``                   hand-off views of a database (``VIEWS_DB=``): GDS, LEF,
+                                 Liberty, netlists with and without supplies, SPEF, SDC
+``make checks``                  own checks: hold area, hold report, clock trees, func paths
+                                 through the shift delay cells, SLVT share, floorplan and scan
+                                 targets, size, four-state run, scan shift
+``make hold-report``             hold cells by cause and by flow step, six sessions (func and
+                                 shift at SS, TT and FF), into ``doc/hold_report.rst``;
+                                 ``HOLD_REPORT_DB=`` names another database
+``make worst-paths``             five worst setup and hold paths of each mode and corner
+``make chain-hold``              hold of the chain links within one tree before repair
+``make slew-ratio``              extracted against global-route slew, against the ECO's margin
+``make leaf-arrival``            how far extraction moves each leaf's clock arrival
+``make ir-probe``, ``ir-map``    static drop of a grid variant; picture of sign-off's drop map
+``make trial-place``             release 1.2's RTL with fclk at 0.833 ns through placement, in
+                                 the variant ``fclk833`` (``flow/trial.mk``)
+``make trial-report``            that variant's placed timing by clock, unit pair and loop
+``make model``                   the Murphi protocol models (outside CI)
+``make proof-ott``               the proof of mutant 103 (``formal/README.rst``, outside CI)
+``scripts/bench_period.sh``      the bench at another fclk period on a source tree
+================================ ==============================================================
+
 Scan chains
 ===========
 
@@ -147,9 +183,12 @@ folder           contents
                  models
 ``formal/``      the proof of mutant 103, its patches and its record
 ``constraints/`` ``func.sdc`` and ``shift.sdc``
-``flow/``        ORFS configuration and our hooks by stage
+``flow/``        ORFS configuration and our hooks by stage, and the 0.833 ns
+                 trial variant (``trial.mk``)
 ``scripts/``     own checks
 ``eco/``         release 1.2's patches, ECO scripts and its design file
+``tests/``       the four-state bench, the model's cases and the bench's
+                 fault patches
 ``signoff/``     sign-off configurations of 1.1 and the ECO, locked limits,
                  pending items
 ``doc/``         specification, interfaces, design review, flow, integration

@@ -6,6 +6,101 @@ The NIU is hardened once in ASAP7 and the same block is placed in all 64
 tiles, so a release is one final database with its hand-off views and the
 sign-off record of a clean build. The newest release comes first.
 
+1.2.1
+=====
+
+Release 1.2.1 changes no layout: the database,
+views and figures of the block are 1.2's. It measures the router link at any
+fclk period from 0.833 to 0.937 ns, reports a trial of 1.2's RTL with fclk at
+0.833 ns, and gives the hold report of 1.2's database. ``rtl/`` is unchanged,
+and the testbench in ``tb/`` has a new link window.
+
+Release run
+-----------
+
+r21 is the release run (runs/r21-release.rst). ``make signoff NUM_CORES=8`` ran in a clean checkout into an empty
+build. Its ``make final`` was started at ad6f758 and rebuilt 1.1, whose GDS
+and netlist matched 1.1's digests, and the checkout moved to 38c2b2c before
+the views, where no flow input differs. Sign-off of 1.1 with
+``signoff/niu.toml`` gave SIGNOFF PASS (29 passed, with ``--record``), the
+ECO was applied as in 1.2, and the ECO's own checks, with the hold report,
+ran from a second checkout of 38c2b2c on the same build. ``signoff run
+--release`` of both configurations then ran on that build at the release
+commit.
+
+Changes from 1.2
+----------------
+
+Link window
+   Up to 1.2 the workload's link window offered sixteen-beat writes in both
+   directions, 1.125 flits per ns each way, which is less than the link
+   carries at 0.833 ns, so at that period the link figures read 937.5 and
+   937 and measured the offered load. The window now runs eight-beat writes
+   in both directions, with a two-beat read from the network after each of
+   its writes, which offers 1.344 flits per ns each way ("NIU interfaces",
+   Latency and throughput). All four throughput figures are 1000 at 0.937
+   and 0.833 ns, on 1.1's RTL and on 1.2's patched RTL (runs/r20-bench-periods.rst).
+   A sender that idles one cycle per packet
+   (``tests/faults/inject_idle.patch``) brings the inject figure to 766.5
+   and 766.0, and ``signoff/niu.toml`` repeats that fault at both periods.
+   ``scripts/bench_period.sh`` runs the bench at another period and holds its
+   figures to the limits' goals, and CI runs it at 0.833 ns
+   (``make ci-period``).
+
+Trial at 0.833 ns
+   ``make trial-place`` synthesizes and places 1.2's RTL with fclk at
+   0.833 ns and every other setting as 1.2's, in the variant ``fclk833``,
+   and ``make trial-report`` reports it (runs/r19-fclk833-trial.rst). At SS
+   with ideal clocks fclk misses by 40.0 ps on 9 endpoints, every one from
+   the request descriptor FIFO's read pointer. The record names the RTL
+   construct behind each group of endpoints within 87 ps of failing and the
+   change that fixes it. None of those changes costs a cycle of either
+   latency path, and none is made in this release.
+
+Hold report
+   ``doc/hold_report.rst`` is now made from 1.2's database (``make
+   credit-eco-hold-report``, run by ``make credit-eco-checks``), with 1.2's
+   DEF digest in its header. The ECO changes no cell, so the figures equal
+   1.1's. ``make hold-report`` alone writes into the check folder.
+
+README
+   The README is shortened to the design, the picture, one column of
+   targets and the open items. The make targets moved to doc/flow.rst.
+
+Figures
+-------
+
+The block's figures are 1.2's, since the layout is the same. The bench
+figures at 0.937 ns did not change, and power, measured on the workload run,
+moved with the new window's activity. The 1.2 figures at 0.833 ns come from
+a run of 1.2's bench with ``+period_ns=0.833`` before this release, not from
+r18.
+
+============================== ================ ================
+figure                         1.2 (r18)        1.2.1 (r21)
+============================== ================ ================
+func setup, SS                 +7.2 ps          +7.2 ps
+hold, FF, func and shift       +2.0 ps          +2.0 ps
+link figures, 0.937 ns         1000, 1000       1000, 1000
+link figures, 0.833 ns         937.5, 937       1000, 1000 (r20)
+request, response latency      8,586, 6,850 ps  8,586, 6,850 ps
+power, TT, workload            92.98 mW         92.93 mW
+hold cells                     2.61%            2.61%
+============================== ================ ================
+
+Open at 1.2.1
+-------------
+
+- At fclk 0.833 ns the RTL misses setup at placement by 40.0 ps. The trial
+  names the changes, which the speed grade's RTL will make.
+- The packetizer starts a VN0 header at most every third fclk cycle, so a
+  stream of one-flit read requests fills at most a third of the outbound
+  link. This is why the link window has no reads from the cluster. It is
+  listed in the plan (Throughput).
+- The open items of 1.2 still stand, apart from the hold report, which now
+  comes from 1.2's database. ``make chain-hold``, ``make leaf-arrival`` and
+  ``make slew-ratio`` were still not run on it.
+
 1.2
 ===
 

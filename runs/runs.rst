@@ -33,6 +33,9 @@ r16   clean checkout, 1.1      +7.3         0         +2.0 sh  0         0      
 r14   release 1.0.1, PASS      +8.8         0         +1.9 sh  0         0        75222 12841
 r17   release 1.1, PASS        +7.2         0         +2.0     0         0        71221 12425
 r18   release 1.2, ECO, PASS   +7.2         0         +2.0     0         0        71221 12425
+r19   fclk 0.833 ns, placement -40.0 (fclk) -156.9    \-       \-        \-       63994 11185
+r20   bench at 0.833 ns        \-           \-        \-       \-        \-       \-    \-
+r21   release 1.2.1, PASS      +7.2         0         +2.0     0         0        71221 12425
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
 The r06 final row is the recorded sign-off run on r06's route after the
@@ -50,6 +53,12 @@ extraction ran in a session of its own.
 r18 is release 1.2's run: 1.1 rebuilt from a clean checkout, equal to 1.1's
 digests, and the credit ECO on it (0 cells changed, 3 nets rerouted; DRC is
 the scratch route's and sign-off's routing check; runs/r18-release.rst).
+
+r19 is the trial of 1.2's RTL with fclk at 0.833 ns, stopped at placement
+(ideal clocks, the variant ``fclk833``; runs/r19-fclk833-trial.rst). r20 is
+the bench's new link window at 0.937 and 0.833 ns on 1.1's and 1.2's RTL
+(runs/r20-bench-periods.rst). r21 is release 1.2.1's run, which rebuilt 1.1,
+applied 1.2's ECO and signed both off (runs/r21-release.rst).
 
 r05's slack was not reported (its report hook stopped); its trial on the
 earlier placement gave -17.1 ps setup at SS and +4.8 ps hold at FF at global

@@ -13,7 +13,7 @@ niu,exceptions,22
 niu,hold_slack_ns,0.002003
 niu,max_delays_ns,13.937
 niu,period_ns,0.937
-niu,power_mw,92.9827
+niu,power_mw,92.9341
 niu,setup_slack_ns,0.00715
 niu,synth_cells,64318
 niu,timed_endpoints,82927
@@ -32,7 +32,7 @@ niu-eco,exceptions,22
 niu-eco,hold_slack_ns,0.002003
 niu-eco,max_delays_ns,13.937
 niu-eco,period_ns,0.937
-niu-eco,power_mw,92.9828
+niu-eco,power_mw,92.9343
 niu-eco,setup_slack_ns,0.00715
 niu-eco,synth_cells,64704
 niu-eco,timed_endpoints,82927

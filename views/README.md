@@ -1,7 +1,7 @@
 # NIU hand-off views
 
 These are the NIU's views for release 1.2, the credit ECO on release 1.1's
-final database. `make credit-eco-views` builds them from the ECO's final
+final database. Release 1.2.1 changes no layout and keeps them. `make credit-eco-views` builds them from the ECO's final
 database, `build/flow/results/asap7/niu/eco/6_final.odb`, into
 `build/eco/views` (it is `make views` pointed at that database and folder),
 and `make signoff` runs it as part of the ECO. `signoff/niu_eco.toml` names
