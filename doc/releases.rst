@@ -9,24 +9,30 @@ sign-off record of a clean build. The newest release comes first.
 1.2.1
 =====
 
-Release 1.2.1 changes no layout: the database,
-views and figures of the block are 1.2's. It measures the router link at any
-fclk period from 0.833 to 0.937 ns, reports a trial of 1.2's RTL with fclk at
-0.833 ns, and gives the hold report of 1.2's database. ``rtl/`` is unchanged,
-and the testbench in ``tb/`` has a new link window.
+Release 1.2.1 is commit 4819f9e. It changes no layout, so the database, the
+views and the block's figures are 1.2's. It measures the router link at any
+fclk period from 0.833 to 0.937 ns, reports a trial of 1.2's RTL with fclk
+at 0.833 ns, and gives the hold report of 1.2's database. ``rtl/`` is
+unchanged, and the testbench in ``tb/`` has a new link window.
 
 Release run
 -----------
 
-r21 is the release run (runs/r21-release.rst). ``make signoff NUM_CORES=8`` ran in a clean checkout into an empty
-build. Its ``make final`` was started at ad6f758 and rebuilt 1.1, whose GDS
-and netlist matched 1.1's digests, and the checkout moved to 38c2b2c before
-the views, where no flow input differs. Sign-off of 1.1 with
-``signoff/niu.toml`` gave SIGNOFF PASS (29 passed, with ``--record``), the
-ECO was applied as in 1.2, and the ECO's own checks, with the hold report,
-ran from a second checkout of 38c2b2c on the same build. ``signoff run
---release`` of both configurations then ran on that build at the release
-commit.
+r21 is the release run (runs/r21-release.rst). ``make signoff NUM_CORES=8``
+ran in a clean checkout with an empty build. Its ``make final`` started at
+ad6f758 and rebuilt 1.1, whose GDS and netlist matched 1.1's digests, and
+the checkout moved to 38c2b2c, where no flow input differs, before the
+views. Sign-off of 1.1 with ``signoff/niu.toml`` gave SIGNOFF PASS (29
+passed, with ``--record``), every own check of 1.1 passed, and the ECO was
+applied as in 1.2. The ECO's figures on the new workload (``--only
+bench,power --record``) and its own checks, with the hold report, ran from a
+second checkout of 38c2b2c on the same build, and ``make signoff``'s own
+sign-off of the ECO later gave SIGNOFF PASS (30 passed) with the same
+``runs/signoff.csv``. ``signoff run --release`` on that build at 4819f9e,
+the release commit, gave SIGNOFF PASS for ``signoff/niu.toml`` (30 passed,
+``rebuilt``, ``faults`` and ``record`` among them) and SIGNOFF PASS (31
+passed) for ``signoff/niu_eco.toml``, and ``--only lock`` of both passed in
+the main checkout.
 
 Changes from 1.2
 ----------------
@@ -39,8 +45,8 @@ Link window
    in both directions, with a two-beat read from the network after each of
    its writes, which offers 1.344 flits per ns each way ("NIU interfaces",
    Latency and throughput). All four throughput figures are 1000 at 0.937
-   and 0.833 ns, on 1.1's RTL and on 1.2's patched RTL (runs/r20-bench-periods.rst).
-   A sender that idles one cycle per packet
+   and 0.833 ns, on 1.1's RTL and on 1.2's patched RTL
+   (runs/r20-bench-periods.rst). A sender that idles one cycle per packet
    (``tests/faults/inject_idle.patch``) brings the inject figure to 766.5
    and 766.0, and ``signoff/niu.toml`` repeats that fault at both periods.
    ``scripts/bench_period.sh`` runs the bench at another period and holds its
@@ -60,8 +66,10 @@ Trial at 0.833 ns
 Hold report
    ``doc/hold_report.rst`` is now made from 1.2's database (``make
    credit-eco-hold-report``, run by ``make credit-eco-checks``), with 1.2's
-   DEF digest in its header. The ECO changes no cell, so the figures equal
-   1.1's. ``make hold-report`` alone writes into the check folder.
+   DEF digest in its header. The ECO changes no cell, so the counts and the
+   split by cause equal 1.1's, and one row of the table of needs moved
+   (runs/r21-release.rst). ``make hold-report`` alone writes into the check
+   folder.
 
 README
    The README is shortened to the design, the picture, one column of
@@ -97,6 +105,12 @@ Open at 1.2.1
   stream of one-flit read requests fills at most a third of the outbound
   link. This is why the link window has no reads from the cluster. It is
   listed in the plan (Throughput).
+- On 1.2's database the hold report counts seven more cells as needed by
+  cross-domain scan in shift mode at TT than on 1.1's, with the same totals.
+  The cause was not traced.
+- The trial stops at placement, so its estimate of the loss after placement
+  is 1.1's at 0.937 ns, and the savings of the named changes are read off
+  the paths, not measured.
 - The open items of 1.2 still stand, apart from the hold report, which now
   comes from 1.2's database. ``make chain-hold``, ``make leaf-arrival`` and
   ``make slew-ratio`` were still not run on it.

@@ -21,7 +21,7 @@ the top in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Signed off: release 1.2.1** (release run r21, runs/r21-release.rst). The
+**Signed off: release 1.2.1** (commit 4819f9e, release run r21, runs/r21-release.rst). The
 layout is release 1.2's, a metal-only ECO on 1.1's database that counts the
 router's first credit pulse one edge earlier. 1.2.1 measures the link at any
 fclk period from 0.833 to 0.937 ns, reports a trial of the RTL at 0.833 ns
