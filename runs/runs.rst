@@ -58,7 +58,8 @@ r19 is the trial of 1.2's RTL with fclk at 0.833 ns, stopped at placement
 (ideal clocks, the variant ``fclk833``; runs/r19-fclk833-trial.rst). r20 is
 the bench's new link window at 0.937 and 0.833 ns on 1.1's and 1.2's RTL
 (runs/r20-bench-periods.rst). r21 is release 1.2.1's run, which rebuilt 1.1,
-applied 1.2's ECO and signed both off (runs/r21-release.rst).
+applied 1.2's ECO and signed both off, with ``--release`` at 4819f9e
+(runs/r21-release.rst).
 
 r05's slack was not reported (its report hook stopped); its trial on the
 earlier placement gave -17.1 ps setup at SS and +4.8 ps hold at FF at global
