@@ -281,10 +281,9 @@ bumps:
 # Own checks, protocol models, CI and sign-off
 
 include scripts/checks.mk
-include eco/eco.mk
 include flow/trial.mk
 
-.PHONY: model ci ci-function ci-place ci-early ci-floorplan ci-eco ci-period signoff
+.PHONY: model ci ci-function ci-place ci-early ci-floorplan ci-period signoff
 
 model:
 	model/murphi/run.sh
@@ -299,25 +298,19 @@ proof-ott:
 # CI: the locked limits, design and bench with mutants, and the flow through
 # placement with its constraints, taps, floorplan and scan held to target.
 # Placement goes on to legalization, since keep-outs are judged on legal cells.
-ci: ci-function ci-early ci-floorplan ci-eco ci-period
+ci: ci-function ci-early ci-floorplan ci-period
 
 ci-function:
 	signoff run signoff/niu.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# release 1.2's patched RTL and bench
-ci-eco:
-	$(MAKE) eco-sources
-	signoff run signoff/niu_eco.toml --only design,bench --out build/ci/eco
-
-# the bench at the speed grade's fclk period of 0.833 ns, on 1.1's RTL and on
-# 1.2's patched copies, after ci-eco has made them
-ci-period: ci-eco
+# the bench at the speed grade's fclk period of 0.833 ns
+ci-period:
 	scripts/bench_period.sh . 0.833 build/ci/period/rtl
-	scripts/bench_period.sh $(ECO_SRC) 0.833 build/ci/period/eco
 
 ci-place:
 	$(ORFS) $(abspath $(RESULTS))/3_place.odb
 	FLOW_HOME=$(FLOW_HOME) scripts/check_sdc.sh $(RESULTS)/1_2_yosys.v
+	$(MAKE) check-reset-edge NETLIST=$(RESULTS)/1_2_yosys.v CHECK_BUILD=build/ci/checks
 
 ci-early: ci-place
 	signoff run signoff/niu.toml --early $(RESULTS)/3_place.odb --out build/ci/early
@@ -325,20 +318,16 @@ ci-early: ci-place
 ci-floorplan: ci-place
 	$(MAKE) check-floorplan PLACE_DB=$(RESULTS)/3_place.odb
 
-# sign-off: every stage of release 1.1 from a clean build, its views, then the
-# command and our own checks on 1.1 beside the ECO of release 1.2 (eco/eco.mk),
-# then the command and the own checks on the ECO. The checks run whatever the
-# command's verdict, and any failure fails the target. The views come before
-# each run, since the command compares the committed ones with them.
+# sign-off: every stage from a clean build, the views, then the command and
+# our own checks. The checks run whatever the command's verdict, and any
+# failure fails the target. The views come first, since the command compares
+# the committed ones with them.
 signoff:
 	$(MAKE) final
 	$(MAKE) views
-	status=0; \
-	$(MAKE) -k -j2 signoff-base credit-eco || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) signoff-base
 
-.PHONY: signoff-base signoff-eco
+.PHONY: signoff-base
 signoff-base:
 	status=0; \
 	signoff run signoff/niu.toml -j $(NUM_CORES) --record --out build/signoff/niu || status=1; \

@@ -51,44 +51,14 @@ eco-route   not part of ``make final``: on the routed database with extracted
 finish      fill, extraction, GDS, the shift-mode report and the layout picture
 =========== ==================================================================
 
-Credit ECO
-==========
+Earlier ECO
+===========
 
-Release 1.2 is a metal-only ECO on release 1.1's final database
-(``eco/eco.mk``, ``make credit-eco``). The flow above stays as it is and
-rebuilds 1.1 into the base variant, and the ECO writes ORFS's variant
-``eco`` beside it. Its steps:
-
-================== ==============================================================
-step               what it does
-================== ==============================================================
-credit-eco-start   compares the rebuilt ``6_final.gds`` and ``6_final.v`` with
-                   1.1's SHA-256 (``eco/start.sha256``) and stops on a
-                   difference
-credit-eco-edit    finds each ``credit_in`` register, the AND2 on its D pin and
-                   that gate's reset and credit inputs by query, and moves the
-                   reset input onto the credit net (``eco/credit_edit.tcl``)
-credit-eco-route   in a scratch session read from the edited DEF, makes every
-                   other net special with its shapes as special wires, routes
-                   the three changed nets, and copies their wiring into the
-                   edited database (``eco/credit_route.py``)
-credit-eco-final   ORFS's final report (extraction, netlist, DEF) and GDS merge
-                   on that database, the GDS written without dates
-credit-eco-image   a picture of the changed area, the three nets highlighted
-credit-eco-synth   the patched RTL through 1.1's synthesis, for sign-off's
-                   ``equiv``
-credit-eco-views   ``make views`` on the ECO's database, into ``build/eco/views``
-================== ==============================================================
-
-The RTL and test changes are patches in ``eco/``, which ``make eco-sources``
-applies to copies of ``rtl/`` and ``tb/`` in ``build/eco/src``.
-``eco/design.json`` names those copies, and ``signoff/niu_eco.toml`` signs the
-ECO off with them. The route holds every other net because the detailed router
-moves neighbours and clock trunks even when only a few nets have changed,
-while 1.1's hold at FF has 2 ps and a metal-only change can add no hold cell.
-No fill is removed and no cell is legalized again. The ECO is redone in full
-each time it runs (16 minutes in r18, at four threads), so no result of an
-older input survives it.
+Release 1.2 was a metal-only ECO on release 1.1's final database. Its scripts,
+patches and sign-off configuration stay in ``eco/`` for the record, outside
+the build and CI, and run at commit 4819f9e, where ``make signoff`` builds
+the ECO. Release 1.3 is a new run of the flow above, and its RTL holds 1.2's
+change.
 
 Make targets
 ============
@@ -97,28 +67,25 @@ Make targets
 command                          what it does
 ================================ ==============================================================
 ``make place`` to ``final``      the flow into ``build/flow`` (``FLOW_BUILD=`` moves it)
-``make signoff``                 release 1.1's flow to GDS and its views, ``signoff run
-                                 signoff/niu.toml`` and the own checks, the ECO of release 1.2,
-                                 then ``signoff run signoff/niu_eco.toml`` and the ECO's checks
-``make credit-eco``              release 1.2's ECO on 1.1's final database, into
-                                 ``build/flow/results/asap7/niu/eco`` and ``build/eco/views``
-``make credit-eco-checks``       own checks on the ECO: four-state run of the patched RTL, scan
-                                 shift of the ECO's netlist, hold area, SLVT share, size, clock
-                                 trees, the credit port paths and the worst paths
+``make signoff``                 the flow to GDS and the views from a clean build, ``signoff
+                                 run signoff/niu.toml`` and the own checks
 ``make views``                   hand-off views of a database (``VIEWS_DB=``): GDS, LEF,
                                  Liberty, netlists with and without supplies, SPEF, SDC
 ``make checks``                  own checks: hold area, hold report, clock trees, func paths
                                  through the shift delay cells, SLVT share, floorplan and scan
-                                 targets, size, four-state run, scan shift
+                                 targets, size, four-state run, scan shift, reset edges
+``make check-reset-edge``        each reset pin reaches only its synchronizer's first stage
+                                 and no register resets asynchronously (``NETLIST=``)
 ``make hold-report``             hold cells by cause and by flow step, six sessions (func and
-                                 shift at SS, TT and FF), into ``doc/hold_report.rst``;
+                                 shift at SS, TT and FF), into ``build/checks``;
                                  ``HOLD_REPORT_DB=`` names another database
+``make hold-report-doc``         the same into ``doc/hold_report.rst``
 ``make worst-paths``             five worst setup and hold paths of each mode and corner
 ``make chain-hold``              hold of the chain links within one tree before repair
 ``make slew-ratio``              extracted against global-route slew, against the ECO's margin
 ``make leaf-arrival``            how far extraction moves each leaf's clock arrival
 ``make ir-probe``, ``ir-map``    static drop of a grid variant; picture of sign-off's drop map
-``make trial-place``             release 1.2's RTL with fclk at 0.833 ns through placement, in
+``make trial-place``             the RTL with fclk at 0.833 ns through placement, in
                                  the variant ``fclk833`` (``flow/trial.mk``)
 ``make trial-report``            that variant's placed timing by clock, unit pair and loop
 ``make model``                   the Murphi protocol models (outside CI)
@@ -186,11 +153,11 @@ folder           contents
 ``flow/``        ORFS configuration and our hooks by stage, and the 0.833 ns
                  trial variant (``trial.mk``)
 ``scripts/``     own checks
-``eco/``         release 1.2's patches, ECO scripts and its design file
+``eco/``         release 1.2's patches, ECO scripts, design file and sign-off
+                 configuration, outside the build
 ``tests/``       the four-state bench, the model's cases and the bench's
                  fault patches
-``signoff/``     sign-off configurations of 1.1 and the ECO, locked limits,
-                 pending items
+``signoff/``     sign-off configuration, locked limits, pending items
 ``doc/``         specification, interfaces, design review, flow, integration
                  notes, hold report, release notes
 ``runs/``        run table, run records, layout picture

@@ -114,14 +114,18 @@ at most 20.9 ps before the latest register that it exchanges data with
 Resets
 ======
 
-The three resets are asserted asynchronously and released inside the block
-through synchronizers, and each must be held for at least four cycles of its
-own clock. fresetn is the fabric's reset and must reach every tile and router
+The three resets may be asserted and released asynchronously. Inside the
+block each passes through a two-flop synchronizer on its own clock, so it
+takes effect three or four edges after the pin changes, and each must be held
+for at least four cycles of its own clock. fresetn is the fabric's reset and must reach every tile and router
 together. The order of release is free: a joint reset covers the structures
 that span aclk and fclk and ends when both aresetn and fresetn are released
 ("NIU interfaces", Resets). rresetn clears only the ring node, and the ring
 controller must write NODE_ID, CREDIT_LIMIT and the group table after every
-fresetn, since the fabric reset clears them.
+fresetn and at power-on, since the fabric reset clears them. A tile stays
+closed until its NODE_ID is written: its ports accept nothing and it grants
+the router no receive credit. The controller should therefore write NODE_ID
+first at every tile, tile 0 included, and the other registers after it.
 
 The NIU grants 32 flits on VN0 and 8 on VN1 and counts at most 63 credits
 per VN from the router. The router can send its first credit pulse after

@@ -31,9 +31,10 @@ scan_in    in    tclk   16 chain inputs
 scan_out   out   tclk   16 chain outputs (0 until chains are stitched)
 ========== ===== ====== ====================================================
 
-The three functional clocks are asynchronous to each other. Each reset is
-asserted asynchronously and released synchronously inside the NIU. A reset
-must be held for at least four cycles of its own clock.
+The three functional clocks are asynchronous to each other. Each reset pin can
+change at any time, and the NIU asserts and releases the domain reset on edges
+of the domain's clock ("Resets"). A reset must be held for at least four
+cycles of its own clock.
 
 Subordinate port (``s_axi_``, aclk)
 -----------------------------------
@@ -289,7 +290,10 @@ The group table has GROUP_TABLE_DEPTH entries. The block is built with 8
 (indices 0 to 7), the value set from the first synthesis; an index of 8 or more
 is answered with SLVERR.
 
-Registers are cleared only by fresetn. Reads of unused addresses return 0 and
+Registers are cleared only by fresetn. After a fresetn, and at power-on, the
+block stays closed until NODE_ID has been written, even with the value that it
+already holds: the ports accept nothing and no receive credit is granted, so
+every packet carries the tile's own node. Reads of unused addresses return 0 and
 writes to them are ignored. A LO write only loads a holding register. A HI
 write writes the entry whole, the holding register as its low half, and marks
 it valid, so a lookup between the two writes sees the previous entry. Reads of
@@ -396,7 +400,14 @@ hold VN0 credits and slow the inbound link.
 Resets
 ======
 
-Each reset clears its own domain. Every structure that spans aclk and fclk (the
+Each reset clears its own domain. A two-flop synchronizer on the domain's own
+clock samples the pin, so the reset is asserted and released on clock edges.
+The domain's registers take the assertion at the third rising edge after the
+pin falls, or at the fourth when the synchronizer captures it one edge late,
+and its outputs change from that edge: ``s_axi_*`` and ``m_axi_*`` for aresetn,
+``noc_tx_*`` and ``noc_rx_credit`` for fresetn, ``ring_out_*`` for rresetn.
+
+Every structure that spans aclk and fclk (the
 buffers' pointer pairs, the descriptor FIFOs, the tag ring of allocate and
 free pointers, retire head and commit pointer) is cleared by a joint reset. The
 joint reset first stops both sides: shared pointers are held and changes seen
@@ -404,8 +415,12 @@ through their synchronizers are ignored. Each side then drains as below and
 reports that it is drained. Only then are the shared pointers cleared (at once
 if both resets are asserted), and the joint reset ends when both resets are
 released and both sides have seen the clear. The subordinate and manager ports
-accept and issue nothing from the assertion of either reset until the joint
-reset ends (AWREADY, WREADY and ARREADY low, except as below).
+accept and issue nothing from the edge at which the adapter stops until the
+joint reset ends (AWREADY, WREADY and ARREADY low, except as below). For
+aresetn that is the edge at which the adapter's reset takes effect. For
+fresetn it is the third aclk edge after the engine's reset takes effect, or
+the fourth when the adapter's synchronizer captures the engine's stop one
+edge late.
 
 aresetn alone
   The adapter is cleared. The engine finishes the packet that is on the link,
@@ -426,9 +441,11 @@ fresetn alone
   its beats accepted and discarded through WLAST. Inbound requests not yet
   issued are dropped. Manager transactions already issued are completed on AXI
   (a write burst already started is finished with beats whose WSTRB is zero)
-  and their responses are discarded. The engine grants its receive depths
-  again when the joint reset ends on its fclk side, at about the time the
-  ports reopen, and before it can send any request. A cluster reset that comes
+  and their responses are discarded. The joint reset does not end before
+  NODE_ID has been written since the fresetn, so until then both ports stay
+  closed and the engine builds no packet. The engine grants its receive
+  depths again when the joint reset ends on its fclk side, at about the time
+  the ports reopen, and before it can send any request. A cluster reset that comes
   after the grant does not take it back. A node that takes aresetn soon after
   fresetn has thus granted its response credits before any of its requests
   can be answered, so its drain never waits for a response that the router

@@ -548,11 +548,16 @@ other half is left for the spread between corners.
 Resets
 ======
 
-Each domain has its own reset pin, asserted asynchronously and released
-through ``niu_reset_sync`` into ``adapter_reset``, ``engine_reset`` and
-``ring_reset``. All other flops reset synchronously, because no ASAP7 scan
-flop has an asynchronous reset. In test mode the synchronizers are bypassed
-from the pins.
+Each domain has its own reset pin, which ``niu_reset_sync`` samples with two
+flops of its own into ``adapter_reset``, ``engine_reset`` and ``ring_reset``.
+Every flop resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The domain reset therefore leaves the second stage on a
+clock edge and is timed to every flop of the domain, so all of them take the
+assertion at the same edge, the third after the pin falls. Were the reset
+asserted straight from the pin, a clock edge inside its arrival spread would
+clear some registers and not others, and state that the reset does not clear
+(done bits, retire head, the ring node's held fields) could be updated from
+half-cleared state. In test mode the synchronizers are bypassed from the pins.
 
 The structures that span aclk and fclk are cleared by a joint reset: both
 buffers' pointer pairs with their synchronizers, the descriptor FIFOs, the OTT
@@ -567,7 +572,11 @@ bits, and the commit pointer. ``niu_clocking`` runs it in four steps.
    reset counts as drained.
 3. Clear. One or more cycles after both sides are drained, ``a_joint_clear``
    and ``f_joint_clear`` clear the joint structures. When both resets are
-   asserted the clear comes at once.
+   asserted the clear comes at once. The fclk side clears only once NODE_ID
+   has been written since the engine reset (``node_id_set`` from
+   ``niu_config``), so after fresetn the stop lasts until the ring controller
+   has written it, and no packet leaves with node 0 in place of the tile's
+   own.
 4. End. Stop falls when both resets are released and both sides have seen the
    clear. The handshake uses levels or toggles through ``niu_sync`` and a small
    state machine in each domain.

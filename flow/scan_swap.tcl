@@ -15,11 +15,9 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Sort the registers
-# Only niu_reset_sync holds flops with an asynchronous reset (its stage1_n and
-# stage2_n), and no ASAP7 scan flop has one: they keep their cells and join no
-# chain. Any other register cell has no scan twin and stops the flow.
+# No ASAP7 scan flop has an asynchronous reset, and the RTL has none, so any
+# register cell without a scan twin stops the flow.
 set plain {}
-set kept {}
 set gates {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -29,11 +27,6 @@ foreach inst [$block getInsts] {
     }
     if {[regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} $cell]} {
         lappend plain $inst
-    } elseif {[string match DFFASRHQN* $cell]} {
-        if {![regexp {(^|/)stage[12]_n[^/]*$} [$inst getName]]} {
-            error "scan swap: [$inst getName] ($cell) has an asynchronous reset outside niu_reset_sync"
-        }
-        lappend kept $inst
     } elseif {[string match ICG* $cell]} {
         lappend gates $inst
     } elseif {[regexp {^(DFF|DHL|DLL)} $cell]} {
@@ -108,5 +101,5 @@ foreach gate $gates {
     $test_enable connect $scan_enable
 }
 
-puts "scan swap: [llength $plain] flops to SDFH, [llength $kept] asynchronous-reset flops kept,\
-      [llength $gates] clock gates on scan_en, $freed_ties tie cells removed"
+puts "scan swap: [llength $plain] flops to SDFH, [llength $gates] clock gates on scan_en,\
+      $freed_ties tie cells removed"

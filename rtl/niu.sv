@@ -140,6 +140,7 @@ module niu
   logic f_cluster_reset_seen;
   logic f_joint_clear;
   logic f_drained;
+  logic f_node_id_set;
 
   niu_clocking u_clocking (
     .aclk                 (aclk),
@@ -163,7 +164,8 @@ module niu
     .f_stop               (f_stop),
     .f_cluster_reset_seen (f_cluster_reset_seen),
     .f_joint_clear        (f_joint_clear),
-    .f_drained            (f_drained)
+    .f_drained            (f_drained),
+    .f_node_id_set        (f_node_id_set)
   );
 
   // adapter to injection buffer, aclk
@@ -311,6 +313,7 @@ module niu
     .cluster_reset_seen  (f_cluster_reset_seen),
     .joint_clear         (f_joint_clear),
     .drained             (f_drained),
+    .node_id_set         (f_node_id_set),
     .a_joint_clear       (a_joint_clear),
     .a_stop              (a_stop),
     .noc_tx_flit         (noc_tx_flit),

@@ -3,7 +3,9 @@
 // synchronizer. For the joint reset, one small state machine per domain shows its phase to
 // the other through niu_sync. A side stops, drains if the other side's reset caused the stop,
 // clears its half of every joint structure once both are drained, and resumes only after the
-// other side has cleared too.
+// other side has cleared too. The fclk side clears only once NODE_ID has been written since
+// the engine reset, so after fresetn both ports stay closed and no receive credit is granted
+// until then.
 module niu_clocking (
   input  logic aclk,
   input  logic aresetn,
@@ -29,7 +31,8 @@ module niu_clocking (
   output logic f_stop,
   output logic f_cluster_reset_seen,
   output logic f_joint_clear,
-  input  logic f_drained
+  input  logic f_drained,
+  input  logic f_node_id_set
 );
 
   // clock roots
@@ -102,8 +105,9 @@ module niu_clocking (
   // CLEARED or RUN. A side at CLEARED that finds the other back at STOP goes to RUN with its
   // stop held, and from there joins the new round or, if the other has cleared after all,
   // ends. Every pair of phases thus leaves one side a move at any clock ratio, and the only
-  // open wait is for drained, which the units raise by themselves.
-  function automatic side_t advance(side_t now, phase_t other, logic drained);
+  // open waits are for drained, which the units raise by themselves, and on the fclk side for
+  // ready, which the ring's NODE_ID write raises.
+  function automatic side_t advance(side_t now, phase_t other, logic drained, logic ready);
     side_t next;
     logic  other_stopped;
 
@@ -138,7 +142,7 @@ module niu_clocking (
         if (now.clear) begin
           next.phase = PHASE_CLEARED;
           next.clear = 1'b0;
-        end else if (other == PHASE_DRAINED || other == PHASE_CLEARED) begin
+        end else if ((other == PHASE_DRAINED || other == PHASE_CLEARED) && ready) begin
           next.clear = 1'b1;
         end
       end
@@ -179,7 +183,7 @@ module niu_clocking (
     if (adapter_reset) begin
       adapter_side <= SIDE_RESET;
     end else begin
-      adapter_side <= advance(adapter_side, phase_t'(engine_phase_seen), a_drained);
+      adapter_side <= advance(adapter_side, phase_t'(engine_phase_seen), a_drained, 1'b1);
     end
   end
 
@@ -201,7 +205,7 @@ module niu_clocking (
     if (engine_reset) begin
       engine_side <= SIDE_RESET;
     end else begin
-      engine_side <= advance(engine_side, phase_t'(adapter_phase_seen), f_drained);
+      engine_side <= advance(engine_side, phase_t'(adapter_phase_seen), f_drained, f_node_id_set);
     end
   end
 

@@ -1,4 +1,6 @@
-// Configuration registers on fclk, served from the ring node by a toggle handshake
+// Configuration registers on fclk, served from the ring node by a toggle handshake.
+// node_id_set rises with the first NODE_ID write after the engine reset, and the joint
+// reset does not end on the fclk side before it, so no packet leaves with a stale node.
 module niu_config
   import niu_pkg::*;
 #(
@@ -16,6 +18,7 @@ module niu_config
   output logic [RING_W-1:0] cfg_rdata,
 
   output logic [NODE_W-1:0] node_id,
+  output logic              node_id_set,
   output logic [1:0]        route_mode,
   output logic [5:0]        credit_limit,
   input  logic [5:0]        outstanding_count,
@@ -109,6 +112,7 @@ module niu_config
       cfg_ack      <= 1'b0;
       cfg_rdata    <= '0;
       node_id      <= '0;
+      node_id_set  <= 1'b0;
       route_mode   <= '0;
       credit_limit <= 6'd8;
       group_low    <= '0;
@@ -119,7 +123,8 @@ module niu_config
       cfg_ack   <= !cfg_ack;
       cfg_rdata <= cfg_write ? write_value : read_value;
       if (cfg_write && is_node) begin
-        node_id <= cfg_wdata[5:0];
+        node_id     <= cfg_wdata[5:0];
+        node_id_set <= 1'b1;
       end
       if (cfg_write && is_route) begin
         route_mode <= cfg_wdata[1:0];

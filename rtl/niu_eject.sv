@@ -162,7 +162,8 @@ module niu_eject
   assign done_valid = response_complete && last_response[response_tag];
   assign done_tag   = response_tag;
 
-  assign credit_return = response_start;
+  // only a response that the tag takes pays back its sender's count
+  assign credit_return = response_start && response_accept;
   assign credit_node   = rx_flit.src_node;
 
   // requests on VN0

@@ -20,6 +20,7 @@ module niu_engine
   input  logic                  cluster_reset_seen,
   input  logic                  joint_clear,
   output logic                  drained,
+  output logic                  node_id_set,
   input  logic                  a_joint_clear,
   input  logic                  a_stop,
 
@@ -171,6 +172,7 @@ module niu_engine
     .cfg_ack           (cfg_ack),
     .cfg_rdata         (cfg_rdata),
     .node_id           (node_id),
+    .node_id_set       (node_id_set),
     .route_mode        (route_mode),
     .credit_limit      (credit_limit),
     .outstanding_count (outstanding_count),

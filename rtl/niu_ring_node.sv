@@ -1,7 +1,7 @@
 // Register ring node on rclk, with one register stage and hop-count addressing, and the
 // toggle handshake with niu_config on fclk. A read or write whose hop count has run out is
-// taken, replaced by idle words and raised to fclk, and its reply goes out in the next gap of
-// idle slots once fclk has answered. Every command toggles cfg_req twice, first for the
+// taken, replaced by idle words and raised to fclk, and its reply goes out in the next idle
+// frame once fclk has answered. Every command toggles cfg_req twice, first for the
 // command itself and then for a read of the same address whose answer is dropped, so that
 // cfg_req rests at 0 like the acknowledge of a freshly reset niu_config.
 module niu_ring_node
@@ -89,15 +89,17 @@ module niu_ring_node
     ring_out_data <= out_word;
   end
 
-  // Word pairing. A command that arrives while this node is busy, or in the slot that the
-  // reply's data word takes, can only come from a controller with two commands out, and is
-  // dropped whole rather than delivered to the wrong node.
+  // Word pairing. Every word in command position, idle or not, is paired with the next, so
+  // that a reply starts only on the first word of an idle frame. A command that arrives while
+  // this node is busy, or in the slot that the reply's data word takes, can only come from a
+  // controller with two commands out, and is dropped whole rather than delivered to the wrong
+  // node.
   always_ff @(posedge rclk) begin
     if (reset) begin
       data_expected <= 1'b0;
       data_blank    <= 1'b0;
       data_capture  <= 1'b0;
-    end else if (at_command && in_command.op != RING_IDLE) begin
+    end else if (at_command) begin
       data_expected <= 1'b1;
       data_blank    <= for_node | reply_second;
       data_capture  <= take;

@@ -36,10 +36,14 @@ fi; \
 endef
 
 .PHONY: checks check-hold check-clocks check-vt check-floorplan check-size check-xprop check-scan \
-	check-shift-cells hold-report
+	check-shift-cells hold-report check-reset-edge
 
 checks: check-xprop check-scan check-size check-floorplan check-vt check-hold hold-report check-clocks \
-	check-shift-cells
+	check-shift-cells check-reset-edge
+
+# every domain reset asserted on a clock edge (scripts/reset_edge.tcl)
+check-reset-edge:
+	@$(call check_tcl,reset_edge,reset_edge,CHECK_NETLIST=$(NETLIST))
 
 check-hold:
 	@$(call check_tcl,hold_area,hold_area,CHECK_DB=$(HOLD_DB))
@@ -51,7 +55,7 @@ check-hold:
 # A session that fails leaves the document as it was. The document names the
 # digest of the database's DEF, which repeats from one rebuild to the next
 # where the database's own does not. The committed doc/hold_report.rst is
-# the released database's (make credit-eco-hold-report).
+# the released database's (make hold-report-doc).
 HOLD_REPORT_DB     ?= $(FINAL_DB)
 HOLD_REPORT_SPEF   ?= $(wildcard $(basename $(HOLD_REPORT_DB)).spef)
 HOLD_REPORT_DEF    ?= $(basename $(HOLD_REPORT_DB)).def
@@ -73,6 +77,10 @@ hold-report:
 	@python3 scripts/hold_report.py --database $(HOLD_REPORT_DB) --def $(HOLD_REPORT_DEF) \
 	  --stages $(HOLD_STAGE_TABLE) --vt-report $(HOLD_REPORT_VT_RPT) --out $(HOLD_REPORT) \
 	  --label '$(HOLD_REPORT_LABEL)' $(HOLD_TABLES)
+
+.PHONY: hold-report-doc
+hold-report-doc:
+	@$(MAKE) --no-print-directory hold-report HOLD_REPORT=doc/hold_report.rst HOLD_REPORT_LABEL="release 1.3"
 
 .PHONY: hold-stages
 hold-stages:

@@ -1,4 +1,4 @@
-# Settings that the 1.1 configuration (niu.toml) and the ECO's (niu_eco.toml) share
+# Modes, ports, macro, scan and crossings of the sign-off configuration (niu.toml)
 
 # modes
 [[mode]]
@@ -56,7 +56,7 @@ reason = "responses come back on ID 0 in issue order, so the returned ID carries
 scheme = "reset"
 modes = ["func"]
 from = ["aresetn", "fresetn", "rresetn"]
-reason = "each domain's reset pin reaches only its niu_reset_sync"
+reason = "each domain's reset pin reaches only the first stage of its niu_reset_sync, whose two stages assert and release the domain reset on clock edges"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -8,13 +8,15 @@ synth = "build/flow/results/asap7/niu/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/niu/base/6_final.odb"
 gds = "build/flow/results/asap7/niu/base/6_final.gds"
 
-# Hand-off views, compared with the ones that make views has just built. The
-# timing models in views/ are release 1.2's, which niu_eco.toml compares, so
-# this configuration compares the abstract and the constraints, which the ECO
-# leaves as they are. GDS and netlists are not committed (views/README.md).
+# Hand-off views, compared with the ones that make views has just built. GDS
+# and netlists are not committed (views/README.md).
 [[rebuilt]]
 committed = "views/niu.lef"
 built = "build/views/niu.lef"
+
+[[rebuilt]]
+committed = "views/niu_*.lib"
+built = "build/views/niu_*.lib"
 
 [[rebuilt]]
 committed = "views/niu_func.sdc"
@@ -40,3 +42,33 @@ name = "inject_idle_0833"
 patch = "tests/faults/inject_idle.patch"
 command = "scripts/bench_period.sh . 0.833 build/fault_bench_0833"
 says = "FAIL bench_period: inject_flits_per_kcycle"
+
+# The router's first credit pulse at the second fclk edge after fresetn must be
+# counted, so credit_in cleared by the engine reset must fail the credits run.
+[[fault]]
+patch = "tests/faults/credit_in_reset.patch"
+fails = "bench"
+
+# A response to a tag that is not outstanding must change no end-to-end count.
+[[fault]]
+patch = "tests/faults/stray_response.patch"
+fails = "bench"
+
+# A ring reply must leave in one idle frame after a fresetn during the access.
+[[fault]]
+patch = "tests/faults/ring_pairing.patch"
+fails = "bench"
+
+# No packet may leave with a stale NODE_ID after fresetn.
+[[fault]]
+patch = "tests/faults/node_id_gate.patch"
+fails = "bench"
+
+# Each domain reset must be asserted on a clock edge. The check reads the
+# synthesized netlist, so the fault synthesizes the patched RTL first.
+[[fault]]
+name = "reset_async"
+patch = "tests/faults/reset_async.patch"
+build = "make synth"
+command = "make check-reset-edge"
+says = "FAIL reset_edge"

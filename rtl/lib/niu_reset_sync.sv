@@ -1,4 +1,7 @@
-// Reset synchronizer: asserted at once, released after two clock edges
+// Reset synchronizer: two stages without reset, so that the domain reset is asserted and
+// released on clock edges. After the pin falls, the domain reset rises after the second
+// rising edge that samples it low and is taken by every flop of the domain at the third; the
+// release is taken the same way. It is a timed path from the second stage to every flop.
 module niu_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -9,14 +12,9 @@ module niu_reset_sync (
   logic stage1_n;
   logic stage2_n;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
-      stage2_n <= stage1_n;
-    end
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_n_in;
+    stage2_n <= stage1_n;
   end
 
   // In test mode the pin drives the reset directly, so scan controls it.

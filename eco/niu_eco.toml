@@ -1,3 +1,5 @@
+# Release 1.2's sign-off configuration. It runs as signoff/niu_eco.toml at
+# commit 4819f9e, whose make signoff builds the ECO.
 # Release 1.2: the router link's first credit pulse counted one edge earlier,
 # as a metal-only ECO on release 1.1's final database (make eco)
 include = ["signoff/niu.limits.toml", "signoff/niu.bumps.toml", "signoff/niu.common.toml"]
