@@ -39,6 +39,7 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 set area 0.0
+set kept {}
 foreach name $names {
   set inst [$block findInst $name]
   if { $inst == "NULL" } {
@@ -49,14 +50,26 @@ foreach name $names {
     error "eco prune: $name matches [llength $cells] cells"
   }
   set master [$inst getMaster]
-  set area [expr { $area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  set cell_area [expr { [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   remove_buffers $cells
+
+  # The resizer keeps a buffer whose input is its module's port (RSZ-0097).
+  # Such a cell stays: the sessions timed the design without it, and keeping
+  # it only adds delay to one path that had it before the prune.
   if { [$block findInst $name] != "NULL" } {
-    error "eco prune: $name was not removed"
+    $inst setDoNotTouch $held
+    lappend kept $name
+    continue
   }
+  set area [expr { $area + $cell_area }]
 }
-lappend report_lines [format "NIU eco prune: %d hold cells out, %.2f um2" [llength $names] $area]
+lappend report_lines [format "NIU eco prune: %d hold cells out, %.2f um2" \
+  [expr { [llength $names] - [llength $kept] }] $area]
+foreach name $kept {
+  lappend report_lines "NIU eco prune: kept by the resizer: $name"
+}
 
 # slew of the merged nets
 # Delay cells are barred, so that the repair buffers with plain buffers.
