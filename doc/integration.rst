@@ -125,7 +125,11 @@ controller must write NODE_ID, CREDIT_LIMIT and the group table after every
 fresetn and at power-on, since the fabric reset clears them. A tile stays
 closed until its NODE_ID is written: its ports accept nothing and it grants
 the router no receive credit. The controller should therefore write NODE_ID
-first at every tile, tile 0 included, and the other registers after it.
+first at every tile, tile 0 included, and the other registers after it. A
+write that meets the fabric reset is lost and answered with 0, which at tile
+0 looks like success, so the controller should write NODE_ID only after
+fresetn is released and then read STATUS until bit 8 (joint reset in
+progress) is 0.
 
 The NIU grants 32 flits on VN0 and 8 on VN1 and counts at most 63 credits
 per VN from the router. The router can send its first credit pulse after

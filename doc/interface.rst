@@ -443,8 +443,10 @@ fresetn alone
   (a write burst already started is finished with beats whose WSTRB is zero)
   and their responses are discarded. The joint reset does not end before
   NODE_ID has been written since the fresetn, so until then both ports stay
-  closed and the engine builds no packet. The engine grants its receive
-  depths again when the joint reset ends on its fclk side, at about the time
+  closed and the engine builds no packet. A ring access that reaches the
+  configuration while it is held in reset, or in the few fclk cycles after,
+  is answered but not applied, with 0 as its reply's data word. The engine
+  grants its receive depths again when the joint reset ends on its fclk side, at about the time
   the ports reopen, and before it can send any request. A cluster reset that comes
   after the grant does not take it back. A node that takes aresetn soon after
   fresetn has thus granted its response credits before any of its requests

@@ -160,6 +160,10 @@ module niu_tb;
   logic              ring_out_valid;
   logic [RING_W-1:0] ring_out_data;
 
+  logic              node_id_written;
+  logic [5:0]        node_id_landed;
+  int                node_id_landings;
+
   niu dut (
     .aclk           (aclk),
     .aresetn        (aresetn),
@@ -362,17 +366,39 @@ module niu_tb;
     .noc_rx_vn      (noc_rx_vn),
     .noc_rx_head    (noc_rx_head),
     .noc_rx_tail    (noc_rx_tail),
-    .noc_rx_credit  (noc_rx_credit)
+    .noc_rx_credit  (noc_rx_credit),
+    .node_id_landed   (node_id_landed),
+    .node_id_landings (node_id_landings)
   );
 
   niu_tb_ring ring (
-    .rclk           (rclk),
-    .rresetn        (rresetn),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data)
+    .rclk             (rclk),
+    .rresetn          (rresetn),
+    .fresetn          (fresetn),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .node_id_written  (node_id_written),
+    .node_id_landed   (node_id_landed),
+    .node_id_landings (node_id_landings)
   );
+
+  // nothing opens after fresetn before the node has taken a NODE_ID write
+  bit node_gate_watch = 1'b0;
+
+  always @(posedge aclk) begin
+    if (node_gate_watch && fresetn && !node_id_written && (s_axi_arready || s_axi_awready || s_axi_wready))
+      fail($sformatf("ARREADY %0d AWREADY %0d WREADY %0d after fresetn, before NODE_ID was written", s_axi_arready,
+                     s_axi_awready, s_axi_wready));
+  end
+
+  always @(posedge fclk) begin
+    if (node_gate_watch && fresetn && !node_id_written && noc_rx_credit != '0)
+      fail($sformatf("noc_rx_credit %b after fresetn, before NODE_ID was written", noc_rx_credit));
+    if (node_gate_watch && fresetn && !node_id_written && noc_tx_valid)
+      fail($sformatf("a VN%0d flit left after fresetn, before NODE_ID was written", noc_tx_vn));
+  end
 
   // run control
   string test_name = "workload";
@@ -472,8 +498,8 @@ module niu_tb;
 
   // first router grant after fresetn
   // The router frees no place here, so on each VN the NIU must send one flit per
-  // pulse that it counted and then wait. A pulse sampled before the third fclk
-  // edge is not counted.
+  // pulse that it counted and then wait. A pulse sampled at the first fclk edge
+  // is not counted, and one from the second edge on is.
   task automatic check_first_grant(string what, int early_expected);
     transaction read;
     int         expected [2];
@@ -483,7 +509,7 @@ module niu_tb;
       expected[v] = network.router_depth[v] - early_expected;
       if (network.tx_occupancy[v] != 0) fail($sformatf("%s: VN%0d flits were sent before the check", what, v));
       if (network.tx_credit_early[v] != early_expected)
-        fail($sformatf("%s: the router sent %0d VN%0d pulses before the third fclk edge after fresetn, expected %0d", what,
+        fail($sformatf("%s: the router sent %0d VN%0d pulses at the first fclk edge after fresetn, expected %0d", what,
                        network.tx_credit_early[v], v, early_expected));
     end
 
@@ -501,7 +527,7 @@ module niu_tb;
     end
     fclk_cycles(300);
     for (int v = 0; v < 2; v++) begin
-      note($sformatf("%s: VN%0d %0d flits sent on %0d router credits, %0d pulsed before the third edge", what, v,
+      note($sformatf("%s: VN%0d %0d flits sent on %0d router credits, %0d pulsed at the first edge", what, v,
                      network.tx_occupancy[v], network.router_depth[v], network.tx_credit_early[v]));
       if (network.tx_occupancy[v] != expected[v])
         fail($sformatf("%s: the NIU sent %0d VN%0d flits on the first grant of %0d credits, expected %0d", what,
@@ -618,10 +644,13 @@ module niu_tb;
     aresetn = 1'b1;
     #(3.1);
     rresetn = 1'b1;
-    wait_link_credits("after the first reset");
+
+    // The block opens only once NODE_ID is written, so at power-on that write
+    // comes after the reset values have been read.
     ring.find_group_depth();
     check_reset_values("after the first reset");
     configure();
+    wait_link_credits("after the first reset");
   endtask
 
   task automatic final_checks(string what);
@@ -911,6 +940,88 @@ module niu_tb;
     orphans.delete();
   endtask
 
+  // fresetn on a configured idle tile: a read from the cluster or from a
+  // remote node waits for the ring to write NODE_ID again
+  task automatic node_id_after_fabric_reset(bit remote_read);
+    transaction read;
+    link_packet request;
+    int         tile;
+    int         node;
+    int         waited;
+    realtime    release_time;
+    drain(remote_read ? "before the remote read" : "before the cluster read");
+    tile = int'(node_id);
+    node = other_node();
+    cluster.valid_gap_percent = 0;
+    network.strict_src_node = tile;
+    node_gate_watch = 1'b1;
+    assert_fabric_reset(8);
+    release_time = $realtime;
+    if (remote_read) begin
+      request = stimulus::inbound(node, 1'b0, line_address(tile), 0, 5, 1, 0, 6'd6, 1'b0);
+      network.push_request(request);
+    end else begin
+      read = cluster.new_read(6'd5, line_address(node), 0);
+      cluster.issue(read);
+    end
+
+    waited = 0;
+    while (!node_id_written && waited < 1000) begin
+      @(posedge fclk);
+      waited++;
+    end
+    if (!node_id_written) fail("the ring did not write NODE_ID after fresetn");
+    note($sformatf("NODE_ID %0d taken by the ring node %0.3f ns after fresetn rose", tile, $realtime - release_time));
+
+    if (remote_read) begin
+      waited = 0;
+      while (!request.req.answered && waited < 3000) begin
+        @(posedge fclk);
+        waited++;
+      end
+      if (!request.req.answered) fail($sformatf("the read from node %0d after fresetn was not answered", node));
+    end else begin
+      cluster.wait_done(read, 3000, "read presented as fresetn rose");
+      if (!read.sent || !read.took_normal) fail("the read presented as fresetn rose did not complete normally");
+    end
+    node_gate_watch = 1'b0;
+    network.strict_src_node = -1;
+    wait_link_credits("after NODE_ID was written again");
+    configure();
+    settings_default();
+  endtask
+
+  // fresetn with NODE_ID written late, with the value that it holds after the reset
+  task automatic node_id_written_late();
+    transaction  read;
+    logic [31:0] status;
+    int          node;
+    drain("before the late NODE_ID write");
+    node = other_node();
+    while (node == 0) node = other_node();
+    cluster.valid_gap_percent = 0;
+    ring.rewrite_node_id = 1'b0;
+    node_gate_watch = 1'b1;
+    assert_fabric_reset(8);
+    read = cluster.new_read(6'd7, line_address(node), 0);
+    cluster.issue(read);
+    ring.read_register(REG_STATUS, status);
+    if (!status[8]) fail($sformatf("STATUS %h before NODE_ID is written after fresetn, expected bit 8 set", status));
+    fclk_cycles(500);
+    if (read.accepted) fail("a read was accepted before NODE_ID was written after fresetn");
+
+    network.strict_src_node = 0;
+    ring.write_register(REG_NODE_ID, 32'd0);
+    cluster.wait_done(read, 3000, "read after NODE_ID was written with its reset value");
+    if (!read.sent || !read.took_normal) fail("the read after NODE_ID was written with its reset value did not complete normally");
+    wait_link_credits("after NODE_ID was written with its reset value");
+    node_gate_watch = 1'b0;
+    network.strict_src_node = -1;
+    ring.rewrite_node_id = 1'b1;
+    configure();
+    settings_default();
+  endtask
+
   // fresetn alone
   task automatic test_reset_fabric();
     transaction first[$];
@@ -957,6 +1068,7 @@ module niu_tb;
     end
     if (waited >= 4000) fail("the inbound write did not reach its fifth beat");
     aclk_cycles(10);
+    ring.rewrite_node_id = 1'b0;
     assert_fabric_reset(20);
     partial_write.w_stop_after = -1;
     cluster.mem_w_ready_hold_after = -1;
@@ -972,12 +1084,14 @@ module niu_tb;
     if (cluster.zero_strobe_beats == 0) fail("the manager write cut by fresetn was not finished with WSTRB zero beats");
     note($sformatf("case-5: %0d manager W beats finished with WSTRB zero", cluster.zero_strobe_beats));
 
+    // NODE_ID comes late here, so the reset values are read before it.
     note("TEST DR-8 credits granted after fresetn; inbound requests sent as soon as they come");
+    check_reset_values("after fresetn");
+    configure();
+    ring.rewrite_node_id = 1'b1;
     wait_link_credits("after fresetn");
     cluster.wait_done(read, 5000, "first read after fresetn");
     cluster.wait_done(write, 5000, "first write after fresetn");
-    check_reset_values("after fresetn");
-    configure();
 
     note("TEST DR-5 fresetn in random traffic");
     fork
@@ -1032,11 +1146,16 @@ module niu_tb;
       configure();
     end
 
-    note("TEST router credits from the third fclk edge after fresetn are all counted");
+    note("TEST NODE_ID written again after fresetn: ports, receive credits and packets wait for it");
+    node_id_after_fabric_reset(1'b0);
+    node_id_after_fabric_reset(1'b1);
+    node_id_written_late();
+
+    note("TEST router credits from the second fclk edge after fresetn are all counted");
     drain("before the third fresetn");
     assert_fabric_reset(8);
     wait_link_credits("after the third fresetn");
-    check_first_grant("credits at the third edge", 0);
+    check_first_grant("credits from the second edge", 0);
     final_checks("reset_fabric");
   endtask
 
@@ -1417,18 +1536,63 @@ module niu_tb;
     settings_default();
   endtask
 
+  // At CREDIT_LIMIT 1 a second read to a node waits for the first one's
+  // response. Responses from that node to its own tag and to a free tag must
+  // not let it go.
+  task automatic stray_responses();
+    transaction first;
+    transaction second;
+    transaction later;
+    int         node;
+    int         free_tag;
+    realtime    hold_end;
+    node = other_node();
+    network.hold_node[node] = 1'b1;
+    first = cluster.new_read(6'd20, line_address(node), 0);
+    cluster.issue(first);
+    wait_sent(first, 2000, "first read to the held node");
+    hold_end = $realtime + 1200.0;
+    second = cluster.new_read(6'd21, line_address(node), 0);
+    cluster.issue(second);
+    wait_accepted(second, 2000, "second read to the held node");
+    network.hold_behind(second, first);
+    fclk_cycles(50);
+
+    free_tag = (second.tag + 1) % TAGS;
+    network.stray_response(node, second.tag, second.id, random_flit());
+    network.stray_response(node, free_tag, 6'd22, random_flit());
+    while ($realtime < hold_end) @(posedge fclk);
+    if (second.sent) fail($sformatf("the second read to node %0d left while the first one's response was held", node));
+    if (network.rx_queue[1].size() != 0 || network.rx_current[1] != null) fail("the stray responses were not taken from the link");
+
+    network.hold_node[node] = 1'b0;
+    cluster.wait_done(first, 5000, "first read to the held node");
+    cluster.wait_done(second, 5000, "second read to the held node");
+    later = cluster.new_read(6'd23, line_address(other_node()), 0);
+    cluster.issue(later);
+    cluster.wait_done(later, 5000, "read on the tag of the stray response");
+    if (later.tag != free_tag) fail($sformatf("the read after the strays has tag %0d, expected %0d", later.tag, free_tag));
+    network.hold_behind(null, null);
+  endtask
+
   // end-to-end and link credits
   task automatic test_credits();
     transaction batch[$];
     transaction other;
     int         node;
     int         answered_before;
-    network.first_credit_edge = 2;
     bring_up();
     settings_default();
 
-    note("TEST a router credit pulsed at the second fclk edge after fresetn is lost");
-    check_first_grant("first pulse at the second edge", 1);
+    // one fresetn for each edge of the first pulse: only the first edge's is lost
+    note("TEST a router credit pulsed at the first fclk edge after fresetn is lost, one at the second or third is counted");
+    for (int first_edge = 1; first_edge <= 3; first_edge++) begin
+      network.first_credit_edge = first_edge;
+      assert_fabric_reset(8);
+      wait_link_credits($sformatf("after fresetn with the first pulse at edge %0d", first_edge));
+      configure();
+      check_first_grant($sformatf("first pulse at edge %0d", first_edge), first_edge == 1 ? 1 : 0);
+    end
 
     note("TEST DR-4 a request waits for credit while responses leave");
     ring.write_register(REG_CREDIT_LIMIT, 32'd2);
@@ -1473,6 +1637,9 @@ module niu_tb;
     note("TEST every destination count back at zero: one request to each leaves at CREDIT_LIMIT 1");
     one_each(0);
     one_each(32);
+
+    note("TEST responses to a tag that is not outstanding are dropped and return no end-to-end credit");
+    stray_responses();
     ring.write_register(REG_CREDIT_LIMIT, 32'd8);
     settings_default();
 
@@ -1543,10 +1710,36 @@ module niu_tb;
     final_checks("interleave");
   endtask
 
+  // fresetn from 0 to 60 ns after the command word of a STATUS read or a
+  // CREDIT_LIMIT write, held 4 to 12 fclk cycles
+  task automatic fabric_reset_during_access(int index, ref int replies [string]);
+    ring_request request;
+    logic [31:0] command;
+    bit          write;
+    write = index % 2 == 1;
+    request = ring_request::make(write ? RING_WRITE : RING_READ, write ? REG_CREDIT_LIMIT : REG_STATUS,
+                                 write ? 32'd3 : 32'd0, 1'b0);
+    command = ring.command_word(0, request.op, request.address);
+    while (!(ring_in_valid && ring_in_data == command)) @(posedge rclk);
+
+    #(0.75 * index);
+    fresetn = 1'b0;
+    clear_registers();
+    fclk_cycles(4 + index % 9);
+    #(fclk_period * 0.43);
+    fresetn = 1'b1;
+
+    while (!request.done) @(posedge rclk);
+    if (write) replies[$sformatf("CREDIT_LIMIT write replied %0h", request.value)]++;
+    else replies[$sformatf("STATUS read replied %0h", request.value)]++;
+    ring.wait_rewrite($sformatf("fresetn %0d during a ring access", index));
+  endtask
+
   // register ring during traffic
   task automatic test_ring();
     logic [31:0] value;
     transaction  probe;
+    int          replies [string];
     bring_up();
     settings_default();
 
@@ -1594,6 +1787,16 @@ module niu_tb;
     join
     mix_multicast = 6;
     drain("ring during traffic");
+
+    // Every fresetn clears the configuration, so the ring writes NODE_ID again
+    // after each and the rest is written once at the end.
+    note("TEST fresetn during a register access, 80 points 0.75 ns apart: every reply fills one idle frame");
+    for (int i = 0; i < 80; i++) fabric_reset_during_access(i, replies);
+    foreach (replies[text]) note($sformatf("replies after fresetn: %0d %s", replies[text], text));
+    wait_link_credits("after the fresetn sweep");
+    configure();
+    traffic(20, 20);
+    drain("after the fresetn sweep");
 
     note("TEST NODE_ID changed while idle");
     ring.write_register(REG_NODE_ID, 32'd33);

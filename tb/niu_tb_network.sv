@@ -21,7 +21,10 @@ module niu_tb_network
   output logic              noc_rx_vn,
   output logic              noc_rx_head,
   output logic              noc_rx_tail,
-  input  logic [1:0]        noc_rx_credit
+  input  logic [1:0]        noc_rx_credit,
+
+  input  logic [5:0]        node_id_landed,
+  input  int                node_id_landings
 );
 
   // The engine sees aresetn through the joint reset handshake and may have a
@@ -31,9 +34,14 @@ module niu_tb_network
 
   localparam int NIU_DEPTH [2] = '{RX_VN0_DEPTH, RX_VN1_DEPTH};
 
-  // The NIU's reset synchronizer holds the engine through the first two fclk
-  // edges after fresetn rises, and a credit pulse sampled there is lost.
-  localparam int FIRST_COUNTED_EDGE = 3;
+  // Counted from the fclk edge at which the NIU's reset synchronizer captures
+  // the release of fresetn, a credit pulse sampled at the first edge is lost
+  // and one sampled at the second edge or any later one is counted.
+  localparam int FIRST_COUNTED_EDGE = 2;
+
+  // A header built while a NODE_ID write crosses to fclk may still carry the
+  // node from before it.
+  localparam int NODE_CHANGE_CYCLES = 12;
 
   real fclk_period = 0.937;
 
@@ -52,6 +60,7 @@ module niu_tb_network
   int         error_percent = 0;
   int         first_credit_edge = FIRST_COUNTED_EDGE;
   int         forced_credit_edge = 0;
+  int         strict_src_node = -1;
 
   // counters
   longint tx_flits = 0;
@@ -80,6 +89,61 @@ module niu_tb_network
   // remote memories, keyed by node and 32-byte word
   flit_t      remote_memory [logic [40:0]];
 
+  // node in src_node: the reset value until the ring node takes a NODE_ID
+  // write, then the value written
+  logic [5:0] node_now = '0;
+  logic [5:0] node_before = '0;
+  realtime    node_change_until = -1.0;
+
+  always @(node_id_landings) begin
+    node_before = node_now;
+    node_now = node_id_landed;
+    node_change_until = $realtime + NODE_CHANGE_CYCLES * fclk_period;
+  end
+
+  function automatic bit src_node_allowed(logic [5:0] node);
+    return node == node_now || ($realtime <= node_change_until && node == node_before);
+  endfunction
+
+  // responses that no request of the NIU waits for
+  link_packet strays[$];
+  transaction held_behind;
+  transaction held_for;
+  bit         held_for_arrived;
+
+  function automatic bit is_stray(link_packet p);
+    foreach (strays[i]) if (strays[i] == p) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void stray_response(int source, int tag, logic [5:0] id, flit_t data);
+    link_packet p;
+    header_t    h;
+    h = '0;
+    h.dest_node = node_id;
+    h.src_node = 6'(source);
+    h.tag = 5'(tag);
+    h.axi_id = id;
+    h.pkt_type = PKT_READ_RSP;
+    h.resp = RESP_OKAY;
+    h.data_flits = 6'd1;
+    p = new;
+    p.vn = 1'b1;
+    p.flits.push_back(h);
+    p.flits.push_back(data);
+    p.responder = source;
+    p.answer_for = null;
+    strays.push_back(p);
+    rx_queue[1].push_back(p);
+  endfunction
+
+  // a request that must not leave before the head of another's response
+  function automatic void hold_behind(transaction behind, transaction ahead);
+    held_behind = behind;
+    held_for = ahead;
+    held_for_arrived = 1'b0;
+  endfunction
+
   // order of requests of one kind since the last reset
   realtime last_read_accept = -1.0;
   realtime last_write_accept = -1.0;
@@ -106,7 +170,7 @@ module niu_tb_network
     beats = t.beats();
     if (t.refused && !(t.either_entry && !t.other_refused)) return "a refused burst was sent";
     if (!t.multicast && h.dest_node != t.addr[39:34]) return $sformatf("dest_node %0d, expected %0d", h.dest_node, t.addr[39:34]);
-    if (h.src_node != node_id) return $sformatf("src_node %0d, expected NODE_ID %0d", h.src_node, node_id);
+    if (!src_node_allowed(h.src_node)) return $sformatf("src_node %0d, expected NODE_ID %0d", h.src_node, node_now);
     if (h.axi_id != t.id) return $sformatf("axi_id %0d, expected %0d", h.axi_id, t.id);
     if (h.pkt_type != (t.write ? PKT_WRITE_REQ : PKT_READ_REQ)) return $sformatf("pkt_type %0d", h.pkt_type);
     if (h.route_mode != 2'd0) return $sformatf("route_mode %0d in a request", h.route_mode);
@@ -243,6 +307,9 @@ module niu_tb_network
     t.sent = 1'b1;
     t.head_time = head_time;
     t.tail_time = $realtime;
+    if (t == held_behind && !held_for_arrived)
+      fail($sformatf("request of tag %0d to node %0d left before the response to tag %0d arrived", t.tag, h.dest_node,
+                     held_for.tag));
     if (t.orphan && head_time > t.orphan_time + DRAIN_SEEN_CYCLES * fclk_period)
       fail({$sformatf("request of tag %0d (%s, %0d beats, accepted at %0.3f ns, last W beat at %0.3f ns) ", t.tag,
                       t.write ? "write" : "read", t.beats(), t.accept_time, t.last_w_time),
@@ -296,7 +363,7 @@ module niu_tb_network
       return;
     end
     req = inbound_open[key];
-    if (h.src_node != node_id) fail($sformatf("response src_node %0d, expected NODE_ID %0d", h.src_node, node_id));
+    if (!src_node_allowed(h.src_node)) fail($sformatf("response src_node %0d, expected NODE_ID %0d", h.src_node, node_now));
     if (h.pkt_type != (req.write ? PKT_WRITE_RSP : PKT_READ_RSP))
       fail($sformatf("response type %0d to a %s", h.pkt_type, req.write ? "write" : "read"));
     if (h.axi_id != req.header.axi_id) fail($sformatf("response axi_id %0d, expected %0d", h.axi_id, req.header.axi_id));
@@ -369,6 +436,9 @@ module niu_tb_network
       open_packet[vn] = 1'b1;
       open_head_time[vn] = $realtime;
       h = flit;
+      if (strict_src_node >= 0 && h.src_node != 6'(strict_src_node))
+        fail($sformatf("header on VN%0d left with src_node %0d while the node is %0d: %s", vn, h.src_node, strict_src_node,
+                       header_text(h)));
       if ((h.pkt_type == PKT_READ_REQ || h.pkt_type == PKT_WRITE_REQ) != (vn == 1'b0))
         fail($sformatf("packet type %0d on VN%0d", h.pkt_type, vn));
       if (int'(h.pkt_type) > 3) fail($sformatf("packet type %0d", h.pkt_type));
@@ -420,7 +490,8 @@ module niu_tb_network
       inbound_open[inbound_key(req.source, req.tag)] = req;
     end
     // The end-to-end count of a response's sender may drop as its head arrives.
-    if (p.vn == 1'b1 && head) begin
+    if (p.vn == 1'b1 && head && p.answer_for != null && p.answer_for == held_for) held_for_arrived = 1'b1;
+    if (p.vn == 1'b1 && head && !is_stray(p)) begin
       h = p.flits[0];
       dest_outstanding[h.src_node]--;
       if (dest_outstanding[h.src_node] < 0) begin
@@ -502,6 +573,7 @@ module niu_tb_network
       rx_credit_held[v] = 0;
     end
     pending_responses.delete();
+    strays.delete();
     driven = null;
     for (int n = 0; n < NODES; n++) begin
       dest_outstanding[n] = 0;
@@ -558,6 +630,8 @@ module niu_tb_network
 
   always @(negedge fresetn) begin
     fabric_reset_time = $realtime;
+    node_now = '0;
+    node_change_until = -1.0;
     router_reset();
     noc_tx_credit <= '0;
     noc_rx_valid <= 1'b0;

@@ -7,10 +7,16 @@ module niu_tb_ring
 (
   input  logic              rclk,
   input  logic              rresetn,
+  input  logic              fresetn,
   output logic              ring_in_valid,
   output logic [RING_W-1:0] ring_in_data,
   input  logic              ring_out_valid,
-  input  logic [RING_W-1:0] ring_out_data
+  input  logic [RING_W-1:0] ring_out_data,
+
+  // NODE_ID writes as the node takes them
+  output logic              node_id_written,
+  output logic [5:0]        node_id_landed,
+  output int                node_id_landings
 );
 
   int reply_timeout_cycles = 200;
@@ -56,22 +62,40 @@ module niu_tb_ring
     fail($sformatf("unexpected words on ring_out: %h %h", command, data));
   endfunction
 
-  // A valid word with op 0 in the command position is an idle word.
   bit trace = 1'b0;
   initial trace = $test$plusargs("ring_trace");
+
+  // Frame position of each word on ring_out, taken from the word that came in
+  // one cycle earlier. A frame whose first word is idle must be all zero, so a
+  // reply that starts on its second word is caught.
+  bit ring_in_second = 1'b0;
+  bit out_framed = 1'b0;
+  bit out_second = 1'b0;
+
+  always @(posedge rclk) begin
+    out_framed <= rresetn && ring_in_valid;
+    out_second <= ring_in_second;
+  end
 
   always @(posedge rclk) begin
     if (trace && ((ring_out_valid && ring_out_data != '0) || (ring_in_valid && ring_in_data != '0)))
       $display("%0.3f ns: ring in %0d %h out %0d %h", $realtime, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
     if (!rresetn || !checking) begin
       have_first <= 1'b0;
-    end else if (have_first) begin
-      if (!ring_out_valid) fail($sformatf("ring command word %h left without its data word", first_word));
-      else word_pair(first_word, ring_out_data);
+    end else if (!out_framed) begin
+      if (ring_out_valid) fail($sformatf("ring word %h left in a slot that carried no frame", ring_out_data));
       have_first <= 1'b0;
-    end else if (ring_out_valid && ring_out_data[25:24] != RING_IDLE) begin
+    end else if (!out_second) begin
+      if (!ring_out_valid) fail("the first word of a ring frame was lost");
       first_word <= ring_out_data;
-      have_first <= 1'b1;
+      have_first <= ring_out_valid;
+    end else if (have_first) begin
+      if (!ring_out_valid) fail($sformatf("ring word %h left without the second word of its frame", first_word));
+      else if (first_word[25:24] == RING_IDLE && (first_word != '0 || ring_out_data != '0))
+        fail($sformatf("ring frame %h %h is neither idle nor a command: a reply must start on the first word of a frame",
+                       first_word, ring_out_data));
+      else if (first_word[25:24] != RING_IDLE) word_pair(first_word, ring_out_data);
+      have_first <= 1'b0;
     end
   end
 
@@ -91,6 +115,7 @@ module niu_tb_ring
     if (!rresetn) begin
       ring_in_valid <= 1'b0;
       ring_in_data <= '0;
+      ring_in_second <= 1'b0;
       second_word = 1'b0;
       frame_busy = 1'b0;
       cycles_after_reset = 0;
@@ -104,11 +129,85 @@ module niu_tb_ring
       end
       ring_in_valid <= 1'b1;
       ring_in_data <= frame_busy ? words.pop_front() : '0;
+      ring_in_second <= second_word;
       second_word = !second_word;
     end
   end
 
   always @(negedge rresetn) words.delete();
+
+  // NODE_ID writes taken by the node
+  // The node samples a word one edge after it is driven. A write that reaches
+  // the node while fresetn is low is not applied.
+  logic [RING_W-1:0] in_frame_first = '0;
+
+  initial begin
+    node_id_written = 1'b0;
+    node_id_landed = '0;
+    node_id_landings = 0;
+  end
+
+  always @(posedge rclk) begin
+    if (rresetn && ring_in_valid) begin
+      if (!ring_in_second) begin
+        in_frame_first = ring_in_data;
+      end else if (fresetn && in_frame_first == command_word(0, RING_WRITE, REG_NODE_ID)) begin
+        node_id_landed = ring_in_data[5:0];
+        node_id_written = 1'b1;
+        node_id_landings++;
+      end
+    end
+  end
+
+  always @(negedge fresetn) node_id_written = 1'b0;
+
+  // NODE_ID again after fresetn
+  // The controller writes the node that it last assigned as soon as it sees
+  // the release, which its own two-flop synchronizer on rclk delays. A test
+  // clears rewrite_node_id to make the write come late.
+  localparam int FRESETN_SYNC_CYCLES = 2;
+
+  bit rewrite_node_id = 1'b1;
+  int assigned_node = -1;
+  int rewrites_open = 0;
+
+  task automatic rewrite_node();
+    ring_request r;
+    logic [31:0] value;
+    repeat (FRESETN_SYNC_CYCLES) @(posedge rclk);
+    if (fresetn) begin
+      value = 32'(assigned_node);
+      node_id = value[5:0];
+      r = ring_request::make(RING_WRITE, REG_NODE_ID, value, 1'b0);
+
+      // ahead of anything the tests queued
+      void'(ring_requests.pop_back());
+      ring_requests.push_front(r);
+
+      while (!r.done) @(posedge rclk);
+      mirror::after_write(REG_NODE_ID, value, r.value);
+    end
+    rewrites_open--;
+  endtask
+
+  always @(posedge fresetn) begin
+    if (rewrite_node_id && assigned_node >= 0) begin
+      rewrites_open++;
+      fork
+        rewrite_node();
+      join_none
+    end
+  end
+
+  task automatic wait_rewrite(string what);
+    int waited;
+    waited = 0;
+    while (rewrites_open > 0 && waited < 400) begin
+      @(posedge rclk);
+      waited++;
+    end
+    if (rewrites_open > 0) fail($sformatf("%s: the ring did not finish writing NODE_ID", what));
+  endtask
 
   function automatic void send_pair(logic [RING_W-1:0] command, logic [RING_W-1:0] data);
     words.push_back(command);
@@ -145,6 +244,13 @@ module niu_tb_ring
 
   task automatic write_register(logic [15:0] address, logic [31:0] data, input bit immediate = 1'b0);
     ring_request r;
+
+    // Packets may carry the new node before the reply comes back.
+    if (address == REG_NODE_ID) begin
+      node_id = data[5:0];
+      assigned_node = int'(data[5:0]);
+    end
+
     mirror::before_write(address, data);
     r = ring_request::make(RING_WRITE, address, data, immediate);
     while (!r.done) @(posedge rclk);
