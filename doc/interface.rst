@@ -446,9 +446,9 @@ fresetn alone
   closed and the engine builds no packet. A ring access that reaches the
   configuration while it is held in reset, or in the few fclk cycles after,
   is answered but not applied, with 0 as its reply's data word. The engine
-  grants its receive depths again when the joint reset ends on its fclk side, at about the time
-  the ports reopen, and before it can send any request. A cluster reset that comes
-  after the grant does not take it back. A node that takes aresetn soon after
+  grants its receive depths again when the joint reset ends on its fclk
+  side, at about the time the ports reopen, and before it can send any
+  request. A cluster reset that comes after the grant does not take it back. A node that takes aresetn soon after
   fresetn has thus granted its response credits before any of its requests
   can be answered, so its drain never waits for a response that the router
   cannot deliver.

@@ -6,6 +6,110 @@ The NIU is hardened once in ASAP7 and the same block is placed in all 64
 tiles, so a release is one final database with its hand-off views and the
 sign-off record of a clean build. The newest release comes first.
 
+1.3
+===
+
+Release 1.3 is a new layout of RTL that mends four faults at the ports, with
+release 1.2's credit change folded into ``rtl/``. Its database is r23's, a
+clean checkout built into an empty folder (runs/r23-release.rst).
+
+Release run
+-----------
+
+r22 built 1.3 in the development folder, and its ``signoff run --record``
+passed every check but ``rebuilt``, whose views were being written in the
+same minutes; every own check but the clock tree passed. r23 is ``make
+final NUM_CORES=8`` from a clean checkout of 9400dbd into an empty folder,
+moved to 5a7028e (the prune's fix) before its ECO stage and to 0453f65 (the
+bench) before the views, then ``make views``, ``make hold-report-doc`` and
+``make -k checks``, and ``signoff run --release`` at the release commit.
+r22 and r23 differ from global route on by fractions of a ps at first, and
+by 4.6 ps of setup and 0.3 ps of hold at the end, so r23's views and hold
+report are committed and r22's figures stand in ``runs/signoff.csv``, which
+sign-off holds r23 to within its record tolerance.
+
+Changes from 1.2.1
+------------------
+
+Stray responses
+   A VN1 response to a tag that is not outstanding no longer returns its
+   sender's end-to-end credit (``niu_eject``), so under CREDIT_LIMIT a stray
+   response can't let a waiting request leave early. The credits run checks
+   it with strays to a waiting tag and to a free tag.
+
+Ring replies after fresetn
+   ``niu_ring_node`` pairs every word in command position, idle ones too, so
+   a reply always starts on the first word of an idle frame. A fresetn during
+   a register access could move the reply by one rclk cycle and split it
+   across two frames. The ring run sweeps fresetn over 80 points of a STATUS
+   read and a CREDIT_LIMIT write, and its monitor checks every frame.
+
+NODE_ID after fresetn
+   fresetn still clears NODE_ID, but the joint reset no longer ends on the
+   fclk side until NODE_ID has been written since the reset
+   (``node_id_set`` in ``niu_config``). Until then the ports stay closed and
+   no receive credit is granted, at power-on too, so no packet leaves with
+   node 0. The reset_fabric run checks request and response headers after
+   fresetn alone, and a late write of the value already held.
+
+Domain resets
+   ``niu_reset_sync`` samples each pin with two flops without reset, so every
+   domain reset is asserted on a clock edge and reaches all of its flops as a
+   timed path. The release is taken on the same edges as before. The
+   synchronizer's flops are now scan flops in the chains.
+   ``make check-reset-edge`` (``scripts/reset_edge.tcl``) fails when a reset
+   pin reaches anything but its synchronizer's first stage or a register
+   resets asynchronously, and runs in CI and in ``make checks``.
+
+Layout
+   1.3 is a new run of the flow, no longer an ECO, and its RTL holds 1.2's
+   credit change. 1.2's scripts, patches and configuration stay in ``eco/``
+   and run at 4819f9e. The hold-cell prune at global route keeps a cell that
+   the resizer refuses to remove (three cells on macro inputs in this run).
+
+Figures
+-------
+
+============================== ================ ================ ================
+figure                         1.2.1 (r21)      1.3 (r22)        1.3 (r23)
+============================== ================ ================ ================
+setup, func, SS                +7.2 ps          +13.7 ps         +9.1 ps
+hold, FF                       +2.0 ps          +2.4 ps          +2.1 ps
+standard cells                 71,221           71,228           \-
+power, TT, workload            92.93 mW         93.24 mW         \-
+hold cells                     3,490            3,290            3,341
+============================== ================ ================ ================
+
+r23's setup and hold are the flow's own figures after the final stage
+(``niu_eco_vt.txt``); r23's sign-off figures are in its record.
+
+Open at 1.3
+-----------
+
+- Ejection slice 3's read clock leads its eight registers by 32.7 ps in r22
+  and 33.4 ps in r23 at SS, over DR-12's cap of 25 ps. The global-route ECO
+  already left it at 32.2 ps, since no tap near the macro arrives later. The
+  aclk skew with the macros is 71.5 ps, under the 80 ps limit, and hold at
+  the macro passes at every corner, but ``make checks`` fails its clock-tree
+  check in func and shift at SS. A later tap or a slower tap buffer for that
+  pin is the fix, not made here.
+- r22 and r23 ran the same inputs at the same thread count and differ from
+  global route on. The cause was not traced.
+- A ring access that meets fresetn is answered with 0 and not applied. At
+  tile 0 a lost NODE_ID write looks like success, so the integration notes
+  ask the controller to check STATUS bit 8.
+- The bench checks the closed ports after fresetn only in the NODE_ID test.
+  A probe that streamed AXI traffic across fresetn found two cluster-model
+  checks that assume a tighter bound than the RTL keeps (a W beat sampled
+  at the seventh aclk edge, and an AW or AR sampled late while the cluster's
+  ready is low). The bench's own runs do not reach them.
+- The open items of 1.2.1 still stand: the 0.833 ns RTL changes, the VN0
+  header rate, mutant 103's assumptions. The shift-mode delay cells that
+  extraction makes unneeded and the chains' wire were measured on 1.1 only.
+  The items of 1.2's ECO (its route blind spot, its synthesis count, the
+  four-state run of the patched RTL) no longer apply, since 1.3 is not an
+  ECO.
+
 1.2.1
 =====
 

@@ -36,6 +36,8 @@ r18   release 1.2, ECO, PASS   +7.2         0         +2.0     0         0      
 r19   fclk 0.833 ns, placement -40.0 (fclk) -156.9    \-       \-        \-       63994 11185
 r20   bench at 0.833 ns        \-           \-        \-       \-        \-       \-    \-
 r21   release 1.2.1, PASS      +7.2         0         +2.0     0         0        71221 12425
+r22   1.3 development, final +13.7        0         +2.4     0         0        71228 12464
+r23   release 1.3, clean     +9.1 (flow)  0         +2.1     0         0        \-    \-
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
 The r06 final row is the recorded sign-off run on r06's route after the
@@ -110,3 +112,7 @@ r17 is ``make signoff`` from a clean checkout of d71f03a, then ``signoff run
 --release`` on its build at 12d595f, the release of 1.1: SIGNOFF PASS, every
 own check passing, hold cells at 2.61% of the standard-cell area, and hold at
 FF +2.0 ps in both modes (runs/r17-release.rst).
+
+r22 is the development build of 1.3 and r23 its release run, a clean
+checkout built into an empty folder; both are described in
+runs/r23-release.rst.

@@ -7,11 +7,11 @@ the cluster. It runs on three asynchronous clocks (fclk 1.067 GHz, aclk up to
 1 GHz, rclk 100 MHz) plus a scan clock, and holds eight two-clock 128 x 64
 register-file macros. It is hardened once in ASAP7 and placed 64 times.
 
-![routed layout](runs/r17-routed.png)
+![routed layout](runs/r23-routed.png)
 
-Release 1.1's final database (r17), which 1.2 keeps but for three nets:
-adapter west of the macro rows, engine east of them, injection macros on the
-north edge and ejection macros on the south edge.
+Release 1.3's final database (r23): adapter west of the macro rows, engine
+east of them, injection macros on the north edge and ejection macros on the
+south edge.
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst). Release notes are in
@@ -21,55 +21,60 @@ the top in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Signed off: release 1.2.1** (commit 4819f9e, release run r21, runs/r21-release.rst). The
-layout is release 1.2's, a metal-only ECO on 1.1's database that counts the
-router's first credit pulse one edge earlier. 1.2.1 measures the link at any
-fclk period from 0.833 to 0.937 ns, reports a trial of the RTL at 0.833 ns
-through placement (runs/r19-fclk833-trial.rst), and gives the hold report of
-1.2's database. `signoff run --release` gave SIGNOFF PASS on
-`signoff/niu.toml` (1.1, rebuilt) and on `signoff/niu_eco.toml` (1.2).
+**Release 1.3**, release run r23 (runs/r23-release.rst). 1.3 is a new layout of
+RTL that mends four faults at the ports: a response to a tag that is not
+outstanding no longer returns an end-to-end credit, a ring reply always fills
+one idle frame, the block stays closed after fresetn until NODE_ID is written,
+and every domain reset is asserted on a clock edge. Release 1.2's credit change
+is part of the RTL. Release 1.2's ECO files stay in `eco/` and run at commit
+4819f9e.
 
 Open items (details in doc/releases.rst):
 
-- At fclk 0.833 ns the RTL misses setup at placement by 40.0 ps on 9
-  endpoints. The trial names the changes, which are not made yet.
+- One macro read clock (ejection slice 3) leads its registers by 33.4 ps at
+  SS, over the 25 ps cap of the design review (DR-12), so the own clock-tree
+  check fails in func and shift at SS. aclk skew with the macros is 71.5 ps,
+  under its 80 ps limit.
+- At fclk 0.833 ns the RTL missed setup at placement by 40.0 ps in 1.2.1's
+  trial. The named changes are not made.
 - The packetizer starts a VN0 header at most every third fclk cycle, so
   one-flit reads alone fill a third of the outbound link.
+- A ring access that meets fresetn is answered with 0 and not applied. At
+  tile 0 a lost NODE_ID write looks like success (doc/integration.rst).
 - The proof of mutant 103 rests on two engine-side assumptions that it does
   not prove, and sign-off counts 103 as a survivor.
-- 803 of the ECO's 858 shift-mode delay cells are unneeded once extracted.
-- The chains' wire is 2.6 times that of their placement order.
-- The ECO's scratch route does not check corner spacing against the held
-  nets. Its one miss was fixed by a keep-out placed from sign-off's report.
-- The patched RTL synthesizes to 386 more cells than 1.1's RTL, cause not
+- The shift-mode delay cells that extraction makes unneeded and the chains'
+  wire (2.6 times the placement order) were measured on 1.1, not on 1.3.
+- The development build (r22) and the clean release build (r23) of the same
+  inputs differ from global route on by up to a few ps. The cause was not
   traced.
-- The four-state run simulates the patched RTL, not the ECO's netlist, and
-  chain-hold, leaf-arrival and slew-ratio were not run on the ECO's database.
 
 ## Targets
 
-Figures are from r21, the release run of 1.2.1, on 1.2's database, unless the row says otherwise.
+Figures are from r22, the development run of 1.3, unless the row says
+otherwise. r23, the release database, passes sign-off's record of them.
 
-| target | limit | 1.2.1, r21 |
+| target | limit | 1.3, r22 |
 |---|---|---|
-| setup, func, SS | 0 ps | +7.2 ps (TT +149.1, FF +224.9); shift +4,523.7 ps |
-| hold, func and shift | 0 ps | +13.6, +9.2 and +2.0 ps at SS, TT and FF |
-| placed setup, func, SS | within 5% of the period | +10.0 ps (aclk), fclk +94.0 ps, ideal clocks (1.1's placement) |
-| link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000 at 0.937 ns, and at 0.833 ns (runs/r20-bench-periods.rst) |
+| setup, func, SS | 0 ps | +13.7 ps (TT +150.4, FF +221.1); shift +4,499.0 ps |
+| hold, func and shift | 0 ps | +14.3, +8.6 and +2.4 ps at SS, TT and FF |
+| placed setup, func, SS | within 5% of the period | -13.9 ps (aclk), fclk +38.1 ps, ideal clocks |
+| link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000, at 0.937 and 0.833 ns |
 | AXI throughput each way | 1000 beats / 1000 aclk | 1000 and 1000 |
 | request latency | 9,622 ps | 8,586 ps (7,964 at fclk 0.833 ns) |
 | response latency | 10,685 ps | 6,850 ps (6,620 at fclk 0.833 ns) |
-| hold buffers | 8% of cell area | 2.61% (3,490 cells): cross-domain scan 0.53%, chains 0.46%, macro pins 0.16%, functional 0.50%, needed by none 0.96% (doc/hold_report.rst) |
-| clock skew, SS | 80 ps per domain | fclk 69.6, aclk 76.9, rclk 10.1 ps |
-| insertion, SS | 350 ps on fclk, aclk | 295.7 and 319.4 ps at most |
-| shift insertion spread, SS | 100 ps | 30.7 ps |
-| SLVT share | 28% of cells | 15.41% |
-| power, TT, test=workload | bumps sized for about 50 mW | 92.93 mW: macros 70.49, clock 8.96, sequential 8.96, combinational 4.53 (sign-off's groups) |
-| static IR drop | 3% per rail | 2.55% VDD, 2.05% VSS |
+| hold buffers | 8% of cell area | 2.55% (3,290 cells); r23: 3,341 cells (doc/hold_report.rst) |
+| clock skew, SS | 80 ps per domain | fclk 53.9, aclk 71.5 with the macros, rclk 16.7 ps |
+| macro clock lead (DR-12) | 25 ps | 32.7 ps (r22), 33.4 ps (r23), ejection slice 3 read clock: missed |
+| insertion, SS | 350 ps on fclk, aclk | 282.8 and 312.4 ps at most |
+| shift insertion spread, SS | 100 ps | 28.5 ps |
+| SLVT share | 28% of cells | 13.62% |
+| power, TT, test=workload | bumps sized for about 50 mW | 93.24 mW: macros 70.51, clock 9.27, sequential 9.00, combinational 4.46 (sign-off's groups) |
+| static IR drop | 3% per rail | 2.56% |
 | slew, capacitance, fanout | Liberty and SDC limits | pass at SS, TT and FF in both modes |
 | DRC, LVS, antennas | no class beyond a stock block's | pass |
 | detailed route, overflow | 0 | 0 and 0 |
-| cells | 96,000 | 71,221 standard cells in the final database |
+| cells | 96,000 | 71,228 standard cells in the final database |
 | outline | 53%, 2:1 | 52.5% at the start, 224.64 x 114.48 um core, 27,206 um2 die |
 | scan | 16 chains | 16 chains of 1,188 to 1,189 flops, all shifted through on the netlist |
 | coverage | 90% lines and branches | 99.5% and 99.3% |
@@ -83,11 +88,12 @@ only its SIGNOFF PASS signs the block off, and the constraints source its
 Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and for `make
 model` the Debian package `rumur`.
 
-`make signoff` rebuilds release 1.1 from a clean checkout, applies 1.2's ECO
-and signs both off. The test command, which CI runs through `.ci/run`, is
+`make signoff` builds the block from a clean checkout, writes its views,
+and runs `signoff run signoff/niu.toml` and the own checks. The test command,
+which CI runs through `.ci/run`, is
 
     make -j3 ci FLOW_BUILD=build/ci/flow NUM_CORES=8
 
 It runs sign-off's lock, design, bench, coverage and mutants, the flow through
-global placement with the SDC, early and floorplan checks, the bench of
-release 1.2's patched RTL, and the bench at fclk 0.833 ns on both RTLs.
+global placement with the SDC and reset-edge checks, the early and floorplan
+checks, and the bench at fclk 0.833 ns.
