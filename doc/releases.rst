@@ -22,7 +22,8 @@ same minutes; every own check but the clock tree passed. r23 is ``make
 final NUM_CORES=8`` from a clean checkout of 9400dbd into an empty folder,
 moved to 5a7028e (the prune's fix) before its ECO stage and to 0453f65 (the
 bench) before the views, then ``make views``, ``make hold-report-doc`` and
-``make -k checks``, and ``signoff run --release`` at the release commit.
+``make -k checks``, and ``signoff run --release`` at 5fb91e9, the release
+commit, which gave SIGNOFF PASS.
 r22 and r23 differ from global route on by fractions of a ps at first, and
 by 4.6 ps of setup and 0.3 ps of hold at the end, so r23's views and hold
 report are committed and r22's figures stand in ``runs/signoff.csv``, which
@@ -75,13 +76,14 @@ figure                         1.2.1 (r21)      1.3 (r22)        1.3 (r23)
 ============================== ================ ================ ================
 setup, func, SS                +7.2 ps          +13.7 ps         +9.1 ps
 hold, FF                       +2.0 ps          +2.4 ps          +2.1 ps
-standard cells                 71,221           71,228           \-
-power, TT, workload            92.93 mW         93.24 mW         \-
+standard cells                 71,221           71,228           71,223
+power, TT, workload            92.93 mW         93.24 mW         93.25 mW
 hold cells                     3,490            3,290            3,341
 ============================== ================ ================ ================
 
-r23's setup and hold are the flow's own figures after the final stage
-(``niu_eco_vt.txt``); r23's sign-off figures are in its record.
+r23's ``signoff run --release`` at 5fb91e9 gave SIGNOFF PASS (30 passed,
+``rebuilt``, ``faults`` and ``record`` among them), with setup +9.1 ps at SS,
+hold +2.1 ps at FF and 93.25 mW.
 
 Open at 1.3
 -----------

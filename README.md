@@ -21,7 +21,9 @@ the top in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.3**, release run r23 (runs/r23-release.rst). 1.3 is a new layout of
+**Signed off: release 1.3** (commit 5fb91e9, release run r23, runs/r23-release.rst):
+`signoff run --release` gave SIGNOFF PASS, with setup +9.1 ps and hold +2.1 ps
+on r23's database. 1.3 is a new layout of
 RTL that mends four faults at the ports: a response to a tag that is not
 outstanding no longer returns an end-to-end credit, a ring reply always fills
 one idle frame, the block stays closed after fresetn until NODE_ID is written,
