@@ -78,7 +78,7 @@ setup, func, SS                +7.2 ps          +13.7 ps         +9.1 ps
 hold, FF                       +2.0 ps          +2.4 ps          +2.1 ps
 standard cells                 71,221           71,228           71,223
 power, TT, workload            92.93 mW         93.24 mW         93.25 mW
-hold cells                     3,490            3,290            3,341
+hold cells (own check)         3,490            3,290            3,289
 ============================== ================ ================ ================
 
 r23's ``signoff run --release`` at 5fb91e9 gave SIGNOFF PASS (30 passed,

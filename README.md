@@ -65,7 +65,7 @@ otherwise. r23, the release database, passes sign-off's record of them.
 | AXI throughput each way | 1000 beats / 1000 aclk | 1000 and 1000 |
 | request latency | 9,622 ps | 8,586 ps (7,964 at fclk 0.833 ns) |
 | response latency | 10,685 ps | 6,850 ps (6,620 at fclk 0.833 ns) |
-| hold buffers | 8% of cell area | 2.55% (3,290 cells); r23: 3,341 cells (doc/hold_report.rst) |
+| hold buffers | 8% of cell area | 2.55% (3,290 cells); r23 2.55% (3,289, and 52 slew buffers behind them in doc/hold_report.rst) |
 | clock skew, SS | 80 ps per domain | fclk 53.9, aclk 71.5 with the macros, rclk 16.7 ps |
 | macro clock lead (DR-12) | 25 ps | 32.7 ps (r22), 33.4 ps (r23), ejection slice 3 read clock: missed |
 | insertion, SS | 350 ps on fclk, aclk | 282.8 and 312.4 ps at most |
