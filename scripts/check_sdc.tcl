@@ -82,7 +82,16 @@ foreach line [split $text \n] {
         dict set flagged $heading {}
     }
 }
+# check_setup counts an endpoint that only a set_max_delay bounds, such as a
+# reset synchronizer's first stage, as unconstrained; such a pin has slack.
+proc bounded_pin {pin} {
+    set paths [find_timing_paths -to [get_pins $pin] -path_delay max]
+    return [expr {[llength $paths] && [get_property [lindex $paths 0] slack] ne "INF"}]
+}
 dict for {heading pins} $flagged {
+    if {[regexp {unconstrained endpoint} $heading]} {
+        set pins [lmap pin $pins { expr {[bounded_pin $pin] ? [continue] : $pin} }]
+    }
     if {[llength $pins] || ![regexp {unconstrained endpoint} $heading]} {
         set more [expr {[llength $pins] > 5 ? " ..." : ""}]
         lappend problems "check_setup: $heading [join [lrange $pins 0 4] {, }]$more"
