@@ -172,13 +172,14 @@ bits      field        meaning
 255:233   reserved     0
 ========= ============ ==================================================
 
-A write of one beat has all ones in bits 159:128. A write of three or more beats in
-which every byte strobe is set has no strobe flits. Otherwise it has one strobe flit for each group of up to eight beats:
-strobe flit g holds the strobes of beats 8g to 8g+7, beat 8g+j in bits
-32j+31:32j, and zero for beats past the end of the burst. Response headers
-carry the responder's node in src_node, the requester's node in dest_node, the
-requester's tag and ID, the response code, route_mode and data_flits; their
-other fields are zero.
+A write of one beat has all ones in bits 159:128. A write of one or two beats
+carries its strobes in the header and has no strobe flits, and neither has a
+longer write in which every byte strobe is set. Any other write has one strobe
+flit for each group of up to eight beats. Strobe flit g holds the strobes of
+beats 8g to 8g+7, beat 8g+j in bits 32j+31:32j, and zero for beats past the end
+of the burst. Response headers carry the responder's node in src_node, the
+requester's node in dest_node, the requester's tag and ID, the response code,
+route_mode and data_flits; their other fields are zero.
 
 Address map
 -----------
@@ -225,8 +226,9 @@ been accepted at the port (RREADY with RLAST, or BREADY).
 A read response with an error code carries no data, and the R channel gives
 ARLEN+1 beats of zero data with that code. A multicast write completes when
 every destination has answered, and its BRESP is the OR of their codes. On the
-manager side, the code of a read response packet is the OR of its R beats'
-codes.
+manager side, a read response packet carries the code of its first R beat with
+an error, else EXOKAY if every beat has EXOKAY, else OKAY. For example, a
+two-beat read answered SLVERR then DECERR gives SLVERR.
 
 End-to-end credits
 ------------------
@@ -235,11 +237,13 @@ For each of the 64 destinations the NIU counts the requests outstanding there.
 A request is sent only while that count is below the CREDIT_LIMIT register, for
 every destination that it addresses. Each arriving response to an outstanding
 tag, every multicast acknowledge included, lowers its sender's count by one
-when its head flit arrives. A
-response to a tag that is not outstanding is dropped and changes no count. A request that waits
-for credit stays at the head of the request queue and holds up later requests,
-but never a response. It leaves in the cycle after the credit that it needs
-returns, or later.
+when its head flit arrives. A response to a tag that is not outstanding is
+dropped and changes no count. A request that waits for credit stays at the head
+of the request queue and holds up later requests, but never a response. It
+leaves in the cycle after the credit that it needs returns, or later. Reads
+enter the request queue in AR order and writes in AW order, a write once its
+last W beat has arrived, and the two are taken in turn, so a request can
+overtake an older one of the other class.
 
 Manager port behaviour
 ======================
@@ -248,8 +252,10 @@ Inbound requests are issued in arrival order, reads on ARID 0 and writes on
 AWID 0. A write's W beats follow its AW, with the strobes of its header or
 strobe flits. The response (R beats or B) is turned into a response packet to
 the requester's node with its tag and ID. R data of an error response is not
-sent. Inbound reads and writes are issued on independent channels, so a read
-may overtake an earlier write from another node, and the reverse.
+sent. Each inbound request is put on its channel only after the one before it,
+so a waiting AW holds up later reads and a waiting AR holds up later writes.
+The responses come back on independent channels, so a read may complete
+before an earlier write from another node, and the reverse.
 
 Ordering at the ports
 =====================
@@ -294,7 +300,8 @@ Registers are cleared only by fresetn. After a fresetn, and at power-on, the
 block stays closed until NODE_ID has been written, even with the value that it
 already holds: the ports accept nothing and no receive credit is granted, so
 every packet carries the tile's own node. Reads of unused addresses return 0 and
-writes to them are ignored. A LO write only loads a holding register. A HI
+writes to them are ignored. A LO write only loads the holding register, which
+all entries share. A HI
 write writes the entry whole, the holding register as its low half, and marks
 it valid, so a lookup between the two writes sees the previous entry. Reads of
 GROUP_LO and GROUP_HI return the halves of the entry as written, not the
@@ -314,16 +321,22 @@ bits    field       meaning
 15:0    reg_addr    register word address
 ======= =========== ===================================================
 
-The controller keeps the ring framed: from the third rclk cycle after rresetn
-is released it sends a frame every two cycles, either a command or an idle
-frame of two valid zero words. A node that receives a command with hops above
-zero forwards it with hops lowered by one. A node that receives a write or
-read with hops equal to zero takes it and puts an idle frame in its place.
-Once the register has been written or read on fclk, the node sends a reply
-(op 3, hops 63, the same address, and as data word the value written or the
-value read) in the next idle frame. Replies and idle frames are forwarded
-unchanged. The ring controller keeps one command outstanding at a time and
-waits for its reply.
+The controller keeps the ring framed. It sends a frame every two rclk cycles,
+either a command or an idle frame of two valid zero words. Its first word
+reaches ring_in at the fourth rising rclk edge after rresetn is released at the
+pin, or later, because a node whose synchronizer captures the release one edge
+late takes no word before that edge. A node that misses the first word frames
+from the next one and stays out of step until the next rresetn. A node that receives a command with hops above
+zero forwards it with hops lowered by one. A node that receives a write or read
+with hops equal to zero takes it and puts an idle frame in its place. Once the
+register has been written or read on fclk, the node sends a reply (op 3, hops
+63, the same address, and as data word the value read or, for a write, the data
+word masked to the register's bits) in the next idle frame. A write reply
+carries the whole word for GROUP_LO and GROUP_HI, the register's value for
+STATUS and 0 for an unused address. For example, writing 0xffffffff to NODE_ID
+is answered with 0x0000003f. Replies and idle frames are forwarded unchanged.
+The ring controller keeps one command outstanding at a time and waits for its
+reply.
 
 Latency and throughput
 ======================
@@ -415,12 +428,27 @@ through their synchronizers are ignored. Each side then drains as below and
 reports that it is drained. Only then are the shared pointers cleared (at once
 if both resets are asserted), and the joint reset ends when both resets are
 released and both sides have seen the clear. The subordinate and manager ports
-accept and issue nothing from the edge at which the adapter stops until the
+accept and issue nothing after the edge at which the adapter stops until the
 joint reset ends (AWREADY, WREADY and ARREADY low, except as below). For
 aresetn that is the edge at which the adapter's reset takes effect. For
 fresetn it is the third aclk edge after the engine's reset takes effect, or
 the fourth when the adapter's synchronizer captures the engine's stop one
 edge late.
+
+After fresetn falls, the adapter therefore stops at most three fclk and three
+aclk periods later (5.811 ns with fclk at 0.937 ns and aclk at 1.000 ns). A
+synchronizer captures a change one edge late only when its first edge comes
+right after the change, so a late capture adds nothing to that time. The
+subordinate port can still accept AR or AW for up to 6 aclk cycles after
+fresetn is asserted (up to the sixth rising aclk edge), and answers them with
+SLVERR. The manager port can likewise raise ARVALID or AWVALID for a new request,
+or WVALID for a beat with its own data and strobes, at any aclk edge up to the
+sixth, and the transfer completes once the cluster is ready, at the seventh
+edge or later. After that the manager port sends only the remaining W beats of
+writes already issued, with WSTRB zero. The bound of 6 holds while aclk is no
+faster than fclk. With fclk at 0.937 ns it falls to 5 once the aclk period
+reaches 1.41 ns (one and a half fclk periods), and to 4 once it reaches
+2.81 ns (three).
 
 aresetn alone
   The adapter is cleared. The engine finishes the packet that is on the link,
@@ -446,9 +474,10 @@ fresetn alone
   closed and the engine builds no packet. A ring access that reaches the
   configuration while it is held in reset, or in the few fclk cycles after,
   is answered but not applied, with 0 as its reply's data word. The engine
-  grants its receive depths again when the joint reset ends on its fclk
-  side, at about the time the ports reopen, and before it can send any
-  request. A cluster reset that comes after the grant does not take it back. A node that takes aresetn soon after
+  starts granting its receive depths, one pulse per fclk cycle on each VN,
+  when the joint reset ends on its fclk side, and a request can leave before
+  all the pulses are out. A cluster reset that comes after the grant has
+  started does not take it back. A node that takes aresetn soon after
   fresetn has thus granted its response credits before any of its requests
   can be answered, so its drain never waits for a response that the router
   cannot deliver.

@@ -436,11 +436,11 @@ response, so reads in both directions at once are held by the link to about
 0.53 beats per ns each way.
 
 A third limit is open. The packetizer loads a request descriptor only into an
-empty stage and never on two cycles in a row, so it starts a VN0 header at
-most every third fclk cycle. A stream of reads (one flit each) then fills at
-most a third of the outbound link, and one of one-beat writes two thirds,
-unless VN1 has flits to send in the other cycles. This was found when the
-link window was widened in release 1.2.1.
+empty stage and never on two cycles in a row, so it starts a VN0 header at most
+every third fclk cycle. A stream of reads (one flit each) then fills at most a
+third of the outbound link. A stream of one-beat writes carries 571.5 VN0 flits
+per 1000 fclk cycles at 0.937 ns (4/7), because its headers start three and
+four cycles apart in turn. VN1 can use the cycles left over.
 
 Sizes and margins
 =================
@@ -486,12 +486,20 @@ overflow and the header parser needs no check of its own. A 32-beat
 write with strobe flits is 37 flits long, more than the depth, and streams
 through because the manager side pops flits as it issues W beats.
 
-The VN0 data credit loop inside the NIU is the input register and macro write
-(two fclk cycles), the request queue pointer crossing to aclk (three aclk), the
-read and pop (one aclk), the pop crossing back (three fclk) and the credit
-register (one fclk). That is 9.62 ns, about 10.3 fclk cycles, so 32 credits keep
-the link at full rate while the router's share of the loop stays under 21
-cycles.
+The VN0 credit loop of a strobe or data flit inside the NIU is the input
+register and macro write (two fclk cycles), the request queue pointer crossing
+to aclk (three aclk), the read and pop (one aclk), the pop crossing back (three
+fclk) and the credit register (one fclk). That is 9.62 ns, about 10.3 fclk
+cycles. A header holds its credit much longer, until its response header has
+been built, which includes the cluster's access and, for a write, all of its W
+beats. At full rate the 32 credits must cover both, so the router's share that
+they allow depends on how many headers the traffic has. In the link window two
+of every ten inbound VN0 flits are headers, and the inbound figure stays at
+1000 up to a router share of 17 fclk cycles at 0.937 ns and 16 at 0.833 ns.
+The router's share must therefore be at most 16 fclk cycles at any period from
+0.833 to 0.937 ns. It is counted from the cycle in which ``noc_rx_credit``
+pulses to the cycle in which the flit that it pays for is on ``noc_rx``, so a
+flit in the next cycle is a share of 1.
 
 On VN1 a credit is returned as soon as the flit is written, so the NIU's share
 of the loop is three fclk cycles (input register, macro write, credit
@@ -564,9 +572,14 @@ buffers' pointer pairs with their synchronizers, the descriptor FIFOs, the OTT
 allocate and free pointers, the retire head, the outstanding mask and done
 bits, and the commit pointer. ``niu_clocking`` runs it in four steps.
 
-1. Stop. As soon as either side sees either reset, ``a_stop`` and ``f_stop``
-   rise. The ports accept and issue nothing new, shared pointers are held, and
-   changes seen through pointer synchronizers are ignored.
+1. Stop. A side raises its stop (``a_stop`` or ``f_stop``) at the edge at
+   which its own reset takes effect, or at the third edge of its clock after
+   the other side's phase leaves RUN (the fourth if the phase synchronizer
+   captures it one edge late). From then the ports accept and issue nothing
+   new, shared pointers are held, and changes seen through pointer
+   synchronizers are ignored. After fresetn the adapter thus stops up to three
+   fclk and three aclk periods after the pin falls, and its ports still work
+   until then ("NIU interfaces", Resets).
 2. Drain. The side whose partner was reset answers what it still owes, as
    described below, and raises its ``drained`` output. A side that is itself in
    reset counts as drained.
@@ -829,9 +842,10 @@ preset credits and others) stops on its own check. The message model found
 one gap in the reset rules: if receive credits after fresetn are granted only
 once the ports reopen, aresetn following fresetn at a node with a request
 outstanding elsewhere deadlocks, since the response can't be delivered and
-the drain waits for it. Receive depth is therefore granted in the fclk cycle
-in which the engine's side of the joint reset ends, before the engine can send
-a request, and a cluster reset that follows does not hold it back.
+the drain waits for it. The engine therefore starts granting its receive
+depths, one pulse per fclk cycle on each VN, when the joint reset ends on its
+fclk side, and a request can leave before all the pulses are out. A cluster
+reset that follows does not hold the pulses back.
 ``model/murphi/README.rst`` lists what each model leaves out.
 
 Targets
