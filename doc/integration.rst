@@ -5,23 +5,26 @@ Integration notes
 The NIU is a strip between the tile's core cluster on its west side and the
 mesh router on its east side, and the same hardened block is placed in all 64
 tiles. This note gives what the tile and chip integration need beyond the
-port behaviour in "NIU interfaces". Unless a section names another run,
-every figure here comes from release 1.0's database as r12 made it (``make
-signoff NUM_CORES=8`` from a clean checkout of 58dd2f8 into an empty build,
-runs/r12-reproduction.rst): its sign-off record, ``make checks`` and
-``scripts/power_groups.py``. r12 rebuilt r11's database exactly (the same
-views, figures and slack), so the figures are r11's as well.
+port behaviour in "NIU interfaces". Every figure here comes from release
+1.3's database as r23 built it (``make final NUM_CORES=8`` from a clean
+checkout into an empty folder, runs/r23-release.rst): the record of its
+``signoff run --release`` at 5fb91e9, its ``make -k checks`` and
+``scripts/power_groups.py`` on its sign-off power table.
 
 Views
 =====
 
-``make credit-eco-views`` builds release 1.2's hand-off views from the ECO's
-final database into ``build/eco/views``, and ``make signoff`` builds them
-before it runs the sign-off command on the ECO. The LEF, the timing models and
+``make views`` writes the hand-off views from the final database
+(``6_final.odb``) into ``build/views``, and ``make signoff`` runs it after
+``make final`` and before the sign-off command. The LEF, the timing models and
 the SDCs are committed under ``views/``, and sign-off compares each with the
-one just built. The GDS, the netlists and the SPEF are not committed.
-views/README.md gives the GDS and netlist digests of r18, and a rebuild from
-a clean checkout at the same thread count gives the same bytes.
+one just built. The GDS, the netlists and the SPEF are not committed, and
+``make views`` also writes gzip copies of the GDS and both netlists.
+views/README.md gives r23's GDS and netlist digests. The GDS is written with
+its dates at zero, so one database always gives the same bytes. A new build
+of the same sources need not give the same database. r22 and r23, built from
+the same inputs, differ from global route on (runs/r23-release.rst), so a
+rebuilt GDS or netlist stands for r23's only when its digest matches.
 
 ==================================== =========== =====================================
 file                                 committed   contents
@@ -67,7 +70,7 @@ north   ``ring_in_*``, ``scan_*``, test_mode, tclk, rclk,     M4 shapes      70
 south   ``ring_out_*``                                        M4 shapes      33
 ======= ===================================================== =========== =====
 
-The counts are the floorplan check's in r12 (866 pin shapes on M6 and 1,255
+The counts are the floorplan check's in r23 (866 pin shapes on M6 and 1,255
 on M4, none on a wrong edge or layer).
 
 Pins on the west and east edges sit on every second track. The outbound stream
@@ -75,13 +78,18 @@ Pins on the west and east edges sit on every second track. The outbound stream
 those edges and the inbound stream the south half. On the north and south
 edges, which M4 does not cross, each pin is a 0.12 um M4 square on the edge,
 centred on an M5 track, that the top reaches from M5 with a via on the second
-M4 track in from the edge. Signals route on M2 to M7 inside the block, so the
-top may cross it on M8 and M9 only where the supply straps leave room.
+M4 track in from the edge. Signals route on M2 to M7 inside the block, and the
+abstract blocks M1 to M8 over the whole outline, so the top can cross the
+block only on M9, between the supply straps.
 
-An input port that reaches logic and an output port driven by logic each
-meet a BUFx2 next to the pin, placed by the global-route ECO, so the top sees
-one buffer's input capacitance or drive. The constant outputs (``m_axi_arid``,
-``m_axi_awid``) come from tie cells.
+Every input port that reaches logic meets exactly one cell, so the top sees a
+single input capacitance. On 958 inputs that cell is an HB4xp67 hold delay
+cell within 20 um of the pin, and on the other 130 it is a buffer (BUFx2 on
+121 of them, up to BUFx12 on the clocks, test_mode, scan_en and a few
+others). Every output that logic drives comes from a buffer, a BUFx2 on each
+functional output and a BUFx12f or BUFx24 on 14 of the 16 ``scan_out``
+ports. The constant outputs (``m_axi_arid``, ``m_axi_awid``) come from tie
+cells, and ``m_axi_bid`` and ``m_axi_rid`` are not read.
 
 Clock trees
 ===========
@@ -89,71 +97,82 @@ Clock trees
 Each functional clock enters at its own edge and drives one tree from a clock
 mux at that entry. In shift, tclk enters at the north edge and drives all
 three trees through the same muxes. The table gives each tree's insertion
-delay on r12's extracted wires (``make check-clocks`` in r12's ``make signoff``), mean and range over
+delay on r23's extracted wires (``make check-clocks``), mean and range over
 its registers, so that the tile can balance its own registers at the router
-and cluster ports. The timing models carry the same latencies.
+and cluster ports. The table is timed with the block's SDCs. The timing
+models leave out their OCV derates and the BUFx2 that drives each clock port,
+so the models' clock-tree paths are shorter than the table's.
 
 ===== ====== ====================== ====================== ======================
 mode  corner fclk ps                aclk ps                rclk ps
 ===== ====== ====================== ====================== ======================
-func  SS     264.3 (219.7 to 292.8) 283.0 (243.7 to 306.7) 174.0 (168.5 to 178.3)
-func  TT     202.3 (171.1 to 225.7) 217.3 (188.5 to 236.8) 128.9 (125.3 to 132.3)
-func  FF     168.7 (144.3 to 189.8) 182.1 (157.0 to 200.3) 104.1 (101.5 to 107.1)
-shift SS     403.1 (358.5 to 431.6) 387.4 (348.0 to 411.1) 419.8 (414.3 to 424.2)
-shift TT     303.6 (272.5 to 327.0) 293.8 (265.1 to 313.4) 303.3 (299.8 to 306.7)
-shift FF     249.4 (225.0 to 270.5) 243.7 (218.6 to 261.9) 240.2 (237.5 to 243.2)
+func  SS     263.1 (228.5 to 282.4) 288.3 (253.9 to 313.4) 175.8 (164.0 to 180.5)
+func  TT     200.8 (175.7 to 217.9) 221.4 (194.2 to 241.8) 129.6 (121.9 to 133.0)
+func  FF     167.1 (146.6 to 183.5) 185.9 (161.6 to 204.5) 104.3 (98.7 to 107.1)
+shift SS     415.8 (381.2 to 435.0) 393.5 (359.1 to 418.6) 421.9 (410.1 to 426.6)
+shift TT     312.0 (287.0 to 329.1) 298.6 (271.4 to 319.0) 305.4 (297.7 to 308.8)
+shift FF     255.7 (235.2 to 272.0) 247.9 (223.6 to 266.5) 242.1 (236.4 to 244.8)
 ===== ====== ====================== ====================== ======================
 
 In func each tree is timed from its own clock port and in shift from tclk,
-whose trunk delays the three trees so that their means lie within 32.4 ps at
-SS (9.8 at TT, 9.2 at FF). Each tree's skew over its registers and macro
-clock pins is at most 73.1 ps at SS (fclk), and each macro clock pin arrives
-at most 20.9 ps before the latest register that it exchanges data with
-(DR-12), in r12.
+whose trunk delays the three trees so that their means lie within 28.4 ps at
+SS (13.4 at TT, 13.6 at FF). Each tree's skew over its registers and macro
+clock pins is at most 72.6 ps at SS (aclk), within the 80 ps budget.
+
+A macro clock pin may arrive at most 25 ps before the latest register that
+it exchanges data with (DR-12), and r23 misses that cap at one pin. The read
+clock of ejection slice 3
+(``u_engine/u_eject_buffer/g_slice[3].u_sram/u_macro/rclk``) leads its eight
+registers by 33.4 ps at SS in func and in shift, so r23's clock-tree check
+fails at SS in both modes. The same pin leads by 22.9 ps at TT and 16.2 ps
+at FF, and every other macro clock pin leads by at most 19.1 ps at SS.
+Sign-off's hold check passes at every corner in both modes.
 
 Resets
 ======
 
-The three resets may be asserted and released asynchronously. Inside the
-block each passes through a two-flop synchronizer on its own clock, so it
-takes effect three or four edges after the pin changes, and each must be held
-for at least four cycles of its own clock. fresetn is the fabric's reset and must reach every tile and router
-together. The order of release is free: a joint reset covers the structures
-that span aclk and fclk and ends when both aresetn and fresetn are released
-("NIU interfaces", Resets). rresetn clears only the ring node, and the ring
-controller must write NODE_ID, CREDIT_LIMIT and the group table after every
-fresetn and at power-on, since the fabric reset clears them. A tile stays
-closed until its NODE_ID is written: its ports accept nothing and it grants
-the router no receive credit. The controller should therefore write NODE_ID
-first at every tile, tile 0 included, and the other registers after it. A
-write that meets the fabric reset is lost and answered with 0, which at tile
-0 looks like success, so the controller should write NODE_ID only after
-fresetn is released and then read STATUS until bit 8 (joint reset in
-progress) is 0.
+The three resets may be asserted and released asynchronously. Inside the block
+each passes through a two-flop synchronizer on its own clock, so it takes
+effect three or four edges after the pin changes, and each must be held for at
+least four cycles of its own clock. fresetn is the fabric's reset and must
+reach every tile and router together. The order of release is free: a joint
+reset covers the structures that span aclk and fclk and ends when both aresetn
+and fresetn are released ("NIU interfaces", Resets). rresetn clears only the
+ring node, and the ring controller must write NODE_ID, CREDIT_LIMIT and the
+group table after every fresetn and at power-on, since the fabric reset clears
+them. A tile stays closed until its NODE_ID is written: its ports accept
+nothing and it grants the router no receive credit. The controller should
+therefore write NODE_ID first at every tile, tile 0 included, and the other
+registers after it. A write that meets the fabric reset is lost and answered
+with 0, which at tile 0 looks like success, so the controller should write
+NODE_ID only after fresetn is released and then read STATUS until bit 8 (joint
+reset in progress) is 0.
 
-The NIU grants 32 flits on VN0 and 8 on VN1 and counts at most 63 credits
-per VN from the router. The router can send its first credit pulse after
-fresetn at the third fclk edge after its own synchronizer captures the
-release. fresetn may be released asynchronously to fclk, and the router's
-capture can then come one edge before or after the NIU's. Because the NIU
-counts a pulse sampled at its own second edge or any later one ("NIU
-interfaces", Router link), that first pulse is counted in every case. With
-the NIU's edges numbered from its own capture:
+The NIU grants 32 flits on VN0 and 8 on VN1 and counts at most 63 credits per
+VN from the router. The router's share of the VN0 receive credit loop, counted
+from the cycle in which ``noc_rx_credit`` pulses to the cycle in which the
+flit that it pays for is on ``noc_rx``, must be at most 16 fclk cycles at any
+fclk period from 0.833 to 0.937 ns ("NIU specification", Link receive depths).
+The router can send its first credit pulse after fresetn at the third fclk
+edge after its own synchronizer captures the release. fresetn may be released
+asynchronously to fclk, and the router's capture can then come one edge before
+or after the NIU's. Because the NIU counts a pulse sampled at its own second
+edge or any later one ("NIU interfaces", Router link), that first pulse is
+counted in every case. With the NIU's edges numbered from its own capture:
 
-=========================== ====================== =========== ===========
-router's capture            first pulse sampled at release 1.2 release 1.1
-=========================== ====================== =========== ===========
-one edge before the NIU's   NIU's second edge      counted     lost
-at the NIU's edge           NIU's third edge       counted     counted
-one edge after the NIU's    NIU's fourth edge      counted     counted
-=========================== ====================== =========== ===========
+=========================== ====================== =======
+router's capture            first pulse sampled at pulse
+=========================== ====================== =======
+one edge before the NIU's   NIU's second edge      counted
+at the NIU's edge           NIU's third edge       counted
+one edge after the NIU's    NIU's fourth edge      counted
+=========================== ====================== =======
 
-This is release 1.2's rule. Release 1.1 cleared the register that samples
-``noc_tx_credit`` with the engine reset and lost a pulse sampled at the
-second edge, which left the NIU one credit short on that VN until the next
-fresetn. A pulse sampled at the NIU's first edge is still lost without any
-sign at the ports, and only a router that pulses before its own third edge
-can send one.
+The register that samples ``noc_tx_credit`` is not cleared by the engine
+reset, so a pulse sampled at the second edge enters the count. A pulse
+sampled at the NIU's first edge is lost without any sign at the ports and
+leaves the NIU one credit short on that VN until the next fresetn. Only a
+router that pulses before its own third edge can send one.
 
 Register ring
 =============
@@ -161,30 +180,34 @@ Register ring
 The ring passes through every tile's NIU with one register stage per node,
 from ``ring_in_*`` on the north edge to ``ring_out_*`` on the south edge. The
 ring controller keeps the ring framed and keeps one command outstanding, as
-"NIU interfaces" describes.
+"NIU interfaces" describes. Its first word must reach ``ring_in`` no earlier
+than the fourth rising rclk edge after rresetn is released at the pin ("NIU
+interfaces", Ring protocol).
 
 Scan
 ====
 
-The block has 16 scan chains of 19,014 flops, with 1,189 flops in chains 0
-to 5 and 1,188 in chains 6 to 15, as r17, release 1.1's run, built them.
-Chains 0 to 6 are on the aclk tree and 8 to 14 on the fclk tree. Chain 7
-changes from aclk to fclk after 579 flops and chain 15 from fclk to rclk
-after 1,064, each through a DLLx1 lockup latch (``scan_lockup_7``,
-``scan_lockup_15``), which adds no cycle. SDFH has only QN, so every flop
-inverts: a bit at ``scan_in[i]`` leaves ``scan_out[i]`` after as many tclk
-edges as the chain has flops, inverted when that number is odd (chains 0 to
-5). Every ``scan_out`` port is driven by a buffer. All 16 chains shifted
-through in r17's simulation of the final netlist.
+The block has 16 scan chains of 19,021 flops in all, 1,189 in each of chains
+0 to 12 and 1,188 in each of chains 13 to 15. Chains 0 to 6 are on the aclk
+tree and 8 to 14 on the fclk tree. Chain 7 changes from aclk to fclk after 580
+flops and chain 15 from fclk to rclk after 1,062, each through a DLLx1 lockup
+latch (``scan_lockup_7``, ``scan_lockup_15``), which adds no cycle. The two
+flops of each reset synchronizer are scan flops in the chains, and
+``scan_lockup_15`` feeds ``u_clocking/u_ring_reset_sync/stage1_n``, the first
+rclk flop of chain 15. SDFH has only QN, so every flop inverts. A bit at
+``scan_in[i]`` leaves ``scan_out[i]`` after as many tclk edges as the chain
+has flops, inverted when that number is odd (chains 0 to 12). Every
+``scan_out`` port is driven by a buffer. All 16 chains shifted through in
+r23's simulation of the final netlist.
 
 The chains are stitched by location after global placement, which settles
 each chain's flops, lockup latch and ports. Once the clock trees are built,
 each chain keeps all of these and its flops are ordered again by the
 fast-corner clock arrival of their leaf, latest first ("NIU flow", Scan
-chains). A link then seldom captures later than it launches, which keeps the
-hold repair on the chains small, but the chains run longer. Their
-flop-to-flop wire is 67,889 um in r16, whose chains r17 keeps, against
-26,300 um in the placement order that release 1.0.1 shipped (r14).
+chains). This keeps the hold repair on the chains small, because few links
+capture later than they launch (2,017 in r23, by at most 5.0 ps). The chains
+run longer, though. In r23 their flop-to-flop wire is 69,752.4 um, against
+26,457.2 um in the placement order.
 
 In shift, test_mode and scan_en are 1 and tclk (100 MHz) drives all three
 trees. The resets come straight from their pins and must be held released,
@@ -195,43 +218,45 @@ Power grid and supplies
 =======================
 
 VDD and VSS are pins on the M9 straps. The grid runs M1 and M2 rails, M5 and
-M6 stripes at 5.4 um, M7 at 10.8 um and M8 and M9 at 8 um, with M5 stripes
-at 2.16 um over each macro, whose rails run on M4. The M5 and M6 stripes
-stop 5.4 um short of the west and east edges, whose pin bands the rails
-there cross along the rows. The drop analysis feeds the grid at the tile's
-bump sites, 40 um apart on each rail with 16 um pads (``signoff/niu.bumps.toml``),
-so the block's 3% drop limit covers the path from bump to cell and the
-chip's package and bump drop come on top. The bump map must be checked
-against these sites.
+M6 stripes at 5.4 um, M7 at 10.8 um and M8 and M9 at 8 um, with M5 stripes at
+2.16 um over each macro, whose rails run on M4. The M5 and M6 stripes stop
+5.4 um short of the west and east edges, whose pin bands the rails there cross
+along the rows. The drop analysis feeds the grid at the tile's bump sites,
+40 um apart on each rail with 16 um pads (``signoff/niu.bumps.toml``), so the
+block's 3% drop limit covers the path from bump to cell and the chip's package
+and bump drop come on top. The bump map must be checked against these sites.
 
-The block draws 92.90 mW at TT on the bench's workload, as r12's sign-off
-run measured it, split by ``scripts/power_groups.py``
-(runs/r12-power-groups.txt):
+The block draws 93.25 mW at TT on the bench's workload, as r23's sign-off
+run measured it. ``scripts/power_groups.py`` splits it by group from that
+run's power table and the final netlist:
 
 ==================================== ====== =====
 group                                 cells    mW
 ==================================== ====== =====
-eight macros                              8 70.54
-clock tree (buffers, gates, muxes)    2,579  8.88
-registers (flops, lockup latches)    19,022  8.99
-logic                                46,156  4.12
-hold buffers and delay cells          7,465  0.37
+eight macros                              8 70.51
+clock tree (buffers, gates, muxes)    2,671  9.28
+registers (flops, lockup latches)    19,023  9.00
+logic                                46,240  4.18
+hold buffers and delay cells          3,289  0.28
 ==================================== ====== =====
 
 Each macro counts its Liberty power (about 5.8 mW here) and 3 mW more, the
-locked limits' figure for each SRAM macro (``[power] macro_mw``). Leakage is 1.25 mW at TT; sign-off measured no other corner's power. The
-workload is full-rate write traffic in both directions (NIU specification,
-Power), and no other workload has been measured. The static drop at these
-sites is 2.55% on VDD (17.8 mV, at an injection macro) and 2.05% on VSS
-(14.4 mV), against 3%.
+locked limits' figure for each SRAM macro (``[power] macro_mw``). Leakage is
+1.24 mW at TT, and sign-off measured no other corner's power. The workload is
+the bench's ``test=workload``, the link window's mix and then 32-beat writes
+in both directions ("NIU specification", Power), and no other workload has
+been measured. The static drop at these sites is 2.56% on VDD (17.9 mV, at
+an injection macro) and 2.05% on VSS (14.3 mV, at an ejection macro),
+against 3%.
 
 Area and outline
 ================
 
-The die is 228.96 x 118.824 um (27,206 um2) and the core 224.64 x
-114.48 um. The eight macros stand in two rows of four, the injection
-buffer's on the north edge and the ejection buffer's on the south edge,
-26.9% of the width in from the west edge.
-The final database holds 75,222 standard cells in 12,841 um2 (with the macros, 58.67% of the core area, ``make check-size``) and 2,247 um2 of macros, besides
-2,824 tap, 41,913 fill and 46,237 decap cells; the synthesized netlist has
-64,318 cells. 14.59% of the standard cells (9.54% of their area) are SLVT.
+The die is 228.96 x 118.824 um (27,206 um2) and the core 224.64 x 114.48 um.
+The eight macros stand in two rows of four, the injection buffer's on the
+north edge and the ejection buffer's on the south edge, 26.9% of the width in
+from the west edge. The final database holds 71,223 standard cells in
+12,463.4 um2 and 2,247.2 um2 of macros, together 57.20% of the core area
+(``make check-size``), besides 2,824 tap, 41,554 fill and 48,148 decap cells.
+The synthesized netlist has 64,469 standard cells and the eight macros. 13.61%
+of the standard cells (8.80% of their area) are SLVT.
