@@ -228,7 +228,7 @@ and bump drop come on top. The bump map must be checked against these sites.
 
 The block draws 93.25 mW at TT on the bench's workload, as r23's sign-off
 run measured it. ``scripts/power_groups.py`` splits it by group from that
-run's power table and the final netlist:
+run's power table and the final netlist (runs/r23-power-groups.txt):
 
 ==================================== ====== =====
 group                                 cells    mW

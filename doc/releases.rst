@@ -91,7 +91,8 @@ Open at 1.3
 - Ejection slice 3's read clock leads its eight registers by 32.7 ps in r22
   and 33.4 ps in r23 at SS, over DR-12's cap of 25 ps. The global-route ECO
   already left it at 32.2 ps, since no tap near the macro arrives later. The
-  aclk skew with the macros is 71.5 ps, under the 80 ps limit, and hold at
+  aclk skew with the macros is 71.5 ps in r22 and 72.6 ps in r23, under the
+  80 ps limit, and hold at
   the macro passes at every corner, but ``make checks`` fails its clock-tree
   check in func and shift at SS. A later tap or a slower tap buffer for that
   pin is the fix, not made here.
