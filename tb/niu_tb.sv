@@ -487,13 +487,13 @@ module niu_tb;
   task automatic wait_link_credits(string what);
     int waited;
     waited = 0;
-    while ((network.rx_credit_held[0] < RX_VN0_DEPTH || network.rx_credit_held[1] < RX_VN1_DEPTH) && waited < 2000) begin
+    while ((network.rx_credits_granted(0) < RX_VN0_DEPTH || network.rx_credits_granted(1) < RX_VN1_DEPTH) && waited < 2000) begin
       @(posedge fclk);
       waited++;
     end
     if (waited >= 2000)
       fail($sformatf("%s: the NIU granted %0d VN0 and %0d VN1 credits, expected %0d and %0d", what,
-                     network.rx_credit_held[0], network.rx_credit_held[1], RX_VN0_DEPTH, RX_VN1_DEPTH));
+                     network.rx_credits_granted(0), network.rx_credits_granted(1), RX_VN0_DEPTH, RX_VN1_DEPTH));
   endtask
 
   // first router grant after fresetn
@@ -780,6 +780,41 @@ module niu_tb;
     $display("FIGURE eject_flits_per_kcycle %0.1f", eject_rate);
     $display("FIGURE axi_in_beats_per_kcycle %0.1f", in_rate);
     $display("FIGURE axi_out_beats_per_kcycle %0.1f", out_rate);
+  endtask
+
+  // one-beat writes from the cluster, round the other nodes
+  task automatic stream_writes();
+    int node_index;
+    int node;
+    node_index = 0;
+    while (feeding) begin
+      if (cluster.aw_queue.size() < 4) begin
+        node_index = (node_index + 1) % (NODES - 1);
+        node = node_index >= int'(node_id) ? node_index + 1 : node_index;
+        cluster.issue(cluster.new_write(6'(node_index), burst_address(node, 1), 0, 5, 1, 0));
+      end
+      @(posedge aclk);
+    end
+  endtask
+
+  task automatic test_write_stream();
+    longint vn0_start;
+    real    vn0_rate;
+    bring_up();
+    settings_fast();
+    network.router_depth = '{16, 16};
+    note("TEST write_stream: one-beat writes from the cluster and nothing inbound, VN0 flits per 1000 fclk cycles");
+    feeding = 1'b1;
+    fork
+      stream_writes();
+    join_none
+    fclk_cycles(1000);
+    vn0_start = network.tx_vn_flits[0];
+    fclk_cycles(2000);
+    vn0_rate = real'(network.tx_vn_flits[0] - vn0_start) / 2.0;
+    feeding = 1'b0;
+    final_checks("write_stream");
+    $display("FIGURE write_stream_vn0_flits_per_kcycle %0.1f", vn0_rate);
   endtask
 
   // latency at 16 phases of aclk against fclk
@@ -1127,10 +1162,10 @@ module niu_tb;
       if (k > 1) fclk_cycles(20);
       // the grant is one pulse a cycle: by the time a request has left, the
       // router must hold a VN1 credit for its response
-      if (k > 0 && network.rx_credit_held[1] == 0)
+      if (k > 0 && network.rx_credits_granted(1) == 0)
         fail($sformatf("aresetn window %0d: no VN1 credit granted when the request left", k));
       note($sformatf("aresetn window %0d: %0d VN0 and %0d VN1 credits granted when aresetn came", k,
-                     network.rx_credit_held[0], network.rx_credit_held[1]));
+                     network.rx_credits_granted(0), network.rx_credits_granted(1)));
       if (k > 1 && read.answered) fail("aresetn window 2: the response came before aresetn, the case tests nothing");
       assert_cluster_reset(6);
       settings_default();
@@ -1878,6 +1913,7 @@ module niu_tb;
       "interleave":    begin watchdog_ns = 80000.0;  test_interleave(); end
       "ring":          begin watchdog_ns = 60000.0;  test_ring(); end
       "random":        begin watchdog_ns = 200000.0;  test_random(); end
+      "write_stream":  begin watchdog_ns = 40000.0;  test_write_stream(); end
       default:         fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -61,15 +61,18 @@ module niu_tb_network
   int         first_credit_edge = FIRST_COUNTED_EDGE;
   int         forced_credit_edge = 0;
   int         strict_src_node = -1;
+  int         router_share = 1;
 
   // counters
   longint tx_flits = 0;
+  longint tx_vn_flits [2] = '{0, 0};
   longint rx_flits = 0;
   int     tx_credit_held [2] = '{0, 0};
   int     tx_grant_pending [2] = '{0, 0};
   int     tx_credit_early [2] = '{0, 0};
   int     tx_occupancy [2] = '{0, 0};
   int     rx_credit_held [2] = '{0, 0};
+  bit     rx_credit_line [2][$];
   int     dest_outstanding [NODES];
   bit     router_ready = 1'b0;
   int     release_edges = 0;
@@ -430,6 +433,7 @@ module niu_tb_network
     else tx_credit_held[vn]--;
     tx_occupancy[vn]++;
     tx_flits++;
+    tx_vn_flits[vn]++;
     if (head) begin
       if (open_packet[vn]) fail($sformatf("head flit on VN%0d inside a packet", vn));
       open_flits[vn].delete();
@@ -543,12 +547,20 @@ module niu_tb_network
     return waiting_to_send() == 0 && inbound_open.num() == 0 && !open_packet[0] && !open_packet[1] && driven == null;
   endfunction
 
+  // NIU credits that the router holds, usable or still in the line
+  function automatic int rx_credits_granted(int v);
+    int count;
+    count = rx_credit_held[v];
+    foreach (rx_credit_line[v][i]) count += int'(rx_credit_line[v][i]);
+    return count;
+  endfunction
+
   // end of run: every credit home, every request answered
   function automatic void final_check(string what);
     for (int v = 0; v < 2; v++) begin
-      if (rx_credit_held[v] != NIU_DEPTH[v])
-        fail($sformatf("%s: the router holds %0d VN%0d credits of the NIU, expected its depth %0d", what, rx_credit_held[v], v,
-                       NIU_DEPTH[v]));
+      if (rx_credits_granted(v) != NIU_DEPTH[v])
+        fail($sformatf("%s: the router holds %0d VN%0d credits of the NIU, expected its depth %0d", what, rx_credits_granted(v),
+                       v, NIU_DEPTH[v]));
       if (tx_credit_held[v] + tx_occupancy[v] + tx_grant_pending[v] + tx_credit_early[v] != router_depth[v])
         fail($sformatf("%s: VN%0d router credits do not add up", what, v));
     end
@@ -571,6 +583,7 @@ module niu_tb_network
       tx_credit_early[v] = 0;
       tx_occupancy[v] = 0;
       rx_credit_held[v] = 0;
+      rx_credit_line[v].delete();
     end
     pending_responses.delete();
     strays.delete();
@@ -601,6 +614,16 @@ module niu_tb_network
   endfunction
 
   initial void'($value$plusargs("first_credit_edge=%d", forced_credit_edge));
+
+  // The router's share of the receive credit loop runs from the noc_rx_credit
+  // pulse to the flit that it pays for. A credit sampled here is used from the
+  // same edge, which is a share of 1, so each one waits router_share - 1 more
+  // edges in rx_credit_line.
+  initial begin
+    void'($value$plusargs("router_share=%d", router_share));
+    if (router_share < 1) fail($sformatf("router share %0d, it must be 1 or more fclk cycles", router_share));
+    else if (router_share > 1) note($sformatf("router share of the receive credit loop: %0d fclk cycles", router_share));
+  end
 
   // A pulse driven now is sampled at the next fclk edge. One sampled before
   // FIRST_COUNTED_EDGE is kept apart, since the NIU never counts it.
@@ -671,10 +694,11 @@ module niu_tb_network
 
       // credits from the NIU
       for (int v = 0; v < 2; v++) begin
-        if (checking && noc_rx_credit[v]) begin
-          rx_credit_held[v]++;
-          if (rx_credit_held[v] > NIU_DEPTH[v])
-            fail($sformatf("the NIU granted VN%0d credits past its depth of %0d flits", v, NIU_DEPTH[v]));
+        rx_credit_line[v].push_back(checking && noc_rx_credit[v]);
+        if (checking && noc_rx_credit[v] && rx_credits_granted(v) > NIU_DEPTH[v])
+          fail($sformatf("the NIU granted VN%0d credits past its depth of %0d flits", v, NIU_DEPTH[v]));
+        if (rx_credit_line[v].size() >= router_share) begin
+          if (rx_credit_line[v].pop_front()) rx_credit_held[v]++;
         end
       end
 
