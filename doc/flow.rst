@@ -91,6 +91,10 @@ command                          what it does
 ``make model``                   the Murphi protocol models (outside CI)
 ``make proof-ott``               the proof of mutant 103 (``formal/README.rst``, outside CI)
 ``scripts/bench_period.sh``      the bench at another fclk period on a source tree
+``scripts/link_share.sh``        the link window's inbound and outbound figures against the
+                                 router's share of the receive credit loop
+                                 (``+router_share=``), and a one-beat write stream, at 0.937
+                                 and 0.833 ns
 ================================ ==============================================================
 
 Scan chains
