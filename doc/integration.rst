@@ -151,7 +151,7 @@ reset in progress) is 0.
 The NIU grants 32 flits on VN0 and 8 on VN1 and counts at most 63 credits per
 VN from the router. The router's share of the VN0 receive credit loop, counted
 from the cycle in which ``noc_rx_credit`` pulses to the cycle in which the
-flit that it pays for is on ``noc_rx``, must be at most 16 fclk cycles at any
+flit that it pays for is on ``noc_rx``, must be at most 15 fclk cycles at any
 fclk period from 0.833 to 0.937 ns ("NIU specification", Link receive depths).
 The router can send its first credit pulse after fresetn at the third fclk
 edge after its own synchronizer captures the release. fresetn may be released

@@ -438,9 +438,10 @@ response, so reads in both directions at once are held by the link to about
 A third limit is open. The packetizer loads a request descriptor only into an
 empty stage and never on two cycles in a row, so it starts a VN0 header at most
 every third fclk cycle. A stream of reads (one flit each) then fills at most a
-third of the outbound link. A stream of one-beat writes carries 571.5 VN0 flits
-per 1000 fclk cycles at 0.937 ns (4/7), because its headers start three and
-four cycles apart in turn. VN1 can use the cycles left over.
+third of the outbound link. A stream of one-beat writes fills 4/7 of it,
+because its headers start three and four cycles apart in turn (571.0 VN0 flits
+per 1000 fclk cycles at 0.937 and 0.833 ns in r25). VN1 can use the cycles
+left over.
 
 Sizes and margins
 =================
@@ -493,13 +494,14 @@ fclk) and the credit register (one fclk). That is 9.62 ns, about 10.3 fclk
 cycles. A header holds its credit much longer, until its response header has
 been built, which includes the cluster's access and, for a write, all of its W
 beats. At full rate the 32 credits must cover both, so the router's share that
-they allow depends on how many headers the traffic has. In the link window two
-of every ten inbound VN0 flits are headers, and the inbound figure stays at
-1000 up to a router share of 17 fclk cycles at 0.937 ns and 16 at 0.833 ns.
-The router's share must therefore be at most 16 fclk cycles at any period from
-0.833 to 0.937 ns. It is counted from the cycle in which ``noc_rx_credit``
-pulses to the cycle in which the flit that it pays for is on ``noc_rx``, so a
-flit in the next cycle is a share of 1.
+they allow depends on how many headers the traffic has. The share is counted
+from the cycle in which ``noc_rx_credit`` pulses to the cycle in which the
+flit that it pays for is on ``noc_rx``, so a flit in the next cycle is a share
+of 1. In the link window two of every ten inbound VN0 flits are headers. There
+the inbound figure stays at 1000 up to a share of 16 fclk cycles at 0.937 ns
+and 15 at 0.833 ns, and falls to 997.5 to 999.0 at 16 and to 926.5 to 928.0
+at 20 at 0.833 ns (r25, ``scripts/link_share.sh``). The router's share must
+therefore be at most 15 fclk cycles at any period from 0.833 to 0.937 ns.
 
 On VN1 a credit is returned as soon as the flit is written, so the NIU's share
 of the loop is three fclk cycles (input register, macro write, credit

@@ -116,3 +116,9 @@ FF +2.0 ps in both modes (runs/r17-release.rst).
 r22 is the development build of 1.3 and r23 its release run, a clean
 checkout built into an empty folder; both are described in
 runs/r23-release.rst.
+
+r24 is ``make final`` from a clean checkout of 93ad95e into an empty folder,
+with the same flow inputs as r23, to see whether a clean build repeats r23.
+r25 measures the link figures against the router's share of the receive
+credit loop and the rate of a one-beat write stream
+(runs/r25-link-share.rst).
