@@ -6,6 +6,90 @@ The NIU is hardened once in ASAP7 and the same block is placed in all 64
 tiles, so a release is one final database with its hand-off views and the
 sign-off record of a clean build. The newest release comes first.
 
+1.3.1
+=====
+
+Release 1.3.1 changes documents and the testbench only, so the database, the
+views and the block's figures are 1.3's (r23). "NIU interfaces" and the
+specification state eleven behaviours at the ports exactly, the integration
+notes give r23's figures, and the bench can delay the router's use of the
+NIU's receive credits, which sets the router's share of the credit loop.
+
+Release run
+-----------
+
+r26 is ``signoff run --release`` at the release commit on r23's build. No
+flow input differs between 1.3 and 1.3.1. ``make final NUM_CORES=8`` in
+r23's checkout, moved to 5125b6c, redid no stage up to the final database
+and wrote the GDS again by the finish stage's rules, with r23's digest.
+r23's own checks stand for 1.3.1, since the database and the check scripts
+are the same. r24 is ``make final`` from a
+clean checkout of 1.3.1's documents into an empty folder, to see whether a
+clean build repeats r23 (runs/runs.rst).
+
+Changes from 1.3
+----------------
+
+Port behaviour ("NIU interfaces")
+   A read response packet on the manager side carries the code of its first
+   R beat with an error, else EXOKAY if every beat has it, else OKAY. One-
+   and two-beat writes carry their strobes in the header. Each inbound request
+   is put on its channel only after the one before it. Reads and writes enter
+   the request queue in AR and AW order and are taken in turn. A ring write
+   is answered with the data word masked to the register's bits, and the
+   group table's LO writes share one holding register. The ring controller's
+   first word comes at the fourth rclk edge after rresetn at the pin, or
+   later. After fresetn the subordinate port can still accept AR or AW, and
+   the manager port issue, for up to 6 aclk cycles. The receive grant starts
+   as one pulse per fclk cycle on each VN when the joint reset ends on the
+   fclk side.
+
+Specification
+   The VN0 credit loop counts headers, which hold their credit until the
+   response header is built. The router's share of the loop must be at most
+   15 fclk cycles from 0.833 to 0.937 ns (r25). A stream of one-beat writes
+   fills 4/7 of the outbound link. Step 1 of the joint reset says when each
+   side raises its stop.
+
+Integration notes
+   Every figure is r23's: clock insertion, skew and the macro clock lead
+   (33.4 ps, the open DR-12 miss), scan chains (19,021 flops, lockup
+   positions 580 and 1,062), power split (runs/r23-power-groups.txt), drop,
+   area and cells. The port cells are described as r23 has them, most inputs
+   meeting a hold delay cell next to the pin.
+
+Testbench
+   ``+router_share=K`` holds each ``noc_rx_credit`` pulse in the network
+   model for K-1 fclk cycles, and ``+test=write_stream`` runs one-beat writes
+   alone. ``scripts/link_share.sh`` runs both at 0.937 and 0.833 ns
+   (runs/r25-link-share.rst). With the default share of 1, every bench run
+   gives the same log as 1.3's. Neither is in sign-off's bench list.
+
+Figures
+-------
+
+The block's figures are 1.3's. New in this release, from r25:
+
+============================================ ============== ==============
+figure                                       0.937 ns       0.833 ns
+============================================ ============== ==============
+inbound link figure, router share 15         1000           1000
+inbound link figure, router share 16         1000           997.5 to 999.0
+inbound link figure, router share 20         951.0 to 952.5 926.5 to 928.0
+one-beat write stream, VN0 flits per 1000    571.0          571.0
+============================================ ============== ==============
+
+Open at 1.3.1
+-------------
+
+- The open items of 1.3 stand, the DR-12 macro clock lead first.
+- Near the knee the inbound figure moves with the seed by a few flits per
+  1000, so the share of 15 holds for the link window's traffic at seeds 1 to
+  3 and is not a bound for every traffic mix.
+- The bounds of 6 aclk cycles after fresetn are derived from the RTL's
+  synchronizers and seen in a bench probe that is not in the repository.
+  The bench's own runs check the closed ports only in the NODE_ID test.
+
 1.3
 ===
 

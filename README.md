@@ -21,6 +21,13 @@ the top in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+**Release 1.3.1** changes documents and the testbench only, and its
+database, views and figures are 1.3's. "NIU interfaces" and the specification
+state eleven port behaviours exactly, the router's share of the VN0 credit
+loop must be at most 15 fclk cycles (runs/r25-link-share.rst), and the
+integration notes give r23's figures. Its release run is r26
+(runs/r26-release.rst), `signoff run --release` on r23's build.
+
 **Signed off: release 1.3** (commit 5fb91e9, release run r23, runs/r23-release.rst):
 `signoff run --release` gave SIGNOFF PASS, with setup +9.1 ps and hold +2.1 ps
 on r23's database. 1.3 is a new layout of

@@ -1,8 +1,9 @@
 # NIU hand-off views
 
-These are the NIU's views for release 1.3. `make views` builds them from the
-final database, `build/flow/results/asap7/niu/base/6_final.odb`, into
-`build/views`, and `make signoff` runs it before sign-off. `signoff/niu.toml`
+These are the NIU's views for release 1.3, which release 1.3.1 keeps.
+`make views` builds them from the final database,
+`build/flow/results/asap7/niu/base/6_final.odb`, into `build/views`, and
+`make signoff` runs it before sign-off. `signoff/niu.toml`
 names each committed file below in a `[[rebuilt]]` entry, so every sign-off
 run compares it with the view that its own build has just made.
 
