@@ -235,8 +235,12 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   $out_port connect $net
 }
+# Buffers go in order of their nets' names. Sorted as objects, the nets
+# took the order of their addresses, which differ from run to run, and so
+# did the database's later IDs and the global route built on them.
 set removed 0
-foreach net [lsort -unique $emptied] {
+foreach name [lsort -unique [lmap net $emptied { $net getName }]] {
+  set net [$block findNet $name]
   while { $net != "NULL" && [llength [$net getITerms]] == 1 && [$net getBTermCount] == 0 } {
     set driver [$net getFirstOutput]
     if { $driver == "NULL" || ![niu_is_buffer [$driver getInst]] } {
