@@ -50,6 +50,11 @@ export NIU_MACRO_LEAF_SIZE_STEPS = 5
 # read clocks' buffers of slices 0 and 1 land at the row's west end, where
 # no fclk net but the root has a pin within 30 um.
 export NIU_MACRO_LEAF_REACH  = 60
+# A pin that still leads after the size steps gets one buffer ahead of its
+# own, of the size among these that brings it nearest its target (largest
+# first)
+export NIU_MACRO_DELAY_STAGES = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 
 # The threshold-voltage ECO (eco_vt.tcl) also loads the typical corner. A
 # tree whose skew over its registers at SS exceeds the limit (ps) gets up to

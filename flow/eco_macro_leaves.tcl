@@ -246,16 +246,102 @@ for { set step 1 } { $step <= $::env(NIU_MACRO_LEAF_SIZE_STEPS) } { incr step } 
   puts "NIU eco macro leaves: size step $step, [llength $stepped] buffers tried, $kept kept"
 }
 
+# delay stage for pins that still lead
+# A pin with no later tap in reach, whose buffer no slower size helped, gets
+# one more buffer ahead of its own, so the delay falls on that pin alone. On
+# r23 the ejection slice 3 read clock kept a BUFx16f on an early tap net and
+# led its registers by 32.2 ps on the global route's wires and 33.4 ps
+# extracted. A BUFx2 alone overshot by up to 21 ps, so every stage size is
+# tried, the largest first so that each smaller one fits where it was placed,
+# and a stage is kept only at the size that brings its pin nearest the target.
+set stage_masters $::env(NIU_MACRO_DELAY_STAGES)
+global_route -start_incremental
+set staged {}
+foreach leaf $leaves {
+  set pin [dict get $leaf pin]
+  set buffer [dict get $leaf buffer]
+  set error [expr { [niu_clock_latency [niu_sta_pin $pin] slow] - [niu_leaf_target $pin $lead] }]
+  if { $error >= -$::env(NIU_MACRO_LEAD_TOLERANCE) } {
+    continue
+  }
+  set input [niu_cell_input $buffer]
+  set tap [$input getNet]
+  set stage [niu_insert_cell [lindex $stage_masters 0] [$buffer getName]_delay [list $input] \
+    [dict get $leaf place]]
+  lappend staged [list $pin $buffer $stage $tap $error]
+}
+if { $staged != {} } {
+  set stages [lmap entry $staged { lindex $entry 2 }]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { $inst ni $stages && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+niu_leaf_route
+
+set trials [dict create]
+foreach master $stage_masters {
+  if { $master != [lindex $stage_masters 0] } {
+    global_route -start_incremental
+    foreach entry $staged {
+      replace_cell [get_cells [[lindex $entry 2] getName]] [lindex [get_lib_cells */$master] 0]
+    }
+    niu_leaf_route
+  }
+  foreach entry $staged {
+    lassign $entry pin buffer stage
+    set error [expr { [niu_clock_latency [niu_sta_pin $pin] slow] - [niu_leaf_target $pin $lead] }]
+    dict lappend trials [$stage getName] [list $master $error]
+  }
+}
+
+global_route -start_incremental
+set kept 0
+foreach entry $staged {
+  lassign $entry pin buffer stage tap before
+  set best [lindex [lsort -real -index 1 [lmap trial [dict get $trials [$stage getName]] {
+    list [lindex $trial 0] [expr { abs([lindex $trial 1]) }]
+  }]] 0]
+  lassign $best master error
+  puts [format "NIU eco macro leaves: %s stage %s, error %.1f ps against %.1f without" \
+    [get_full_name [niu_sta_pin $pin]] $master $error [expr { abs($before) }]]
+  if { $error < abs($before) } {
+    replace_cell [get_cells [$stage getName]] [lindex [get_lib_cells */$master] 0]
+    incr kept
+    continue
+  }
+  set net [[niu_cell_output $stage] getNet]
+  niu_leaf_connect $buffer $tap
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+}
+niu_leaf_route
+puts "NIU eco macro leaves: [llength $staged] delay stages tried, $kept kept"
+
 foreach leaf $leaves {
   set pin [dict get $leaf pin]
   set buffer [dict get $leaf buffer]
   set after_lead [expr { [niu_leaf_target $pin $lead] + $lead - [niu_clock_latency [niu_sta_pin $pin] slow] }]
+  set cells [[$buffer getMaster] getName]
+  set first $buffer
+  set stage [$block findInst [$buffer getName]_delay]
+  if { $stage != "NULL" } {
+    set cells "[[$stage getMaster] getName] and $cells"
+    set first $stage
+  }
   lappend report_lines [format "NIU eco macro leaf: %s lead %.1f ps before, %.1f after, tap %s, %s, %.1f um of tap wire" \
     [get_full_name [niu_sta_pin $pin]] [dict get $leaf before] $after_lead \
-    [[[niu_cell_input $buffer] getNet] getName] [[$buffer getMaster] getName] \
-    [niu_leaf_distance [lmap iterm [[[niu_cell_input $buffer] getNet] getITerms] {
-      if { $iterm == [niu_cell_input $buffer] } { continue }
+    [[[niu_cell_input $first] getNet] getName] $cells \
+    [niu_leaf_distance [lmap iterm [[[niu_cell_input $first] getNet] getITerms] {
+      if { $iterm == [niu_cell_input $first] } { continue }
       niu_centre $iterm
-    }] {*}[dict get $leaf place]]]
+    }] {*}[niu_centre $first]]]
 }
 check_placement -verbose

@@ -99,6 +99,7 @@ run_check hold_stages {
       set stem [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
       foreach mterm [[$inst getMaster] getMTerms] {
         dict set macro_taps ${stem}_[$mterm getName]_buffer 1
+        dict set macro_taps ${stem}_[$mterm getName]_buffer_delay 1
       }
     }
   }
