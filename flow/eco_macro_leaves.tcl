@@ -254,16 +254,23 @@ for { set step 1 } { $step <= $::env(NIU_MACRO_LEAF_SIZE_STEPS) } { incr step } 
 # extracted. A BUFx2 alone overshot by up to 21 ps, so every stage size is
 # tried, the largest first so that each smaller one fits where it was placed,
 # and a stage is kept only at the size that brings its pin nearest the target.
+# Every pin is measured before the first stage goes in, since a new stage's
+# unrouted nets would upset the next pin's figure.
 set stage_masters $::env(NIU_MACRO_DELAY_STAGES)
-global_route -start_incremental
-set staged {}
+set leading {}
 foreach leaf $leaves {
   set pin [dict get $leaf pin]
-  set buffer [dict get $leaf buffer]
   set error [expr { [niu_clock_latency [niu_sta_pin $pin] slow] - [niu_leaf_target $pin $lead] }]
-  if { $error >= -$::env(NIU_MACRO_LEAD_TOLERANCE) } {
-    continue
+  if { $error < -$::env(NIU_MACRO_LEAD_TOLERANCE) } {
+    lappend leading [list $leaf $error]
   }
+}
+global_route -start_incremental
+set staged {}
+foreach entry $leading {
+  lassign $entry leaf error
+  set pin [dict get $leaf pin]
+  set buffer [dict get $leaf buffer]
   set input [niu_cell_input $buffer]
   set tap [$input getNet]
   set stage [niu_insert_cell [lindex $stage_masters 0] [$buffer getName]_delay [list $input] \
