@@ -18,8 +18,10 @@ NIU's receive credits, which sets the router's share of the credit loop.
 Release run
 -----------
 
-r26 is ``signoff run --release`` at the release commit on r23's build. No
-flow input differs between 1.3 and 1.3.1. ``make final NUM_CORES=8`` in
+r26 is ``signoff run --release`` at 919978f, the release commit, on r23's
+build, and it gave SIGNOFF PASS (30 passed, ``rebuilt``, ``faults`` and
+``record`` among them, runs/r26-release.rst). No flow input differs between
+1.3 and 1.3.1. ``make final NUM_CORES=8`` in
 r23's checkout, moved to 5125b6c, redid no stage up to the final database
 and wrote the GDS again by the finish stage's rules, with r23's digest.
 r23's own checks stand for 1.3.1, since the database and the check scripts
@@ -83,6 +85,15 @@ Open at 1.3.1
 -------------
 
 - The open items of 1.3 stand, the DR-12 macro clock lead first.
+- A build of these inputs reproduces r23 only by chance from the tree stage
+  on. ``flow/scan_restitch.tcl`` removed emptied chain buffers in the order
+  of their nets' object handles, whose text holds addresses. Three runs of
+  the restitch alone on r23's tree database gave three different databases,
+  with the same connections and placement but other internal IDs, and the
+  global route then diverged. r22 and r23 parted there, while r24, a clean
+  build of the same inputs, matched r23 through the tree stage. 366a658 on
+  main removes them in name order (three runs, one database). It changes
+  the layout, so it comes with the next layout release.
 - Near the knee the inbound figure moves with the seed by a few flits per
   1000, so the share of 15 holds for the link window's traffic at seeds 1 to
   3 and is not a bound for every traffic mix.

@@ -119,6 +119,14 @@ runs/r23-release.rst.
 
 r24 is ``make final`` from a clean checkout of 93ad95e into an empty folder,
 with the same flow inputs as r23, to see whether a clean build repeats r23.
+Its databases equal r23's byte for byte up to the tree stage, and its global
+route and ECO reports equal r23's, though their databases differ in bytes.
+r26 is the release run of 1.3.1, ``signoff run --release`` on r23's build
+(runs/r26-release.rst). r27 tried a delay stage for the macro clock pins
+that still lead, on r22's global route, and was stopped in detailed route
+once the scan restitch was found to order by address. r28 is the
+development build of the restitch fix and the delay stage, from the tree
+stage on r22's placement.
 r25 measures the link figures against the router's share of the receive
 credit loop and the rate of a one-beat write stream
 (runs/r25-link-share.rst).

@@ -21,14 +21,15 @@ the top in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.3.1** changes documents and the testbench only, and its
-database, views and figures are 1.3's. "NIU interfaces" and the specification
-state eleven port behaviours exactly, the router's share of the VN0 credit
-loop must be at most 15 fclk cycles (runs/r25-link-share.rst), and the
-integration notes give r23's figures. Its release run is r26
-(runs/r26-release.rst), `signoff run --release` on r23's build.
+**Signed off: release 1.3.1** (commit 919978f, release run r26,
+runs/r26-release.rst): `signoff run --release` on r23's build gave SIGNOFF
+PASS. 1.3.1 changes documents and the testbench only, and its database,
+views and figures are 1.3's. "NIU interfaces" and the specification state
+eleven port behaviours exactly, the router's share of the VN0 credit loop
+must be at most 15 fclk cycles (runs/r25-link-share.rst), and the
+integration notes give r23's figures.
 
-**Signed off: release 1.3** (commit 5fb91e9, release run r23, runs/r23-release.rst):
+**Release 1.3** (commit 5fb91e9, release run r23, runs/r23-release.rst):
 `signoff run --release` gave SIGNOFF PASS, with setup +9.1 ps and hold +2.1 ps
 on r23's database. 1.3 is a new layout of
 RTL that mends four faults at the ports: a response to a tag that is not
@@ -54,9 +55,11 @@ Open items (details in doc/releases.rst):
   not prove, and sign-off counts 103 as a survivor.
 - The shift-mode delay cells that extraction makes unneeded and the chains'
   wire (2.6 times the placement order) were measured on 1.1, not on 1.3.
-- The development build (r22) and the clean release build (r23) of the same
-  inputs differ from global route on by up to a few ps. The cause was not
-  traced.
+- A build of 1.3's inputs can differ from r23 from the tree stage on, by
+  chance: the scan restitch removed buffers in an order set by object
+  addresses, which is where r22 and r23 parted. 366a658 on main fixes the
+  order. It changes no connection but the database's IDs, so the layout
+  changes, and it comes with the next layout release.
 
 ## Targets
 
