@@ -97,6 +97,13 @@ Open at 1.3.1
 - Near the knee the inbound figure moves with the seed by a few flits per
   1000, so the share of 15 holds for the link window's traffic at seeds 1 to
   3 and is not a bound for every traffic mix.
+- ``make worst-paths`` and ``make slew-ratio`` ran on r23's build after the
+  release run (runs/r23-worst-paths.txt, runs/r23-slew-ratio.txt). The
+  worst setup path at SS is the stop flag of the joint reset to the
+  subordinate port's clock gates (+9.1 ps, 13 levels). One net of 3,352 from
+  100 ps has an extracted slew 1.757 times its estimate (282.7 ps, under
+  the 320 ps limit), more than the ECO's 40% margin covers. ``make
+  chain-hold`` and ``make leaf-arrival`` were still not run on 1.3.
 - The bounds of 6 aclk cycles after fresetn are derived from the RTL's
   synchronizers and seen in a bench probe that is not in the repository.
   The bench's own runs check the closed ports only in the NODE_ID test.
