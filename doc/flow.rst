@@ -28,8 +28,9 @@ cts         clock roots at each mux, gates split per cluster, macro clock pins
 grt         slew and timing repair on global-route wires
 eco         on the global route's wires, before the one detailed route:
             shift-mode hold pins found with a margin for each class of path,
-            macro clock leaf buffers moved to their pin channels (a session of
-            its own), then delay cells on the shift-mode pins, a buffer at each
+            macro clock leaf buffers moved to their pin channels, with a
+            second buffer ahead of any that still leads (a session of its
+            own), then delay cells on the shift-mode pins, a buffer at each
             input port that meets logic and each output port driven by logic,
             hold, slew and setup repair and an incremental global route; last,
             the hold cells that no mode and corner needs are taken out one at a
@@ -106,7 +107,9 @@ The chains are stitched twice. After global placement
 changes domain. Once the trees are built (``flow/scan_restitch.tcl``) each
 chain keeps its flops, its latch and its ports, and its order is taken again
 by the fast-corner clock arrival of each flop's leaf, latest first, so that a
-link rarely captures later than it launches. The settings and their derivation
+link rarely captures later than it launches. The buffers left without loads
+are removed in the order of their nets' names, so that a run repeats the
+database's IDs as well as its connections. The settings and their derivation
 are in ``flow/config.mk``, and ``make chain-hold`` times the links in both
 orders before any repair.
 
