@@ -103,7 +103,11 @@ Open at 1.3.1
   subordinate port's clock gates (+9.1 ps, 13 levels). One net of 3,352 from
   100 ps has an extracted slew 1.757 times its estimate (282.7 ps, under
   the 320 ps limit), more than the ECO's 40% margin covers. ``make
-  chain-hold`` and ``make leaf-arrival`` were still not run on 1.3.
+  chain-hold`` and ``make leaf-arrival`` ran then too
+  (runs/r23-chain-hold.txt, runs/r23-leaf-arrival.txt): before repair, 74
+  chain links miss hold at FF in the leaf order against 1,654 in the
+  placement order, and extraction moves nearby leaves' arrival difference
+  by 4.3 ps at p90 and 13.5 ps at most (func, TT).
 - The bounds of 6 aclk cycles after fresetn are derived from the RTL's
   synchronizers and seen in a bench probe that is not in the repository.
   The bench's own runs check the closed ports only in the NODE_ID test.

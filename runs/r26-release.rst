@@ -40,5 +40,6 @@ Not run
 scripts are 1.3's, so r23's own checks stand: every one passes but the
 clock tree at SS, where the ejection slice 3 read clock leads by 33.4 ps.
 ``make worst-paths`` and ``make slew-ratio`` ran on r23's build after the
-release run (runs/r23-worst-paths.txt, runs/r23-slew-ratio.txt). ``make
-chain-hold`` and ``make leaf-arrival`` were not run on 1.3's database.
+release run (runs/r23-worst-paths.txt, runs/r23-slew-ratio.txt), and so
+did ``make chain-hold`` and ``make leaf-arrival`` (runs/r23-chain-hold.txt,
+runs/r23-leaf-arrival.txt).
