@@ -53,8 +53,9 @@ Open items (details in doc/releases.rst):
   tile 0 a lost NODE_ID write looks like success (doc/integration.rst).
 - The proof of mutant 103 rests on two engine-side assumptions that it does
   not prove, and sign-off counts 103 as a survivor.
-- The shift-mode delay cells that extraction makes unneeded and the chains'
-  wire (2.6 times the placement order) were measured on 1.1, not on 1.3.
+- The shift-mode delay cells that extraction makes unneeded were measured on
+  1.1, not on 1.3. The chains' wire is 2.64 times the placement order's in
+  r23 (bound 3).
 - A build of 1.3's inputs can differ from r23 from the tree stage on, by
   chance: the scan restitch removed buffers in an order set by object
   addresses, which is where r22 and r23 parted. 366a658 on main fixes the
