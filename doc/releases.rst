@@ -90,8 +90,9 @@ Open at 1.3.1
   of their nets' object handles, whose text holds addresses. Three runs of
   the restitch alone on r23's tree database gave three different databases,
   with the same connections and placement but other internal IDs, and the
-  global route then diverged. r22 and r23 parted there, while r24, a clean
-  build of the same inputs, matched r23 through the tree stage. 366a658 on
+  global route then diverged. r22 and r23 parted there. r24, a clean build
+  of the same inputs at another path, matched r23 and gave r23's GDS and
+  netlist byte for byte, so the order came out the same there. 366a658 on
   main removes them in name order (three runs, one database). It changes
   the layout, so it comes with the next layout release.
 - Near the knee the inbound figure moves with the seed by a few flits per

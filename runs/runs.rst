@@ -119,8 +119,11 @@ runs/r23-release.rst.
 
 r24 is ``make final`` from a clean checkout of 93ad95e into an empty folder,
 with the same flow inputs as r23, to see whether a clean build repeats r23.
-Its databases equal r23's byte for byte up to the tree stage, and its global
-route and ECO reports equal r23's, though their databases differ in bytes.
+Its databases equal r23's byte for byte up to the tree stage. From the
+global route on the databases differ in bytes but every report equals
+r23's, and its final DEF, netlist and GDS are r23's byte for byte (GDS
+``da2e33d9...``, netlist ``01e5d225...``, as in views/README.md), so this
+clean build, at another path, repeated release 1.3.
 r26 is the release run of 1.3.1, ``signoff run --release`` on r23's build
 (runs/r26-release.rst). r27 tried a delay stage for the macro clock pins
 that still lead, on r22's global route, and was stopped in detailed route

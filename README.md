@@ -58,7 +58,8 @@ Open items (details in doc/releases.rst):
   r23 (bound 3).
 - A build of 1.3's inputs can differ from r23 from the tree stage on, by
   chance: the scan restitch removed buffers in an order set by object
-  addresses, which is where r22 and r23 parted. 366a658 on main fixes the
+  addresses, which is where r22 and r23 parted. r24, a clean build, gave
+  r23's GDS and netlist byte for byte. 366a658 on main fixes the
   order. It changes no connection but the database's IDs, so the layout
   changes, and it comes with the next layout release.
 
