@@ -129,7 +129,9 @@ r26 is the release run of 1.3.1, ``signoff run --release`` on r23's build
 that still lead, on r22's global route, and was stopped in detailed route
 once the scan restitch was found to order by address. r28 is the
 development build of the restitch fix and the delay stage, from the tree
-stage on r22's placement.
+stage on r22's placement: every macro clock pin leads by at most 19.3 ps
+at SS, and the clock-tree check passes in all six modes and corners
+(runs/r28-macro-stage.rst).
 r25 measures the link figures against the router's share of the receive
 credit loop and the rate of a one-beat write stream
 (runs/r25-link-share.rst).

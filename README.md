@@ -44,7 +44,10 @@ Open items (details in doc/releases.rst):
 - One macro read clock (ejection slice 3) leads its registers by 33.4 ps at
   SS, over the 25 ps cap of the design review (DR-12), so the own clock-tree
   check fails in func and shift at SS. aclk skew with the macros is 72.6 ps,
-  under its 80 ps limit.
+  under its 80 ps limit. The flow on main adds a delay stage for such a pin.
+  In r28, a development build, every macro clock pin leads by at most
+  19.3 ps and the clock-tree check passes (runs/r28-macro-stage.rst). That
+  layout is not released.
 - At fclk 0.833 ns the RTL missed setup at placement by 40.0 ps in 1.2.1's
   trial. The named changes are not made.
 - The packetizer starts a VN0 header at most every third fclk cycle, so
