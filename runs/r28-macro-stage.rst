@@ -13,8 +13,8 @@ Cause and fix
 -------------
 
 On r23 the ejection slice 3 read clock hung on ``clknet_3_4__leaf_aclk``,
-an early net with no later tap within reach, through a BUFx16f. No slower
-size helped, because the smaller input also sped up the shared tap net. It
+an early net with no later tap within reach, through a BUFx16f. The size
+step to BUFx12f did not bring it nearer, so the steps stopped there. It
 led its eight registers by 32.2 ps on the global route and by 33.4 ps
 extracted, against DR-12's 25 ps. A BUFx2 stage, tried first in r27 on r22's
 global route, delayed it by about 38 ps and left a 6.2 ps lag. The stage now
