@@ -65,6 +65,10 @@ Open items (details in doc/releases.rst):
   r23's GDS and netlist byte for byte. 366a658 on main fixes the
   order. It changes no connection but the database's IDs, so the layout
   changes, and it comes with the next layout release.
+- Since these two flow changes, `make signoff` on main builds a layout that
+  is not released. Its views differ from the committed 1.3 views, so
+  sign-off's `rebuilt` fails there until the next release. A checkout of
+  919978f builds 1.3.1.
 
 ## Targets
 
