@@ -66,9 +66,9 @@ Open items (details in doc/releases.rst):
   order. It changes no connection but the database's IDs, so the layout
   changes, and it comes with the next layout release.
 - Since these two flow changes, `make signoff` on main builds a layout that
-  is not released. Its views differ from the committed 1.3 views, so
-  sign-off's `rebuilt` fails there until the next release. A checkout of
-  919978f builds 1.3.1.
+  is not released. Its timing models will differ from the committed 1.3
+  views, so sign-off's `rebuilt` will fail there (not run) until the next
+  release. A checkout of 919978f builds 1.3.1.
 
 ## Targets
 
