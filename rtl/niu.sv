@@ -128,6 +128,7 @@ module niu
   logic adapter_reset;
   logic engine_reset;
   logic ring_reset;
+  logic f_ring_reset;
 
   // joint reset, aclk side
   logic a_stop;
@@ -157,6 +158,7 @@ module niu
     .adapter_reset        (adapter_reset),
     .engine_reset         (engine_reset),
     .ring_reset           (ring_reset),
+    .f_ring_reset         (f_ring_reset),
     .a_stop               (a_stop),
     .a_fabric_reset_seen  (a_fabric_reset_seen),
     .a_joint_clear        (a_joint_clear),
@@ -309,6 +311,7 @@ module niu
     .aclk                (aclk_root),
     .test_mode           (test_mode),
     .reset               (engine_reset),
+    .ring_reset          (f_ring_reset),
     .stop                (f_stop),
     .cluster_reset_seen  (f_cluster_reset_seen),
     .joint_clear         (f_joint_clear),

@@ -5,7 +5,8 @@
 // clears its half of every joint structure once both are drained, and resumes only after the
 // other side has cleared too. The fclk side clears only once NODE_ID has been written since
 // the engine reset, so after fresetn both ports stay closed and no receive credit is granted
-// until then.
+// until then. rresetn is also sampled on fclk, for niu_config, which applies no ring command
+// while the ring node has not yet been through its reset.
 module niu_clocking (
   input  logic aclk,
   input  logic aresetn,
@@ -22,6 +23,7 @@ module niu_clocking (
   output logic adapter_reset,
   output logic engine_reset,
   output logic ring_reset,
+  output logic f_ring_reset,
 
   output logic a_stop,
   output logic a_fabric_reset_seen,
@@ -77,6 +79,16 @@ module niu_clocking (
     .rst_n_in  (rresetn),
     .test_mode (test_mode),
     .reset     (ring_reset)
+  );
+
+  // rresetn on fclk. At power-on it rises two fclk edges after rresetn falls, long before
+  // the ring node takes its reset at its third rclk edge, and it falls two fclk edges after
+  // rresetn rises, while the ring node is still held in reset.
+  niu_reset_sync u_ring_pin_sync (
+    .clk       (fclk_root),
+    .rst_n_in  (rresetn),
+    .test_mode (test_mode),
+    .reset     (f_ring_reset)
   );
 
   // Joint reset phases, in the order a side steps through them. Neighbors differ in

@@ -1,6 +1,13 @@
 // Configuration registers on fclk, served from the ring node by a toggle handshake.
 // node_id_set rises with the first NODE_ID write after the engine reset, and the joint
 // reset does not end on the fclk side before it, so no packet leaves with a stale node.
+// ring_reset is rresetn sampled on fclk. While it is high the ring node is in its reset or
+// has not reached it yet, so that cfg_req and the held command may still be power-up values,
+// or the node's reset may be about to return a raised cfg_req to 0: nothing is applied, the
+// acknowledge follows the request, and the settle starts again after rresetn rises. The ring
+// node takes its reset at its third rclk edge, within the four rclk cycles of the shortest
+// rresetn, and cfg_req stays 0 until at least the fourth rclk edge after rresetn rises, so
+// niu_config, armed again five fclk cycles after that rise, finds cfg_req at rest.
 module niu_config
   import niu_pkg::*;
 #(
@@ -8,6 +15,7 @@ module niu_config
 ) (
   input  logic              fclk,
   input  logic              reset,
+  input  logic              ring_reset,
 
   // ring node handshake
   input  logic              cfg_req,
@@ -45,9 +53,10 @@ module niu_config
     .q     (request_seen)
   );
 
-  // After reset the acknowledge follows the request until the synchronizer has
-  // settled, so a request left over from before fresetn is never applied.
-  assign armed   = settle == 2'd3;
+  // After reset, and while rresetn is low, the acknowledge follows the request until the
+  // synchronizer has settled, so a request left over from before fresetn, or one that the
+  // ring node's reset forms, is never applied.
+  assign armed   = (settle == 2'd3) && !ring_reset;
   assign pending = armed && (request_seen != cfg_ack);
 
   // address decode
@@ -117,7 +126,7 @@ module niu_config
       credit_limit <= 6'd8;
       group_low    <= '0;
     end else if (!armed) begin
-      settle  <= settle + 2'd1;
+      settle  <= ring_reset ? 2'd0 : settle + 2'd1;
       cfg_ack <= request_seen;
     end else if (pending) begin
       cfg_ack   <= !cfg_ack;

@@ -16,6 +16,7 @@ module niu_engine
 
   // joint reset
   input  logic                  reset,
+  input  logic                  ring_reset,
   input  logic                  stop,
   input  logic                  cluster_reset_seen,
   input  logic                  joint_clear,
@@ -165,6 +166,7 @@ module niu_engine
   ) u_config (
     .fclk              (fclk),
     .reset             (reset),
+    .ring_reset        (ring_reset),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
@@ -388,6 +390,7 @@ module niu_engine
 
   niu_retire u_retire (
     .fclk              (fclk),
+    .reset             (reset),
     .joint_clear       (joint_clear),
     .stop              (stop),
     .open_valid        (event_valid),

@@ -4,10 +4,15 @@
 // the done bit under the one-hot head is picked with an AND-OR, and if it is
 // set the head rotates, both bits clear and the commit pointer takes its
 // precomputed next value on the same edge. Nothing retires while stop is high.
+// The count of outstanding tags, which STATUS shows, is cleared by the engine
+// reset as well as by the joint clear: after fresetn the adapter answers every
+// outstanding transaction, so no tag is outstanding while the fclk side waits
+// for NODE_ID before its joint clear.
 module niu_retire
   import niu_pkg::*;
 (
   input  logic             fclk,
+  input  logic             reset,
   input  logic             joint_clear,
   input  logic             stop,
 
@@ -57,7 +62,6 @@ module niu_retire
       commit_count      <= '0;
       commit_gray       <= '0;
       commit_gray_next  <= to_gray(6'd1);
-      outstanding_count <= '0;
     end else begin
       outstanding <= (outstanding | open_select) & ~retire_select;
       done        <= (done | done_select | (open_done ? open_select : '0)) & ~retire_select;
@@ -67,6 +71,13 @@ module niu_retire
         commit_gray      <= commit_gray_next;
         commit_gray_next <= to_gray(commit_count + 6'd2);
       end
+    end
+  end
+
+  always_ff @(posedge fclk) begin
+    if (reset || joint_clear) begin
+      outstanding_count <= '0;
+    end else begin
       outstanding_count <= outstanding_count + {5'd0, open_valid} - {5'd0, retire};
     end
   end

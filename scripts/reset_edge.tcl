@@ -1,10 +1,11 @@
 # Domain resets asserted on clock edges, on a netlist in func mode
 #
-# Each reset pin may reach only the D pin of the first stage of its own
-# niu_reset_sync, and no register may have an asynchronous set or reset. A pin
-# that reaches an asynchronous clear, or through one any other pin, fails. The
-# paths are those that func.sdc bounds from each pin, so a pin without its
-# bound reaches nothing and fails too.
+# Each reset pin may reach only the D pins of the first stages of its own
+# niu_reset_sync instances (rresetn has two: the ring's on rclk and the one on
+# fclk that niu_config reads), and no register may have an asynchronous set or
+# reset. A pin that reaches an asynchronous clear, or through one any other
+# pin, fails. The paths are those that func.sdc bounds from each pin, so a pin
+# without its bound reaches nothing and fails too.
 source [file join [file dirname [info script]] checks_common.tcl]
 
 run_check reset_edge {
@@ -41,8 +42,12 @@ run_check reset_edge {
   }
 
   # what each pin reaches
-  set synchronizers {aresetn u_adapter_reset_sync fresetn u_engine_reset_sync rresetn u_ring_reset_sync}
-  foreach {port synchronizer} $synchronizers {
+  set synchronizers {
+    aresetn {u_adapter_reset_sync}
+    fresetn {u_engine_reset_sync}
+    rresetn {u_ring_reset_sync u_ring_pin_sync}
+  }
+  foreach {port own} $synchronizers {
     set endpoints {}
     foreach path_end [find_timing_paths -from [get_ports $port] -path_delay max \
                         -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -58,7 +63,13 @@ run_check reset_edge {
       set name [get_full_name $cell]
       set master [get_property [get_lib_cells -of_objects $cell] name]
       set lib_pin [get_property $pin lib_pin_name]
-      if { [regexp "(^|\[./\])${synchronizer}\[./\]stage1_n" $name] && $lib_pin eq "D" } {
+      set first_stage 0
+      foreach synchronizer $own {
+        if { [regexp "(^|\[./\])${synchronizer}\[./\]stage1_n" $name] } {
+          set first_stage 1
+        }
+      }
+      if { $first_stage && $lib_pin eq "D" } {
         lappend expected $endpoint
       } elseif { ![regexp {^(DFF|SDF|DHL|DLL|ICG|fakeregfile)} $master] } {
         # a gate input whose every arc the case analysis blocks (test_mode 0)
@@ -69,14 +80,14 @@ run_check reset_edge {
       note "$port stops at $endpoint, blocked by case analysis"
     }
     set expected [concat $expected $blocked]
-    if { [llength $expected] - [llength $blocked] != 1 } {
-      miss "$port reaches [expr { [llength $expected] - [llength $blocked] }] first-stage D pins of $synchronizer, not 1"
+    if { [llength $expected] - [llength $blocked] != [llength $own] } {
+      miss "$port reaches [expr { [llength $expected] - [llength $blocked] }] first-stage D pins of [join $own {, }], not [llength $own]"
     }
     if { [llength $endpoints] != [llength $expected] } {
       set others [lsort [lmap endpoint $endpoints { expr { $endpoint in $expected ? [continue] : $endpoint } }]]
       miss "$port reaches [llength $others] other pins, first [lindex $others 0]"
     } else {
-      note "$port reaches only [lindex $expected 0] among registers"
+      note "$port reaches only [join [lrange $expected 0 [expr { [llength $own] - 1 }]] {, }] among registers"
     }
   }
 }
