@@ -79,6 +79,7 @@ run_check reset_edge {
     foreach endpoint $blocked {
       note "$port stops at $endpoint, blocked by case analysis"
     }
+    set first_stages $expected
     set expected [concat $expected $blocked]
     if { [llength $expected] - [llength $blocked] != [llength $own] } {
       miss "$port reaches [expr { [llength $expected] - [llength $blocked] }] first-stage D pins of [join $own {, }], not [llength $own]"
@@ -87,7 +88,7 @@ run_check reset_edge {
       set others [lsort [lmap endpoint $endpoints { expr { $endpoint in $expected ? [continue] : $endpoint } }]]
       miss "$port reaches [llength $others] other pins, first [lindex $others 0]"
     } else {
-      note "$port reaches only [join [lrange $expected 0 [expr { [llength $own] - 1 }]] {, }] among registers"
+      note "$port reaches only [join $first_stages {, }] among registers"
     }
   }
 }
