@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state idle run of the NIU RTL in Icarus Verilog
+# Four-state runs of the NIU RTL in Icarus Verilog: idle, and power-on with the ring
 # Usage: scripts/xprop_sim.sh [BUILD_DIR]. XPROP_RTL replaces design.json's files for a trial run.
 set -uo pipefail
 
@@ -41,23 +41,29 @@ if ! iverilog -g2012 -o "$build/niu_xprop.vvp" -s niu_xprop_tb "${rtl[@]}" "$mod
 fi
 
 # Simulate
-timeout 1800 vvp -n "$build/niu_xprop.vvp" >"$build/vvp.log" 2>&1
-status=$?
-grep -E '^(FIGURE|NOTE) ' "$build/vvp.log"
-verdict=$(grep -E '^(PASS|FAIL) xprop' "$build/vvp.log" | tail -1)
-if [ $status -eq 124 ]; then
-    fail "the simulation timed out after 30 minutes"
+# The idle case starts from unknown inputs and waits long after a late reset.
+# The power_on case takes the earliest legal power-on and configures the tile
+# over the ring. Both must pass.
+failed=()
+for name in idle power_on; do
+    log="$build/vvp.$name.log"
+    timeout 1800 vvp -n "$build/niu_xprop.vvp" +case=$name >"$log" 2>&1
+    status=$?
+    grep -E '^(FIGURE|NOTE) ' "$log"
+    verdict=$(grep -E '^(PASS|FAIL) xprop' "$log" | tail -1)
+    if [ $status -eq 124 ]; then
+        verdict="FAIL xprop: the simulation timed out after 30 minutes"
+    elif [ "$verdict" = "PASS xprop" ] && [ $status -ne 0 ]; then
+        verdict="FAIL xprop: vvp ended with status $status after its PASS line"
+    elif [ -z "$verdict" ]; then
+        verdict="FAIL xprop: the simulation ended without a verdict (status $status), see $log"
+    fi
+    echo "case $name: $verdict"
+    [ "$verdict" = "PASS xprop" ] || failed+=("$name")
+done
+
+if [ ${#failed[@]} -gt 0 ]; then
+    echo "FAIL xprop: case ${failed[*]} failed"
+    exit 1
 fi
-case "$verdict" in
-    "PASS xprop")
-        [ $status -eq 0 ] || fail "vvp ended with status $status after its PASS line"
-        echo "$verdict"
-        ;;
-    FAIL*)
-        echo "$verdict"
-        exit 1
-        ;;
-    *)
-        fail "the simulation ended without a verdict (status $status), see $build/vvp.log"
-        ;;
-esac
+echo "PASS xprop"

@@ -64,6 +64,30 @@ fails = "bench"
 patch = "tests/faults/node_id_gate.patch"
 fails = "bench"
 
+# After fresetn, STATUS must count no tag while the fclk side waits for NODE_ID.
+[[fault]]
+patch = "tests/faults/status_count_reset.patch"
+fails = "bench"
+
+# A ring command that the node holds at power-on must be dropped, not applied.
+[[fault]]
+patch = "tests/faults/ring_command_at_power_on.patch"
+fails = "bench"
+
+# The four-state power-on case must read a known STATUS of 0x100 before NODE_ID.
+[[fault]]
+name = "status_count_reset_xprop"
+patch = "tests/faults/status_count_reset.patch"
+command = "scripts/xprop_sim.sh build/fault_xprop"
+says = "FAIL xprop"
+
+# The four-state power-on case must get its ring replies and open after NODE_ID.
+[[fault]]
+name = "ring_command_at_power_on_xprop"
+patch = "tests/faults/ring_command_at_power_on.patch"
+command = "scripts/xprop_sim.sh build/fault_xprop"
+says = "FAIL xprop"
+
 # Each domain reset must be asserted on a clock edge. The check reads the
 # synthesized netlist, so the fault synthesizes the patched RTL first.
 [[fault]]

@@ -25,11 +25,15 @@ module niu_tb;
     return $floor(period * 500.0 + 1.0e-6) / 1000.0;
   endfunction
 
+  // A test can stop fclk low. It starts again with a whole low phase.
+  bit fclk_hold = 1'b0;
+
   initial forever begin
     #(fclk_period - high_time(fclk_period));
     fclk = 1'b1;
     #(high_time(fclk_period));
     fclk = 1'b0;
+    if (fclk_hold) wait (!fclk_hold);
   end
 
   // A phase request stretches one low half of aclk so that its next rising
@@ -629,6 +633,7 @@ module niu_tb;
     ring.expect_register(REG_GROUP_BASE + 16'd1, 32'd0, what);
     ring.expect_register(16'h0004, 32'd0, what);
     ring.expect_register(REG_GROUP_BASE + 16'(2 * group_entries), 32'd0, what);
+    ring.expect_register(REG_STATUS, 32'h100, what);
   endtask
 
   task automatic bring_up();
@@ -1057,6 +1062,51 @@ module niu_tb;
     settings_default();
   endtask
 
+  // STATUS while the fclk side waits for NODE_ID after fresetn
+  // The joint clear comes only after the NODE_ID write, so the count must
+  // already read 0 once the adapter has answered the old tags with SLVERR.
+  task automatic status_after_fabric_reset();
+    transaction  reads[$];
+    logic [31:0] status;
+    realtime     answered_time;
+    int          tile;
+    int          polls;
+    drain("before the unanswered reads");
+    tile = int'(node_id);
+    ring.write_register(REG_CREDIT_LIMIT, 32'd63);
+    cluster.rready_percent = 100;
+    network.hold_all_responses = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      reads.push_back(cluster.new_read(6'(44 + i), line_address(other_node()), 0));
+      cluster.issue(reads[i]);
+    end
+    foreach (reads[i]) wait_sent(reads[i], 2000, "reads left unanswered");
+    ring.expect_register(REG_STATUS, 32'h003, "three reads outstanding");
+
+    ring.rewrite_node_id = 1'b0;
+    assert_fabric_reset(8);
+    network.hold_all_responses = 1'b0;
+    foreach (reads[i]) begin
+      cluster.wait_done(reads[i], 3000, "read outstanding at fresetn");
+      if (reads[i].took_normal) fail($sformatf("tag %0d, outstanding at fresetn, was not answered with SLVERR", reads[i].tag));
+    end
+    answered_time = $realtime;
+    while ($realtime < answered_time + 500.0) @(posedge aclk);
+    ring.expect_register(REG_STATUS, 32'h100, "500 ns after the SLVERR answers, before NODE_ID");
+
+    ring.write_register(REG_NODE_ID, 32'(tile));
+    status = 32'h100;
+    for (polls = 0; polls < 5 && status[8]; polls++) begin
+      ring.read_register(REG_STATUS, status);
+      if (status[5:0] != 0) fail($sformatf("STATUS %h after the NODE_ID write, with no tag outstanding", status));
+    end
+    if (status !== 32'h000) fail($sformatf("STATUS %h after %0d reads following the NODE_ID write, expected 0", status, polls));
+    ring.rewrite_node_id = 1'b1;
+    wait_link_credits("after the STATUS check");
+    configure();
+    settings_default();
+  endtask
+
   // fresetn alone
   task automatic test_reset_fabric();
     transaction first[$];
@@ -1186,12 +1236,129 @@ module niu_tb;
     node_id_after_fabric_reset(1'b1);
     node_id_written_late();
 
+    note("TEST STATUS after fresetn: three reads answered with SLVERR, 0x100 until NODE_ID is written, then 0");
+    status_after_fabric_reset();
+
     note("TEST router credits from the second fclk edge after fresetn are all counted");
     drain("before the third fresetn");
     assert_fabric_reset(8);
     wait_link_credits("after the third fresetn");
     check_first_grant("credits from the second edge", 0);
     final_checks("reset_fabric");
+  endtask
+
+  // All three resets fall together, as at power-on, and each is released after
+  // its own count of cycles of its own clock. A stopped fclk starts again just
+  // after the resets fall, so its count runs from the restart.
+  task automatic power_on_resets(int fclk_count, int aclk_count, int rclk_count);
+    #(0.23);
+    fresetn = 1'b0;
+    aresetn = 1'b0;
+    rresetn = 1'b0;
+    clear_registers();
+    if (fclk_hold) begin
+      #(0.2);
+      fclk_hold = 1'b0;
+    end
+    fork
+      begin
+        fclk_cycles(fclk_count);
+        #(fclk_period * 0.43);
+        fresetn = 1'b1;
+      end
+      begin
+        aclk_cycles(aclk_count);
+        #(aclk_period * 0.41);
+        aresetn = 1'b1;
+      end
+      begin
+        repeat (rclk_count) @(posedge rclk);
+        #(rclk_period * 0.3);
+        rresetn = 1'b1;
+      end
+    join
+    fclk_cycles(20);
+  endtask
+
+  // reset values and closed ports until NODE_ID, then open with that node
+  task automatic check_closed_until_node_id(string what, int node);
+    transaction read;
+    logic [31:0] status;
+    int          polls;
+    read = cluster.new_read(6'd27, line_address(node == 1 ? 2 : 1), 0);
+    cluster.issue(read);
+    ring.expect_register(REG_NODE_ID, 32'd0, what);
+    ring.expect_register(REG_ROUTE_MODE, 32'd0, what);
+    ring.expect_register(REG_CREDIT_LIMIT, 32'd8, what);
+    ring.expect_register(REG_STATUS, 32'h100, what);
+    fclk_cycles(300);
+    if (read.accepted) fail($sformatf("%s: a read was accepted before NODE_ID was written", what));
+    if (network.rx_credits_granted(0) + network.rx_credits_granted(1) != 0)
+      fail($sformatf("%s: %0d VN0 and %0d VN1 receive credits granted before NODE_ID was written", what,
+                     network.rx_credits_granted(0), network.rx_credits_granted(1)));
+
+    network.strict_src_node = node;
+    ring.write_register(REG_NODE_ID, 32'(node));
+    cluster.wait_done(read, 3000, $sformatf("%s, read presented before NODE_ID", what));
+    if (!read.sent || !read.took_normal) fail($sformatf("%s: the read presented before NODE_ID did not complete normally", what));
+    wait_link_credits(what);
+    status = 32'h100;
+    for (polls = 0; polls < 5 && status[8]; polls++) ring.read_register(REG_STATUS, status);
+    if (status !== 32'h000) fail($sformatf("%s: STATUS %h after NODE_ID %0d was written, expected 0", what, status, node));
+    network.strict_src_node = -1;
+  endtask
+
+  // power-on with three reads outstanding
+  task automatic power_on_with_reads();
+    transaction reads[$];
+    drain("before the power-on with reads out");
+    ring.write_register(REG_CREDIT_LIMIT, 32'd63);
+    network.hold_all_responses = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      reads.push_back(cluster.new_read(6'(24 + i), line_address(other_node()), 0));
+      cluster.issue(reads[i]);
+    end
+    foreach (reads[i]) wait_sent(reads[i], 2000, "reads out at power-on");
+    ring.expect_register(REG_STATUS, 32'h003, "three reads outstanding");
+
+    ring.rewrite_node_id = 1'b0;
+    node_gate_watch = 1'b1;
+    power_on_resets(64, 50, 4);
+    network.hold_all_responses = 1'b0;
+    orphans.delete();
+    check_closed_until_node_id("power-on with three reads out", 21);
+    node_gate_watch = 1'b0;
+    ring.rewrite_node_id = 1'b1;
+    configure();
+  endtask
+
+  // power-on with a ring command held in the node
+  // fclk is stopped so that niu_config cannot acknowledge, and the node keeps
+  // a NODE_ID write of 5 raised until its own reset drops it, at its third
+  // rclk edge. niu_config is out of reset by then and must not apply it. The
+  // write is never answered, so it goes in as bare words.
+  task automatic power_on_held_command();
+    logic [31:0] command;
+    drain("before the held ring command");
+    ring.rewrite_node_id = 1'b0;
+    ring.ignore_replies = 1'b1;
+    @(negedge fclk);
+    fclk_hold = 1'b1;
+    repeat (2) @(posedge rclk);
+
+    command = ring.command_word(0, RING_WRITE, REG_NODE_ID);
+    ring.send_pair(command, 32'd5);
+    while (!(ring_in_valid && ring_in_data == command)) @(posedge rclk);
+    repeat (3) @(posedge rclk);
+
+    node_gate_watch = 1'b1;
+    power_on_resets(5, 5, 5);
+    orphans.delete();
+    ring.ignore_replies = 1'b0;
+    check_closed_until_node_id("power-on with a NODE_ID write held in the ring node", 37);
+    node_gate_watch = 1'b0;
+    ring.rewrite_node_id = 1'b1;
+    configure();
   endtask
 
   // rresetn alone
@@ -1260,6 +1427,13 @@ module niu_tb;
     ring.write_register(REG_ROUTE_MODE, 32'd2);
     ring.expect_register(REG_NODE_ID, 32'd9, "after rresetn");
     ring.expect_register(REG_CREDIT_LIMIT, 32'd8, "after rresetn");
+
+    note("TEST power-on, all three resets together: STATUS 0x100 with three reads out before, closed until NODE_ID");
+    power_on_with_reads();
+
+    note("TEST power-on with a NODE_ID write held in the ring node and fclk stopped: the write is dropped");
+    power_on_held_command();
+    traffic(20, 20);
     final_checks("reset_ring");
   endtask
 

@@ -1,4 +1,4 @@
-// Idle NIU from unknown inputs: no control output may be X or Z after reset
+// Four-state NIU runs, idle and the earliest power-on: no control output may be X or Z after reset
 `timescale 1ns/1ps
 
 module niu_xprop_tb;
@@ -75,13 +75,28 @@ module niu_xprop_tb;
 
   niu dut (.*);
 
-  // reset, then idle
-  // Test controls and handshakes go to 0 as on a legal idle bus, and every
-  // payload input stays X for the whole run.
   logic checking = 1'b0;
   real released_at;
   int samples = 0;
+
+  string case_name = "idle";
+
   initial begin
+    void'($value$plusargs("case=%s", case_name));
+    if (case_name == "idle") begin
+      idle_case();
+    end else if (case_name == "power_on") begin
+      power_on_case();
+    end else begin
+      $display("FAIL xprop: no case named %s", case_name);
+      $finish;
+    end
+  end
+
+  // reset, then idle
+  // Test controls and handshakes go to 0 as on a legal idle bus, and every
+  // payload input stays X for the whole run.
+  task automatic idle_case();
     // Resets move between clock edges, away from races with the synchronizers.
     #2.3;
     aresetn = 1'b0;
@@ -117,7 +132,156 @@ module niu_xprop_tb;
     $display("FIGURE xprop_samples %0d", samples);
     $display("PASS xprop");
     $finish;
+  endtask
+
+  // power-on case
+  localparam real FCLK_PERIOD = 0.937;
+  localparam real ACLK_PERIOD = 1.0;
+  localparam real RCLK_PERIOD = 10.0;
+  localparam real RESET_FALL = 0.1;
+  localparam real POWER_ON_END = 1300.0;
+  localparam int  REPLY_CYCLES = 60;
+  localparam logic [31:0] TILE = 32'd12;
+
+  task automatic fail_case(input string reason);
+    $display("FAIL xprop: %s at %0.3f ns", reason, $realtime);
+    $finish;
+  endtask
+
+  // ring controller: back-to-back two-word frames, idle between commands
+  logic framing = 1'b0;
+  logic second_word = 1'b0;
+  logic command_waiting = 1'b0;
+  logic command_in_frame = 1'b0;
+  logic [RING_W-1:0] command_word;
+  logic [RING_W-1:0] data_word;
+
+  always @(posedge rclk) begin
+    if (framing) begin
+      ring_in_valid <= 1'b1;
+      if (!second_word) begin
+        command_in_frame = command_waiting;
+        command_waiting = 1'b0;
+        ring_in_data <= command_in_frame ? command_word : '0;
+      end else begin
+        ring_in_data <= command_in_frame ? data_word : '0;
+      end
+      second_word = !second_word;
+    end
   end
+
+  // replies on ring_out
+  logic reply_next = 1'b0;
+  logic reply_seen = 1'b0;
+  logic [15:0] reply_address;
+  logic [RING_W-1:0] reply_value;
+
+  always @(posedge rclk) begin
+    if (framing && ring_out_valid === 1'b1) begin
+      if (reply_next) begin
+        reply_value = ring_out_data;
+        reply_seen = 1'b1;
+        reply_next = 1'b0;
+      end else if (ring_out_data[25:24] === 2'd3) begin
+        reply_address = ring_out_data[15:0];
+        reply_next = 1'b1;
+      end
+    end
+  end
+
+  task automatic ring_access(input string what, input logic [1:0] op, input logic [15:0] address,
+                             input logic [RING_W-1:0] data, input logic [RING_W-1:0] expected);
+    int waited;
+    reply_seen = 1'b0;
+    reply_next = 1'b0;
+    command_word = {6'd0, op, 8'd0, address};
+    data_word = data;
+    command_waiting = 1'b1;
+    waited = 0;
+    while (!reply_seen && waited < REPLY_CYCLES) begin
+      @(posedge rclk);
+      waited++;
+    end
+    if (!reply_seen) fail_case($sformatf("power_on: no ring reply to %s", what));
+    if (reply_address !== address)
+      fail_case($sformatf("power_on: ring reply to %s for address %h", what, reply_address));
+    if (reply_value !== expected)
+      fail_case($sformatf("power_on: %s replied %h, expected %h", what, reply_value, expected));
+    $display("NOTE power_on: %s replied %h at %0.3f ns", what, reply_value, $realtime);
+  endtask
+
+  // ports closed until NODE_ID is written, then open
+  // ARREADY and AWREADY are the sign: an idle open port holds both at 1.
+  logic closed_watch = 1'b0;
+  logic open_watch = 1'b0;
+  int credit_pulses [2] = '{0, 0};
+
+  always @(posedge aclk) begin
+    if (closed_watch && (s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0))
+      fail_case($sformatf("power_on: ARREADY %b AWREADY %b before NODE_ID was written", s_axi_arready, s_axi_awready));
+    if (open_watch && (s_axi_arready !== 1'b1 || s_axi_awready !== 1'b1))
+      fail_case($sformatf("power_on: ARREADY %b AWREADY %b after NODE_ID was written, the block did not open",
+                          s_axi_arready, s_axi_awready));
+  end
+
+  always @(posedge fclk) begin
+    if (checking && noc_rx_credit[0] === 1'b1) credit_pulses[0]++;
+    if (checking && noc_rx_credit[1] === 1'b1) credit_pulses[1]++;
+    if (closed_watch && noc_rx_credit !== 2'b00)
+      fail_case($sformatf("power_on: noc_rx_credit %b before NODE_ID was written", noc_rx_credit));
+  end
+
+  // The earliest power-on: controls and handshakes at 0 from time 0, the three
+  // resets falling together just after it and each held four cycles of its
+  // own clock, the first ring word at the fourth rclk edge after rresetn.
+  task automatic power_on_case();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    m_axi_awready = 1'b0;
+    m_axi_wready = 1'b0;
+    m_axi_arready = 1'b0;
+    m_axi_bvalid = 1'b0;
+    m_axi_rvalid = 1'b0;
+    noc_tx_credit = '0;
+    noc_rx_valid = 1'b0;
+    ring_in_valid = 1'b0;
+
+    #(RESET_FALL);
+    aresetn = 1'b0;
+    fresetn = 1'b0;
+    rresetn = 1'b0;
+    fork
+      #(4 * FCLK_PERIOD) fresetn = 1'b1;
+      #(4 * ACLK_PERIOD) aresetn = 1'b1;
+      #(4 * RCLK_PERIOD) rresetn = 1'b1;
+    join
+    released_at = $realtime;
+    checking = 1'b1;
+    closed_watch = 1'b1;
+
+    repeat (2) @(posedge rclk);
+    framing = 1'b1;
+    ring_access("the STATUS read before NODE_ID", 2'd2, 16'h0003, '0, 32'h0000_0100);
+
+    closed_watch = 1'b0;
+    ring_access("the NODE_ID write", 2'd1, 16'h0000, TILE, TILE);
+    ring_access("the STATUS read after NODE_ID", 2'd2, 16'h0003, '0, 32'h0000_0000);
+    open_watch = 1'b1;
+
+    #(POWER_ON_END - $realtime);
+    if (credit_pulses[0] != RX_VN0_DEPTH || credit_pulses[1] != RX_VN1_DEPTH)
+      fail_case($sformatf("power_on: %0d VN0 and %0d VN1 receive credits granted after NODE_ID, expected %0d and %0d",
+                          credit_pulses[0], credit_pulses[1], RX_VN0_DEPTH, RX_VN1_DEPTH));
+    $display("FIGURE xprop_power_on_ns %0.1f", $realtime - released_at);
+    $display("FIGURE xprop_power_on_samples %0d", samples);
+    $display("PASS xprop");
+    $finish;
+  endtask
 
   // control outputs at every sampled edge
   task automatic sample(input string clock_name);
