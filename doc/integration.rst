@@ -134,8 +134,9 @@ Resets
 The three resets may be asserted and released asynchronously. Inside the block
 each passes through a two-flop synchronizer on its own clock, so it takes
 effect three or four edges after the pin changes, and each must be held for at
-least four cycles of its own clock. fresetn is the fabric's reset and must
-reach every tile and router together. The order of release is free: a joint
+least four cycles of its own clock. At power-on all three are asserted
+together. fresetn is the fabric's reset and must reach every tile and router
+together. The order of release is free: a joint
 reset covers the structures that span aclk and fclk and ends when both aresetn
 and fresetn are released ("NIU interfaces", Resets). rresetn clears only the
 ring node, and the ring controller must write NODE_ID, CREDIT_LIMIT and the
@@ -146,7 +147,7 @@ therefore write NODE_ID first at every tile, tile 0 included, and the other
 registers after it. A write that meets the fabric reset is lost and answered
 with 0, which at tile 0 looks like success, so the controller should write
 NODE_ID only after fresetn is released and then read STATUS until bit 8 (joint
-reset in progress) is 0.
+reset in progress) is 0. Until the NODE_ID write, STATUS reads 0x100.
 
 The NIU grants 32 flits on VN0 and 8 on VN1 and counts at most 63 credits per
 VN from the router. The router's share of the VN0 receive credit loop, counted

@@ -299,7 +299,11 @@ is answered with SLVERR.
 Registers are cleared only by fresetn. After a fresetn, and at power-on, the
 block stays closed until NODE_ID has been written, even with the value that it
 already holds: the ports accept nothing and no receive credit is granted, so
-every packet carries the tile's own node. Reads of unused addresses return 0 and
+every packet carries the tile's own node. A tag counts in STATUS from when its
+request header leaves until it retires. fresetn clears the count, since the
+adapter answers every outstanding transaction after it, so STATUS reads 0x100
+from a fresetn or power-on until NODE_ID is written and the joint reset ends,
+and then 0x000. Reads of unused addresses return 0 and
 writes to them are ignored. A LO write only loads the holding register, which
 all entries share. A HI
 write writes the entry whole, the holding register as its low half, and marks
@@ -484,7 +488,16 @@ fresetn alone
 
 rresetn alone
   The ring node is cleared. A register write in flight is applied whole or not
-  at all. Configuration is kept.
+  at all. The configuration applies no command from the third fclk edge after
+  rresetn falls until a few fclk cycles after it rises, so a command that the
+  ring node holds when rresetn falls is applied before then or dropped.
+  Configuration is kept.
+
+Power-on
+  All three resets are asserted together, and each is released after at least
+  four cycles of its own clock, in any order. No register changes before the
+  ring controller's first write, whatever the ring node held at power-up, and
+  the block stays closed until NODE_ID is written.
 
 A port accepts a transfer in the first aclk cycle after the joint reset ends.
 

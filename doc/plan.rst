@@ -193,8 +193,20 @@ Ring and configuration
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` held until ``cfg_ack`` toggles
 back. ``niu_config`` (fclk) synchronizes the toggle, applies the write or
 captures the read on one fclk edge, and toggles ``cfg_ack`` with ``cfg_rdata``
-held. The held fields must not change while a request is pending, even through
-rresetn, so that a write is applied whole or not at all.
+held. The held fields do not change while a request is pending, even through
+rresetn.
+
+``niu_config`` applies nothing while rresetn is low. The ring node takes its
+reset only at its third rclk edge, up to 30 ns after the pin falls, so at
+power-on its request and held fields can keep their power-up values well after
+``niu_config`` is ready, and the node's reset returning ``cfg_req`` to 0 looks
+like a toggle. ``niu_clocking`` therefore samples rresetn on fclk as well
+(``u_ring_pin_sync``). While that reset is high the acknowledge follows the
+request, and the three-cycle settle that follows the engine reset starts again
+after it falls. The ring node holds ``cfg_req`` at 0 until at least its fourth
+rclk edge after rresetn rises, so ``niu_config`` is armed again with the request
+at rest. A command in flight at rresetn is thus applied whole before fclk sees
+the pin low, or dropped.
 
 Crossing rules
 --------------
@@ -272,6 +284,11 @@ when the response's last flit is written, or for a multicast when the last
 acknowledge has arrived. Response codes are ORed into the tag's status, so a
 multicast with one SLVERR acknowledge ends with SLVERR whatever order the
 acknowledges arrive in.
+
+The count of outstanding tags that STATUS shows is kept beside the mask. The
+joint clear clears it with the mask, and the engine reset clears it too. After
+fresetn the adapter answers every outstanding transaction, so no tag is
+outstanding, although the mask is only cleared once NODE_ID has been written.
 
 The retire decision takes one fclk cycle. If the head's done bit is set, the bit
 is cleared, the head moves on by one and the commit pointer steps on the same
@@ -560,6 +577,8 @@ Resets
 
 Each domain has its own reset pin, which ``niu_reset_sync`` samples with two
 flops of its own into ``adapter_reset``, ``engine_reset`` and ``ring_reset``.
+A fourth synchronizer takes rresetn into fclk for ``niu_config`` ("Ring and
+configuration").
 Every flop resets synchronously, because no ASAP7 scan flop has an
 asynchronous reset. The domain reset therefore leaves the second stage on a
 clock edge and is timed to every flop of the domain, so all of them take the
@@ -641,7 +660,17 @@ rresetn alone
 
 The ring node is cleared and configuration is kept. A register write in flight
 is applied whole or not at all, because the ring node's held request fields do
-not change while a request is pending.
+not change while a request is pending and ``niu_config`` applies nothing while
+rresetn is low.
+
+Power-on
+--------
+
+At power-on all three resets are asserted together, and each is released after
+at least four cycles of its own clock in any order. The three domain resets
+start the joint reset with both sides in reset, and the fclk side clears only
+once NODE_ID is written. Until then no register changes, whatever the ring node
+held at power-up, and STATUS reads 0x100.
 
 Test
 ====
