@@ -170,7 +170,7 @@ proc scan_order { flops start leaf_of leaf_arrival tolerance } {
 
 # new order
 # A chain must not end on a synchronizer's first stage, so such a flop
-# trades places with the one before it.
+# trades places with the nearest earlier flop that is not one.
 set new_chains {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -183,15 +183,18 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     lappend new_segments $order
   }
   set last [lindex $new_segments end]
-  set position [expr { [llength $last] - 1 }]
-  while { $position > 0 && [regexp {(^|/)stage1[^/]*$} [[lindex $last $position] getName]] } {
-    set moved [lindex $last $position]
-    set last [lreplace $last $position $position [lindex $last [expr { $position - 1 }]]]
-    set last [lreplace $last [expr { $position - 1 }] [expr { $position - 1 }] $moved]
+  set end [expr { [llength $last] - 1 }]
+  set position $end
+  while { $position >= 0 && [regexp {(^|/)stage1[^/]*$} [[lindex $last $position] getName]] } {
     incr position -1
   }
-  if { [regexp {(^|/)stage1[^/]*$} [[lindex $last end] getName]] } {
+  if { $position < 0 } {
     error "scan restitch: chain $chain cannot end off a synchronizer's first stage"
+  }
+  if { $position != $end } {
+    set moved [lindex $last $position]
+    lset last $position [lindex $last $end]
+    lset last $end $moved
   }
   lset new_segments end $last
   lappend new_chains $new_segments
