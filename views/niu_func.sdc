@@ -80,8 +80,8 @@ set_output_delay {*}$outside -max 4500 $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
 
 # Resets
-# Each reset pin changes at any time and reaches only the first stage of its
-# niu_reset_sync, so it is bounded by its domain's period rather than clocked.
+# Each reset pin changes at any time and reaches only the first stages of its
+# niu_reset_sync instances, so it is bounded by a period rather than clocked.
 # The domain reset leaves the second stage on a clock edge and is timed like any
 # other register path.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports aresetn]
@@ -89,9 +89,12 @@ set_false_path -hold -from [get_ports aresetn] ;# assertion and release are reti
 # fresetn, bounded like aresetn by its own period
 set_max_delay -ignore_clock_latency 937 -from [get_ports fresetn]
 set_false_path -hold -from [get_ports fresetn] ;# assertion and release are retimed by the fclk synchronizer
-# rresetn, bounded like aresetn by its own period
+# rresetn, bounded like aresetn by its own period, and by the fclk period to the
+# fclk synchronizer that niu_config reads, which must see rresetn fall within as
+# few fclk cycles as the engine sees fresetn.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rresetn]
-set_false_path -hold -from [get_ports rresetn] ;# assertion and release are retimed by the rclk synchronizer
+set_max_delay -ignore_clock_latency 937 -from [get_ports rresetn] -to [get_clocks fclk]
+set_false_path -hold -from [get_ports rresetn] ;# assertion and release are retimed by the rclk and fclk synchronizers
 
 # Scan out
 # The last flop of each chain still drives scan_out, which the tester reads only in

@@ -1,6 +1,6 @@
 # NIU hand-off views
 
-These are the NIU's views for release 1.3, which release 1.3.1 keeps.
+These are the NIU's views for release 1.3.2.
 `make views` builds them from the final database,
 `build/flow/results/asap7/niu/base/6_final.odb`, into `build/views`, and
 `make signoff` runs it before sign-off. `signoff/niu.toml`
@@ -30,14 +30,14 @@ sign-off reads as `files.gds`. The flow's KLayout merge writes the date of the
 run into the library and structure headers, and `flow/gds_dateless.py` sets
 them to zero, so a rebuild of the same database gives the same bytes. The `.gz`
 files are compressed with `gzip -n -9`, which stores no name or time. The top
-can check its copy against these digests, which come from r23, the release run
-of 1.3 (runs/r23-release.rst):
+can check its copy against these digests, which come from r29, the release run
+of 1.3.2 (runs/r29-release.rst):
 
 | file | SHA-256 |
 |---|---|
-| `niu.gds` | `da2e33d9c9ac8e58390ee67ff01b8b96cb84fccce94013b4a50abe6ec11c4732` |
-| `niu.v` | `01e5d225f76e90fd7a2d375a92538e300de5f42c7fe5f575329ebed61072a299` |
-| `niu_pg.v` | `d4df12be3cac9fca40475207b720953651e3f1d12d9c81db2535a52d6d29479c` |
+| `niu.gds` | `4d9359e886de09d26a741acac91b7d97a5aaf8e667c18c1e263bdbf722da299b` |
+| `niu.v` | `2a17b6e159fe68ef8407500ecb470a36b4a18e1319fa30d98dd2afe58fabc28b` |
+| `niu_pg.v` | `cf594fa91fcf95333d1297aa45041e0772a4f94e0d425ae259e138e3152f5528` |
 
 The fakeregfile macros have no layout in the platform, so the GDS holds their
 cells empty, as the flow allows them (`GDS_ALLOW_EMPTY`). The top must merge
