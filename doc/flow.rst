@@ -75,8 +75,9 @@ command                          what it does
 ``make checks``                  own checks: hold area, hold report, clock trees, func paths
                                  through the shift delay cells, SLVT share, floorplan and scan
                                  targets, size, four-state run, scan shift, reset edges
-``make check-reset-edge``        each reset pin reaches only its synchronizer's first stage
-                                 and no register resets asynchronously (``NETLIST=``)
+``make check-reset-edge``        each reset pin reaches only its synchronizers' first stages
+                                 (two for rresetn) and no register resets asynchronously
+                                 (``NETLIST=``)
 ``make hold-report``             hold cells by cause and by flow step, six sessions (func and
                                  shift at SS, TT and FF), into ``build/checks``;
                                  ``HOLD_REPORT_DB=`` names another database

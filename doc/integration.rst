@@ -6,10 +6,10 @@ The NIU is a strip between the tile's core cluster on its west side and the
 mesh router on its east side, and the same hardened block is placed in all 64
 tiles. This note gives what the tile and chip integration need beyond the
 port behaviour in "NIU interfaces". Every figure here comes from release
-1.3's database as r23 built it (``make final NUM_CORES=8`` from a clean
-checkout into an empty folder, runs/r23-release.rst): the record of its
-``signoff run --release`` at 5fb91e9, its ``make -k checks`` and
-``scripts/power_groups.py`` on its sign-off power table.
+1.3.2's database as r29 built it (``make final NUM_CORES=8`` from a clean
+checkout into an empty folder, runs/r29-release.rst): its ``make -k checks``,
+sign-off's power and drop checks, ``scripts/power_groups.py`` on that power
+table and ``scripts/port_cells.tcl``.
 
 Views
 =====
@@ -20,11 +20,9 @@ Views
 the SDCs are committed under ``views/``, and sign-off compares each with the
 one just built. The GDS, the netlists and the SPEF are not committed, and
 ``make views`` also writes gzip copies of the GDS and both netlists.
-views/README.md gives r23's GDS and netlist digests. The GDS is written with
-its dates at zero, so one database always gives the same bytes. A new build
-of the same sources need not give the same database. r22 and r23, built from
-the same inputs, differ from global route on (runs/r23-release.rst), so a
-rebuilt GDS or netlist stands for r23's only when its digest matches.
+views/README.md gives r29's GDS and netlist digests. The GDS is written with
+its dates at zero, so one database always gives the same bytes. A rebuilt GDS
+or netlist stands for r29's only when its digest matches.
 
 ==================================== =========== =====================================
 file                                 committed   contents
@@ -70,7 +68,7 @@ north   ``ring_in_*``, ``scan_*``, test_mode, tclk, rclk,     M4 shapes      70
 south   ``ring_out_*``                                        M4 shapes      33
 ======= ===================================================== =========== =====
 
-The counts are the floorplan check's in r23 (866 pin shapes on M6 and 1,255
+The counts are the floorplan check's in r29 (866 pin shapes on M6 and 1,255
 on M4, none on a wrong edge or layer).
 
 Pins on the west and east edges sit on every second track. The outbound stream
@@ -83,11 +81,11 @@ abstract blocks M1 to M8 over the whole outline, so the top can cross the
 block only on M9, between the supply straps.
 
 Every input port that reaches logic meets exactly one cell, so the top sees a
-single input capacitance. On 958 inputs that cell is an HB4xp67 hold delay
-cell within 20 um of the pin, and on the other 130 it is a buffer (BUFx2 on
-121 of them, up to BUFx12 on the clocks, test_mode, scan_en and a few
+single input capacitance. On 940 inputs that cell is an HB4xp67 hold delay
+cell within 20 um of the pin, and on the other 148 it is a buffer (BUFx2 on
+139 of them, up to BUFx12 on the clocks, test_mode, scan_en and a few
 others). Every output that logic drives comes from a buffer, a BUFx2 on each
-functional output and a BUFx12f or BUFx24 on 14 of the 16 ``scan_out``
+functional output and a BUFx12f or BUFx24 on 15 of the 16 ``scan_out``
 ports. The constant outputs (``m_axi_arid``, ``m_axi_awid``) come from tie
 cells, and ``m_axi_bid`` and ``m_axi_rid`` are not read.
 
@@ -97,7 +95,7 @@ Clock trees
 Each functional clock enters at its own edge and drives one tree from a clock
 mux at that entry. In shift, tclk enters at the north edge and drives all
 three trees through the same muxes. The table gives each tree's insertion
-delay on r23's extracted wires (``make check-clocks``), mean and range over
+delay on r29's extracted wires (``make check-clocks``), mean and range over
 its registers, so that the tile can balance its own registers at the router
 and cluster ports. The table is timed with the block's SDCs. The timing
 models leave out their OCV derates and the BUFx2 that drives each clock port,
@@ -106,26 +104,28 @@ so the models' clock-tree paths are shorter than the table's.
 ===== ====== ====================== ====================== ======================
 mode  corner fclk ps                aclk ps                rclk ps
 ===== ====== ====================== ====================== ======================
-func  SS     263.1 (228.5 to 282.4) 288.3 (253.9 to 313.4) 175.8 (164.0 to 180.5)
-func  TT     200.8 (175.7 to 217.9) 221.4 (194.2 to 241.8) 129.6 (121.9 to 133.0)
-func  FF     167.1 (146.6 to 183.5) 185.9 (161.6 to 204.5) 104.3 (98.7 to 107.1)
-shift SS     415.8 (381.2 to 435.0) 393.5 (359.1 to 418.6) 421.9 (410.1 to 426.6)
-shift TT     312.0 (287.0 to 329.1) 298.6 (271.4 to 319.0) 305.4 (297.7 to 308.8)
-shift FF     255.7 (235.2 to 272.0) 247.9 (223.6 to 266.5) 242.1 (236.4 to 244.8)
+func  SS     263.0 (232.9 to 284.9) 281.5 (239.1 to 310.5) 171.9 (165.3 to 177.2)
+func  TT     201.0 (180.1 to 218.6) 216.0 (185.3 to 239.9) 127.3 (123.2 to 131.0)
+func  FF     167.4 (151.2 to 183.2) 180.8 (155.8 to 202.7) 102.6 (99.8 to 105.6)
+shift SS     420.6 (390.5 to 442.5) 393.6 (351.3 to 422.7) 437.9 (431.2 to 443.1)
+shift TT     316.8 (295.9 to 334.4) 299.3 (268.7 to 323.2) 320.5 (316.5 to 324.3)
+shift FF     260.4 (244.2 to 276.2) 248.8 (223.7 to 270.7) 256.3 (253.5 to 259.3)
 ===== ====== ====================== ====================== ======================
 
 In func each tree is timed from its own clock port and in shift from tclk,
-whose trunk delays the three trees so that their means lie within 28.4 ps at
-SS (13.4 at TT, 13.6 at FF). Each tree's skew over its registers and macro
-clock pins is at most 72.6 ps at SS (aclk), within the 80 ps budget.
+whose trunk delays the three trees so that their means lie within 44.3 ps at
+SS (21.2 at TT, 11.6 at FF). Each tree's skew over its registers and macro
+clock pins is at most 71.4 ps at SS (aclk), within the 80 ps budget.
 
 A macro clock pin may arrive at most 25 ps before the latest register that
-it exchanges data with (DR-12), and r23 misses that cap at one pin. The read
-clock of ejection slice 3
-(``u_engine/u_eject_buffer/g_slice[3].u_sram/u_macro/rclk``) leads its eight
-registers by 33.4 ps at SS in func and in shift, so r23's clock-tree check
-fails at SS in both modes. The same pin leads by 22.9 ps at TT and 16.2 ps
-at FF, and every other macro clock pin leads by at most 19.1 ps at SS.
+it exchanges data with (DR-12). In r29 the earliest is the write clock of
+ejection slice 3 (``u_engine/u_eject_buffer/g_slice[3].u_sram/u_macro/wclk``),
+which leads its registers by 20.9 ps at SS and 11.1 ps at TT. At FF no pin
+leads by more than 6.0 ps. The clock-tree check passes at every corner in both
+modes. Two read clocks, of ejection slice 1 and injection slice 0, have a
+delay stage ahead of their tap buffer (``*_rclk_buffer_delay``, a BUFx2 and a
+BUFx12f) that the global-route ECO kept because it brings them nearer their
+registers.
 Sign-off's hold check passes at every corner in both modes.
 
 Resets
@@ -188,27 +188,27 @@ interfaces", Ring protocol).
 Scan
 ====
 
-The block has 16 scan chains of 19,021 flops in all, 1,189 in each of chains
-0 to 12 and 1,188 in each of chains 13 to 15. Chains 0 to 6 are on the aclk
+The block has 16 scan chains of 19,023 flops in all, 1,189 in each of chains
+0 to 14 and 1,188 in chain 15. Chains 0 to 6 are on the aclk
 tree and 8 to 14 on the fclk tree. Chain 7 changes from aclk to fclk after 580
 flops and chain 15 from fclk to rclk after 1,062, each through a DLLx1 lockup
 latch (``scan_lockup_7``, ``scan_lockup_15``), which adds no cycle. The two
 flops of each reset synchronizer are scan flops in the chains, and
-``scan_lockup_15`` feeds ``u_clocking/u_ring_reset_sync/stage1_n``, the first
-rclk flop of chain 15. SDFH has only QN, so every flop inverts. A bit at
+``scan_lockup_15`` feeds ``u_ring_node/ring_out_data[11]``, the first rclk flop
+of chain 15. SDFH has only QN, so every flop inverts. A bit at
 ``scan_in[i]`` leaves ``scan_out[i]`` after as many tclk edges as the chain
-has flops, inverted when that number is odd (chains 0 to 12). Every
+has flops, inverted when that number is odd (chains 0 to 14). Every
 ``scan_out`` port is driven by a buffer. All 16 chains shifted through in
-r23's simulation of the final netlist.
+r29's simulation of the final netlist.
 
 The chains are stitched by location after global placement, which settles
 each chain's flops, lockup latch and ports. Once the clock trees are built,
 each chain keeps all of these and its flops are ordered again by the
 fast-corner clock arrival of their leaf, latest first ("NIU flow", Scan
 chains). This keeps the hold repair on the chains small, because few links
-capture later than they launch (2,017 in r23, by at most 5.0 ps). The chains
-run longer, though. In r23 their flop-to-flop wire is 69,752.4 um, against
-26,457.2 um in the placement order.
+capture later than they launch (2,035 in r29, by at most 5.0 ps). The chains
+run longer, though. In r29 their flop-to-flop wire is 69,570.3 um, against
+25,929.5 um in the placement order.
 
 In shift, test_mode and scan_en are 1 and tclk (100 MHz) drives all three
 trees. The resets come straight from their pins and must be held released,
@@ -227,18 +227,18 @@ along the rows. The drop analysis feeds the grid at the tile's bump sites,
 block's 3% drop limit covers the path from bump to cell and the chip's package
 and bump drop come on top. The bump map must be checked against these sites.
 
-The block draws 93.25 mW at TT on the bench's workload, as r23's sign-off
-run measured it. ``scripts/power_groups.py`` splits it by group from that
-run's power table and the final netlist (runs/r23-power-groups.txt):
+The block draws 92.97 mW at TT on the bench's workload, as sign-off's power
+check measured it on r29. ``scripts/power_groups.py`` splits it by group from
+that check's power table and the final netlist (runs/r29-power-groups.txt):
 
 ==================================== ====== =====
 group                                 cells    mW
 ==================================== ====== =====
-eight macros                              8 70.51
-clock tree (buffers, gates, muxes)    2,671  9.28
-registers (flops, lockup latches)    19,023  9.00
-logic                                46,240  4.18
-hold buffers and delay cells          3,289  0.28
+eight macros                              8 70.50
+clock tree (buffers, gates, muxes)    2,612  9.10
+registers (flops, lockup latches)    19,025  8.92
+logic                                46,244  4.19
+hold buffers and delay cells          3,299  0.25
 ==================================== ====== =====
 
 Each macro counts its Liberty power (about 5.8 mW here) and 3 mW more, the
@@ -246,7 +246,7 @@ locked limits' figure for each SRAM macro (``[power] macro_mw``). Leakage is
 1.24 mW at TT, and sign-off measured no other corner's power. The workload is
 the bench's ``test=workload``, the link window's mix and then 32-beat writes
 in both directions ("NIU specification", Power), and no other workload has
-been measured. The static drop at these sites is 2.56% on VDD (17.9 mV, at
+been measured. The static drop at these sites is 2.56% on VDD (18.0 mV, at
 an injection macro) and 2.05% on VSS (14.3 mV, at an ejection macro),
 against 3%.
 
@@ -255,9 +255,9 @@ Area and outline
 
 The die is 228.96 x 118.824 um (27,206 um2) and the core 224.64 x 114.48 um.
 The eight macros stand in two rows of four, the injection buffer's on the
-north edge and the ejection buffer's on the south edge, 26.9% of the width in
-from the west edge. The final database holds 71,223 standard cells in
-12,463.4 um2 and 2,247.2 um2 of macros, together 57.20% of the core area
-(``make check-size``), besides 2,824 tap, 41,554 fill and 48,148 decap cells.
-The synthesized netlist has 64,469 standard cells and the eight macros. 13.61%
-of the standard cells (8.80% of their area) are SLVT.
+north edge and the ejection buffer's on the south edge, 26.8% of the width in
+from the west edge. The final database holds 71,180 standard cells in
+12,441.7 um2 and 2,247.2 um2 of macros, together 57.12% of the core area
+(``make check-size``), besides 2,824 tap, 41,385 fill and 48,191 decap cells.
+The synthesized netlist has 64,469 standard cells and the eight macros. 13.69%
+of the standard cells (8.86% of their area) are SLVT.

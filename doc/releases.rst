@@ -6,6 +6,96 @@ The NIU is hardened once in ASAP7 and the same block is placed in all 64
 tiles, so a release is one final database with its hand-off views and the
 sign-off record of a clean build. The newest release comes first.
 
+1.3.2
+=====
+
+Release 1.3.2 mends two faults in leaving reset and is a new layout of the
+mended RTL (r29, runs/r29-release.rst). STATUS no longer counts tags from
+before a fresetn, and a ring command that the ring node holds at power-on is
+no longer applied. The layout also carries the two flow changes made after
+1.3.1: the scan restitch removes buffers in name order, and a macro clock pin
+that still leads its registers gets a delay stage.
+
+Release run
+-----------
+
+r29 is ``make final NUM_CORES=8`` from a clean checkout into an empty folder,
+then ``make views`` and ``make -k checks``, which passed every check
+(runs/r29-release.rst). The release run has not been made yet.
+
+Changes from 1.3.1
+------------------
+
+STATUS after fresetn
+   ``niu_retire`` clears the count of outstanding tags with the engine reset
+   too. Since 1.3 the fclk side's joint clear waits for the NODE_ID write, so
+   after fresetn STATUS kept the tags from before the reset (0x103 where
+   0x100 is due) and at power-on the counter's power-up value. The
+   reset_fabric run leaves three reads unanswered across an 8-cycle fresetn
+   and reads 0x100, and every run reads STATUS before its first NODE_ID
+   write.
+
+Ring commands at power-on
+   ``niu_clocking`` samples rresetn on fclk as well (``u_ring_pin_sync``), and
+   ``niu_config`` applies nothing while it is high. The ring node takes
+   rresetn only at its third rclk edge, up to 30 ns after power-on, and a
+   command that it held until then (a raised request with its write, address
+   and data) was applied once the configuration was ready, about 10 fclk
+   cycles after a short fresetn, with a write of 5 to NODE_ID opening the
+   block. The reset_ring run stops fclk to leave a NODE_ID write raised in
+   the node, lets all three resets fall together and checks that the block
+   stays closed with its reset values until the controller writes NODE_ID.
+   The four-state run has a power-on case with each reset held for four
+   cycles of its own clock. ``func.sdc`` bounds rresetn to fclk registers by
+   the fclk period, and ``make check-reset-edge`` expects two first stages
+   for rresetn.
+
+Layout
+   The scan restitch (``flow/scan_restitch.tcl``) removes emptied buffers in
+   the order of their net names, so that a build repeats its tree stage, and
+   moves a chain's trailing synchronizer first stage by a swap with the
+   nearest other flop. The global-route ECO (``flow/eco_macro_leaves.tcl``)
+   puts a delay stage ahead of a macro clock pin that still leads its
+   registers after its tap and size rounds (DR-12).
+
+Figures
+-------
+
+============================== ================ ================
+figure                         1.3 (r23)        1.3.2 (r29)
+============================== ================ ================
+setup, func, SS                +9.1 ps          +4.5 ps
+hold, FF                       +2.1 ps          +2.1 ps
+standard cells                 71,223           71,180
+power, TT, workload            93.25 mW         92.97 mW
+hold cells (own check)         3,289            3,299
+SLVT share                     13.61%           13.69%
+placed setup, ideal clocks     -13.9 ps         +21.1 ps
+macro clock lead, SS (DR-12)   33.4 ps          20.9 ps
+aclk skew with macros, SS      72.6 ps          71.4 ps
+scan flops                     19,021           19,023
+============================== ================ ================
+
+r29's setup and hold are the flow's final report (``niu_final.txt``), power is
+sign-off's power check on r29, and the rest comes from ``make -k checks`` on
+r29, which passed every check, the clock tree at all six modes and corners
+among them.
+
+Open at 1.3.2
+-------------
+
+- The open items of 1.3.1 stand but the first two: the DR-12 lead is within
+  its cap in r29, and the scan restitch is ordered by net name.
+- r29 is the only build of 1.3.2's inputs. Whether a second clean build
+  repeats it byte for byte was not tried for this release (r24 did so for
+  1.3's).
+- The power-on rule covers resets that are asserted together at power-on.
+  A rresetn that first falls after fresetn has been released at power-on is
+  outside it, since the ring node's power-up state can then form a command
+  before fclk sees rresetn.
+- ``make chain-hold``, ``make leaf-arrival``, ``make slew-ratio`` and ``make
+  worst-paths`` were not run on r29.
+
 1.3.1
 =====
 
