@@ -20,8 +20,11 @@ Release run
 -----------
 
 r29 is ``make final NUM_CORES=8`` from a clean checkout into an empty folder,
-then ``make views`` and ``make -k checks``, which passed every check
-(runs/r29-release.rst). The release run has not been made yet.
+then ``make views`` and ``make -k checks``, which passed every check. The
+release run is ``signoff run --release --record`` at the release commit on
+r29's build, so ``runs/signoff.csv`` holds r29's own figures (the new rresetn
+bound adds an exception, which the record holds exactly). runs/r29-release.rst
+gives its verdict.
 
 Changes from 1.3.1
 ------------------

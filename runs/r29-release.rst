@@ -14,9 +14,12 @@ The first ``make final`` took 30 min up to the stop, and the second 3 h 10 min
 from the tree stage, of which 1 h 44 min was detailed routing.
 
 Then ``make views``, ``make -k checks``, sign-off's ``power`` and ``ir``
-checks, ``scripts/port_cells.tcl`` and ``signoff run --record --only
-exceptions`` (the new rresetn bound adds an exception) ran on the same build,
-and then ``signoff run --release`` at the release commit.
+checks and ``scripts/port_cells.tcl`` ran on the same build, and then
+``signoff run --release --record`` at the release commit. The new rresetn
+bound adds an exception, which the record holds exactly, so the release run
+records r29's figures itself. A ``signoff run --record --only exceptions``
+ahead of it was stopped after an hour in the timing audit, with nothing
+written.
 
 Verdict
 -------

@@ -21,20 +21,20 @@ the top in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.3.2, built and not yet signed off.** r29 is `make final` of
-1.3.2 from a clean checkout into an empty folder (runs/r29-release.rst). Its
+**Release 1.3.2.** r29 is `make final` of 1.3.2 from a clean checkout into an
+empty folder, and its release run is `signoff run --release --record` at the
+release commit on r29's build; runs/r29-release.rst gives the verdict. Its
 views and digests are committed and every own check passes on it, the clock
 tree at all six modes and corners among them (DR-12's macro clock lead is
-20.9 ps at SS, under 25). Sign-off's release run has not been made on it yet.
-1.3.2 mends two faults in leaving reset: STATUS no longer counts tags from
-before a fresetn, and a ring command that the ring node holds at power-on is
-no longer applied. It is a new layout, which also carries the scan restitch
-in name order and the delay stage for a leading macro clock pin.
+20.9 ps at SS, under 25). 1.3.2 mends two faults in leaving reset: STATUS no
+longer counts tags from before a fresetn, and a ring command that the ring
+node holds at power-on is no longer applied. It is a new layout, which also
+carries the scan restitch in name order and the delay stage for a leading
+macro clock pin.
 
-**Signed off: release 1.3.1** (commit 919978f, release run r26,
-runs/r26-release.rst), which has 1.3's database, views and figures (commit
-5fb91e9, release run r23). Its DR-12 miss (33.4 ps) and the two reset faults
-above stand in it.
+Release 1.3.1 (commit 919978f, release run r26, runs/r26-release.rst) has
+1.3's database, views and figures (commit 5fb91e9, release run r23). Its DR-12
+miss (33.4 ps) and the two reset faults above stand in it.
 
 Open items (details in doc/releases.rst):
 
