@@ -8,8 +8,8 @@ niu,bench_response_latency_ps,6850
 niu,cell_area_um2,12464.2
 niu,core_area_um2,25716.8
 niu,die_area_um2,27205.9
-niu,excepted_endpoints,3882
-niu,exceptions,22
+niu,excepted_endpoints,3887
+niu,exceptions,23
 niu,hold_slack_ns,0.002364
 niu,max_delays_ns,13.937
 niu,period_ns,0.937
