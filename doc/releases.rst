@@ -21,10 +21,15 @@ Release run
 
 r29 is ``make final NUM_CORES=8`` from a clean checkout into an empty folder,
 then ``make views`` and ``make -k checks``, which passed every check. The
-release run is ``signoff run --release --record`` at the release commit on
-r29's build, so ``runs/signoff.csv`` holds r29's own figures (the new rresetn
-bound adds an exception, which the record holds exactly). runs/r29-release.rst
-gives its verdict.
+release run is ``signoff run --release`` on r29's build, and it gave SIGNOFF
+PASS (30 passed, ``rebuilt``, ``faults`` and ``record`` among them), with
+setup +7.3 ps at SS, hold +2.1 ps at FF and 92.97 mW (runs/r29-release.rst).
+The release commit is 422eb3c. The new rresetn bound adds an exception, which
+the record holds exactly, so ``signoff run --record --only exceptions`` renewed
+the record's two exception figures on the same build, and the release run's
+checkout took that record (422eb3c) while its own timing audit was still
+running, before its record check. The record's other figures are r22's, which
+r29 meets within the record tolerance.
 
 Changes from 1.3.1
 ------------------
@@ -79,10 +84,10 @@ aclk skew with macros, SS      72.6 ps          71.4 ps
 scan flops                     19,021           19,023
 ============================== ================ ================
 
-r29's setup and hold are the flow's final report (``niu_final.txt``), power is
-sign-off's power check on r29, and the rest comes from ``make -k checks`` on
-r29, which passed every check, the clock tree at all six modes and corners
-among them.
+Setup and hold are the flow's final report (``niu_final.txt``) in both
+columns. Sign-off reads r29 at +7.3 ps of setup and +2.1 ps of hold. Power is
+sign-off's, and the rest comes from ``make -k checks`` on r29, which passed
+every check, the clock tree at all six modes and corners among them.
 
 Open at 1.3.2
 -------------

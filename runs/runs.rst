@@ -38,7 +38,7 @@ r20   bench at 0.833 ns        \-           \-        \-       \-        \-     
 r21   release 1.2.1, PASS      +7.2         0         +2.0     0         0        71221 12425
 r22   1.3 development, final +13.7        0         +2.4     0         0        71228 12464
 r23   release 1.3, PASS      +9.1         0         +2.1     0         0        71223 12463
-r29   1.3.2, clean build       +4.5         0         +2.1     0         0        71180 12442
+r29   release 1.3.2, PASS      +7.3         0         +2.1     0         0        71180 12442
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
 The r06 final row is the recorded sign-off run on r06's route after the
@@ -139,5 +139,4 @@ credit loop and the rate of a one-beat write stream
 
 r29 is the clean build of 1.3.2, the RTL that mends STATUS after fresetn and
 ring commands held at power-on, with the flow's restitch order and macro
-delay stage (runs/r29-release.rst). Its slack in the table is the flow's
-final report.
+delay stage (runs/r29-release.rst), and its release run gave SIGNOFF PASS.

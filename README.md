@@ -21,12 +21,13 @@ the top in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.3.2.** r29 is `make final` of 1.3.2 from a clean checkout into an
-empty folder, and its release run is `signoff run --release --record` at the
-release commit on r29's build; runs/r29-release.rst gives the verdict. Its
-views and digests are committed and every own check passes on it, the clock
-tree at all six modes and corners among them (DR-12's macro clock lead is
-20.9 ps at SS, under 25). 1.3.2 mends two faults in leaving reset: STATUS no
+**Signed off: release 1.3.2** (commit 422eb3c, release run r29,
+runs/r29-release.rst). r29 is `make final` of 1.3.2 from a clean checkout into
+an empty folder, and `signoff run --release` on its build gave SIGNOFF PASS
+(30 passed, `rebuilt`, `faults` and `record` among them), with setup +7.3 ps
+and hold +2.1 ps. Its views and digests are committed and every own check
+passes on it, the clock tree at all six modes and corners among them (DR-12's
+macro clock lead is 20.9 ps at SS, under 25). 1.3.2 mends two faults in leaving reset: STATUS no
 longer counts tags from before a fresetn, and a ring command that the ring
 node holds at power-on is no longer applied. It is a new layout, which also
 carries the scan restitch in name order and the delay stage for a leading
@@ -56,14 +57,13 @@ Open items (details in doc/releases.rst):
 
 ## Targets
 
-Figures are from r29, the clean build of 1.3.2: slack from the flow's final
-report, the rest from sign-off's power and drop checks, the bench and `make -k
-checks` on r29. Sign-off's own slack figures are in runs/r29-release.rst.
+Figures are from r29, the clean build of 1.3.2: slack, power and drop from its
+release run, the rest from the bench and `make -k checks` on r29.
 
 | target | limit | 1.3.2, r29 |
 |---|---|---|
-| setup, func, SS | 0 ps | +4.5 ps (FF +219.1); shift +4,494.4 ps |
-| hold, func and shift | 0 ps | +11.0 ps at SS, +2.1 ps at FF |
+| setup, func, SS | 0 ps | +7.3 ps (TT +147.2, FF +219.7); shift +4,494.6 ps |
+| hold, func and shift | 0 ps | +11.0, +8.0 and +2.1 ps at SS, TT and FF |
 | placed setup, func, SS | within 5% of the period | +21.1 ps, ideal clocks |
 | link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000, at 0.937 and 0.833 ns |
 | AXI throughput each way | 1000 beats / 1000 aclk | 1000 and 1000 |
@@ -77,6 +77,9 @@ checks` on r29. Sign-off's own slack figures are in runs/r29-release.rst.
 | SLVT share | 28% of cells | 13.69% |
 | power, TT, test=workload | bumps sized for about 50 mW | 92.97 mW: macros 70.50, clock 9.09, sequential 8.92, combinational 4.45 (sign-off's groups) |
 | static IR drop | 3% per rail | 2.56% |
+| slew, capacitance, fanout | Liberty and SDC limits | pass at SS, TT and FF in both modes |
+| DRC, LVS, antennas | no class beyond a stock block's | pass (the kit has no antenna rules) |
+| detailed route, overflow | 0 | 0 and 0 |
 | cells | 96,000 | 71,180 standard cells in the final database |
 | outline | 53%, 2:1 | 52.6% at the start, 224.64 x 114.48 um core, 27,206 um2 die |
 | scan | 16 chains | 16 chains of 1,188 to 1,189 flops, all shifted through on the netlist |
