@@ -36,8 +36,8 @@ r18   release 1.2, ECO, PASS   +7.2         0         +2.0     0         0      
 r19   fclk 0.833 ns, placement -40.0 (fclk) -156.9    \-       \-        \-       63994 11185
 r20   bench at 0.833 ns        \-           \-        \-       \-        \-       \-    \-
 r21   release 1.2.1, PASS      +7.2         0         +2.0     0         0        71221 12425
-r22   1.3 development, final +13.7        0         +2.4     0         0        71228 12464
-r23   release 1.3, PASS      +9.1         0         +2.1     0         0        71223 12463
+r22   1.3 development, final   +13.7        0         +2.4     0         0        71228 12464
+r23   release 1.3, PASS        +9.1         0         +2.1     0         0        71223 12463
 r29   release 1.3.2, PASS      +7.3         0         +2.1     0         0        71180 12442
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
