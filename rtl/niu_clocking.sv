@@ -6,7 +6,9 @@
 // other side has cleared too. The fclk side clears only once NODE_ID has been written since
 // the engine reset, so after fresetn both ports stay closed and no receive credit is granted
 // until then. rresetn is also sampled on fclk, for niu_config, which applies no ring command
-// while the ring node has not yet been through its reset.
+// while the ring node has not yet been through its reset. Each side also samples the other
+// side's reset pin, and stays at STOP while that pin is low, so that at power-on it never
+// reads the other side's phase before that side has taken its reset.
 module niu_clocking (
   input  logic aclk,
   input  logic aresetn,
@@ -89,6 +91,29 @@ module niu_clocking (
     .rst_n_in  (rresetn),
     .test_mode (test_mode),
     .reset     (f_ring_reset)
+  );
+
+  // aresetn on fclk and fresetn on aclk. At power-on a side can leave its reset before the
+  // other side, on a slower clock, has taken its own at its third edge. Every reset pin is
+  // held low for at least four edges of its own clock, so the other side has taken its reset
+  // before its pin rises, and a side that waits at STOP until the other's pin has been seen
+  // high reads a phase that the other side's reset has set. Outside power-on the wait only
+  // delays this side's step from STOP while the other side is still in reset.
+  logic f_cluster_pin_reset;
+  logic a_fabric_pin_reset;
+
+  niu_reset_sync u_cluster_pin_sync (
+    .clk       (fclk_root),
+    .rst_n_in  (aresetn),
+    .test_mode (test_mode),
+    .reset     (f_cluster_pin_reset)
+  );
+
+  niu_reset_sync u_fabric_pin_sync (
+    .clk       (aclk_root),
+    .rst_n_in  (fresetn),
+    .test_mode (test_mode),
+    .reset     (a_fabric_pin_reset)
   );
 
   // Joint reset phases, in the order a side steps through them. Neighbors differ in
@@ -194,7 +219,7 @@ module niu_clocking (
   always_ff @(posedge aclk_root) begin
     if (adapter_reset) begin
       adapter_side <= SIDE_RESET;
-    end else begin
+    end else if (!(a_fabric_pin_reset && adapter_side.phase == PHASE_STOP)) begin
       adapter_side <= advance(adapter_side, phase_t'(engine_phase_seen), a_drained, 1'b1);
     end
   end
@@ -216,7 +241,7 @@ module niu_clocking (
   always_ff @(posedge fclk_root) begin
     if (engine_reset) begin
       engine_side <= SIDE_RESET;
-    end else begin
+    end else if (!(f_cluster_pin_reset && engine_side.phase == PHASE_STOP)) begin
       engine_side <= advance(engine_side, phase_t'(adapter_phase_seen), f_drained, f_node_id_set);
     end
   end

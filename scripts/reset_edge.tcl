@@ -1,8 +1,10 @@
 # Domain resets asserted on clock edges, on a netlist in func mode
 #
 # Each reset pin may reach only the D pins of the first stages of its own
-# niu_reset_sync instances (rresetn has two: the ring's on rclk and the one on
-# fclk that niu_config reads), and no register may have an asynchronous set or
+# niu_reset_sync instances, two per pin: aresetn's on aclk and the one on fclk
+# that the joint reset's fclk side reads, fresetn's on fclk and the one on aclk
+# that its aclk side reads, and rresetn's on rclk and the one on fclk that
+# niu_config reads. No register may have an asynchronous set or
 # reset. A pin that reaches an asynchronous clear, or through one any other
 # pin, fails. The paths are those that func.sdc bounds from each pin, so a pin
 # without its bound reaches nothing and fails too.
@@ -43,8 +45,8 @@ run_check reset_edge {
 
   # what each pin reaches
   set synchronizers {
-    aresetn {u_adapter_reset_sync}
-    fresetn {u_engine_reset_sync}
+    aresetn {u_adapter_reset_sync u_cluster_pin_sync}
+    fresetn {u_engine_reset_sync u_fabric_pin_sync}
     rresetn {u_ring_reset_sync u_ring_pin_sync}
   }
   foreach {port own} $synchronizers {

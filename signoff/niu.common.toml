@@ -56,7 +56,7 @@ reason = "responses come back on ID 0 in issue order, so the returned ID carries
 scheme = "reset"
 modes = ["func"]
 from = ["aresetn", "fresetn", "rresetn"]
-reason = "each domain's reset pin reaches only the first stage of its niu_reset_sync, whose two stages assert and release the domain reset on clock edges"
+reason = "each reset pin reaches only the first stages of its niu_reset_sync instances, two per pin (aresetn on aclk and fclk, fresetn on fclk and aclk, rresetn on rclk and fclk), whose two stages assert and release a reset on clock edges"
 
 [[crossing]]
 scheme = "synchroniser"

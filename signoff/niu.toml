@@ -88,6 +88,22 @@ patch = "tests/faults/ring_command_at_power_on.patch"
 command = "scripts/xprop_sim.sh build/fault_xprop"
 says = "FAIL xprop"
 
+# At power-on with aclk at 250 MHz the fclk side of the joint reset must wait for
+# aresetn before it reads the aclk side's phase (four-state power_on_slow_aclk case).
+[[fault]]
+name = "power_on_fclk_wait_xprop"
+patch = "tests/faults/power_on_fclk_wait.patch"
+command = "scripts/xprop_sim.sh build/fault_xprop"
+says = "FAIL xprop"
+
+# At a power-on at which fclk starts late the aclk side of the joint reset must wait
+# for fresetn before it reads the fclk side's phase (four-state power_on_late_fclk case).
+[[fault]]
+name = "power_on_aclk_wait_xprop"
+patch = "tests/faults/power_on_aclk_wait.patch"
+command = "scripts/xprop_sim.sh build/fault_xprop"
+says = "FAIL xprop"
+
 # Each domain reset must be asserted on a clock edge. The check reads the
 # synthesized netlist, so the fault synthesizes the patched RTL first.
 [[fault]]

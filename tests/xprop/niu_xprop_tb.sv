@@ -1,4 +1,5 @@
-// Four-state NIU runs, idle and the earliest power-on: no control output may be X or Z after reset
+// Four-state NIU runs, idle and the earliest power-on at a fast and a slow aclk and with a
+// late fclk: no control output may be X or Z after reset
 `timescale 1ns/1ps
 
 module niu_xprop_tb;
@@ -10,15 +11,59 @@ module niu_xprop_tb;
   localparam int IDLE_CYCLES = 2000;
   localparam real SLOWEST_PERIOD = 10.0;
 
-  // clocks
+  // clocks: each case sets the periods and the time of each clock's first rising edge
   logic aclk = 1'b0;
   logic fclk = 1'b0;
   logic rclk = 1'b0;
   logic tclk = 1'b0;
-  always #0.5 aclk = ~aclk;
-  always #0.4685 fclk = ~fclk;
-  always #5.0 rclk = ~rclk;
+  real aclk_period = 1.0;
+  real fclk_period = 0.937;
+  real rclk_period = 10.0;
+  real aclk_first = 0.5;
+  real fclk_first = 0.4685;
+  real rclk_first = 5.0;
+  bit clocks_set = 1'b0;
+
+  initial begin
+    wait (clocks_set);
+    #(aclk_first);
+    forever begin
+      aclk = 1'b1;
+      #(aclk_period / 2.0);
+      aclk = 1'b0;
+      #(aclk_period / 2.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_set);
+    #(fclk_first);
+    forever begin
+      fclk = 1'b1;
+      #(fclk_period / 2.0);
+      fclk = 1'b0;
+      #(fclk_period / 2.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_set);
+    #(rclk_first);
+    forever begin
+      rclk = 1'b1;
+      #(rclk_period / 2.0);
+      rclk = 1'b0;
+      #(rclk_period / 2.0);
+    end
+  end
+
   always #5.0 tclk = ~tclk;
+
+  // power-on cases: when the three resets fall together and when each rises
+  real reset_fall;
+  real fresetn_rise;
+  real aresetn_rise;
+  real rresetn_rise;
 
   // inputs, unknown until driven
   logic aresetn, fresetn, rresetn;
@@ -84,8 +129,38 @@ module niu_xprop_tb;
   initial begin
     void'($value$plusargs("case=%s", case_name));
     if (case_name == "idle") begin
+      clocks_set = 1'b1;
       idle_case();
     end else if (case_name == "power_on") begin
+      // fclk and aclk at their fastest, each reset held for exactly four cycles of its clock
+      reset_fall = 0.1;
+      fresetn_rise = reset_fall + 4 * fclk_period;
+      aresetn_rise = reset_fall + 4 * aclk_period;
+      rresetn_rise = reset_fall + 4 * rclk_period;
+      clocks_set = 1'b1;
+      power_on_case();
+    end else if (case_name == "power_on_slow_aclk") begin
+      // aclk at 250 MHz. Each reset rises just after the fourth rising edge of its own clock
+      // that samples it low, so fclk leaves its reset long before aclk takes its own.
+      aclk_period = 4.0;
+      aclk_first = 4.15;
+      fclk_first = 1.20;
+      rclk_first = 5.09;
+      reset_fall = 0.05;
+      fresetn_rise = 4.41;
+      aresetn_rise = 18.75;
+      rresetn_rise = 37.64;
+      clocks_set = 1'b1;
+      power_on_case();
+    end else if (case_name == "power_on_late_fclk") begin
+      // fclk starts 20 ns after the resets fall, so aclk leaves its reset long before fclk
+      // takes its own.
+      fclk_first = 20.0;
+      reset_fall = 0.1;
+      aresetn_rise = reset_fall + 4 * aclk_period;
+      fresetn_rise = 23.0;
+      rresetn_rise = reset_fall + 4 * rclk_period;
+      clocks_set = 1'b1;
       power_on_case();
     end else begin
       $display("FAIL xprop: no case named %s", case_name);
@@ -134,11 +209,7 @@ module niu_xprop_tb;
     $finish;
   endtask
 
-  // power-on case
-  localparam real FCLK_PERIOD = 0.937;
-  localparam real ACLK_PERIOD = 1.0;
-  localparam real RCLK_PERIOD = 10.0;
-  localparam real RESET_FALL = 0.1;
+  // power-on cases
   localparam real POWER_ON_END = 1300.0;
   localparam int  REPLY_CYCLES = 60;
   localparam logic [31:0] TILE = 32'd12;
@@ -232,8 +303,9 @@ module niu_xprop_tb;
   end
 
   // The earliest power-on: controls and handshakes at 0 from time 0, the three
-  // resets falling together just after it and each held four cycles of its
-  // own clock, the first ring word at the fourth rclk edge after rresetn.
+  // resets falling together just after it and each released as soon as four
+  // edges of its own clock have sampled it low, the first ring word at the
+  // fourth rclk edge after rresetn.
   task automatic power_on_case();
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -251,14 +323,14 @@ module niu_xprop_tb;
     noc_rx_valid = 1'b0;
     ring_in_valid = 1'b0;
 
-    #(RESET_FALL);
+    #(reset_fall);
     aresetn = 1'b0;
     fresetn = 1'b0;
     rresetn = 1'b0;
     fork
-      #(4 * FCLK_PERIOD) fresetn = 1'b1;
-      #(4 * ACLK_PERIOD) aresetn = 1'b1;
-      #(4 * RCLK_PERIOD) rresetn = 1'b1;
+      #(fresetn_rise - reset_fall) fresetn = 1'b1;
+      #(aresetn_rise - reset_fall) aresetn = 1'b1;
+      #(rresetn_rise - reset_fall) rresetn = 1'b1;
     join
     released_at = $realtime;
     checking = 1'b1;
