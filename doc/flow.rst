@@ -76,7 +76,7 @@ command                          what it does
                                  through the shift delay cells, SLVT share, floorplan and scan
                                  targets, size, four-state run, scan shift, reset edges
 ``make check-reset-edge``        each reset pin reaches only its synchronizers' first stages
-                                 (two for rresetn) and no register resets asynchronously
+                                 (two for each pin) and no register resets asynchronously
                                  (``NETLIST=``)
 ``make hold-report``             hold cells by cause and by flow step, six sessions (func and
                                  shift at SS, TT and FF), into ``build/checks``;
@@ -91,7 +91,8 @@ command                          what it does
                                  the variant ``fclk833`` (``flow/trial.mk``)
 ``make trial-report``            that variant's placed timing by clock, unit pair and loop
 ``make model``                   the Murphi protocol models (outside CI)
-``make proof-ott``               the proof of mutant 103 (``formal/README.rst``, outside CI)
+``make proof-ott``               the proof of the tag-table mutant (103, 104 from 1.3.3;
+                                 ``formal/README.rst``, outside CI)
 ``scripts/bench_period.sh``      the bench at another fclk period on a source tree
 ``scripts/link_share.sh``        the link window's inbound and outbound figures against the
                                  router's share of the receive credit loop
@@ -156,7 +157,7 @@ folder           contents
 ``tb/``          the self-checking top-level bench and the macro's model
 ``model/``       reference model (``niu_model.py``) and Murphi protocol
                  models
-``formal/``      the proof of mutant 103, its patches and its record
+``formal/``      the proof of the tag-table mutant, its patches and its record
 ``constraints/`` ``func.sdc`` and ``shift.sdc``
 ``flow/``        ORFS configuration and our hooks by stage, and the 0.833 ns
                  trial variant (``trial.mk``)

@@ -133,10 +133,13 @@ Resets
 
 The three resets may be asserted and released asynchronously. Inside the block
 each passes through a two-flop synchronizer on its own clock, so it takes
-effect three or four edges after the pin changes, and each must be held for at
-least four cycles of its own clock. At power-on all three are asserted
-together. fresetn is the fabric's reset and must reach every tile and router
-together. The order of release is free: a joint
+effect three or four edges after the pin changes, and through a second one on
+another clock (aresetn on fclk, fresetn on aclk, rresetn on fclk). Each must be
+held for at least four cycles of its own clock. At power-on all three are
+asserted together, at any aclk frequency and whichever clock starts first, and
+fclk runs for at least three cycles before the ring controller's first access
+reaches the tile. fresetn is the fabric's reset and must reach every tile and
+router together. The order of release is free: a joint
 reset covers the structures that span aclk and fclk and ends when both aresetn
 and fresetn are released ("NIU interfaces", Resets). rresetn clears only the
 ring node, and the ring controller must write NODE_ID, CREDIT_LIMIT and the

@@ -495,9 +495,11 @@ rresetn alone
 
 Power-on
   All three resets are asserted together, and each is released after at least
-  four cycles of its own clock, in any order. No register changes before the
-  ring controller's first write, whatever the ring node held at power-up, and
-  the block stays closed until NODE_ID is written.
+  four cycles of its own clock, in any order, at any aclk frequency and
+  whichever clock starts first. fclk runs for at least three cycles before the
+  ring controller's first access reaches the tile. No register changes before
+  the ring controller's first write, whatever the ring node held at power-up,
+  and the block stays closed until NODE_ID is written.
 
 A port accepts a transfer in the first aclk cycle after the joint reset ends.
 

@@ -672,6 +672,21 @@ start the joint reset with both sides in reset, and the fclk side clears only
 once NODE_ID is written. Until then no register changes, whatever the ring node
 held at power-up, and STATUS reads 0x100.
 
+Each domain takes its reset only at the third edge of its own clock, so one
+side of the joint reset can leave its reset while the other still holds its
+power-up state: the fclk side when aclk is slow, the aclk side when fclk starts
+late. Each side therefore also samples the other side's reset pin on its own
+clock (``u_cluster_pin_sync``, aresetn on fclk, and ``u_fabric_pin_sync``,
+fresetn on aclk) and stays at STOP while that pin is low. Every pin is held for
+four edges of its own clock, so the other side has taken its reset before its
+pin rises, and the phase that a side reads after the wait is the one that
+reset set. Outside power-on the wait only keeps a side at STOP, rather than
+DRAINED, while the other side is still in reset, which no port shows.
+
+The ring node reads ``niu_config``'s acknowledge, which has no known value
+before fclk's third edge. At power-on fclk must therefore run for three cycles
+before the ring controller's first access reaches the tile.
+
 Test
 ====
 
