@@ -80,7 +80,7 @@ hold-report:
 
 .PHONY: hold-report-doc
 hold-report-doc:
-	@$(MAKE) --no-print-directory hold-report HOLD_REPORT=doc/hold_report.rst HOLD_REPORT_LABEL="release 1.3.2"
+	@$(MAKE) --no-print-directory hold-report HOLD_REPORT=doc/hold_report.rst HOLD_REPORT_LABEL="release 1.3.3"
 
 .PHONY: hold-stages
 hold-stages:
