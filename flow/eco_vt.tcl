@@ -225,55 +225,76 @@ niu_vt_note [format "NIU eco vt after: setup WNS %.1f ps (slow), hold WNS %.1f p
 # one net with 39.6 ps of wire delay to a leaf buffer where r14 had 21.2).
 # The gate or buffer that drives the latest registers goes one step faster,
 # and the step is taken back if the skew does not fall or setup at SS or
-# hold at TT and FF falls below its margin.
+# hold at TT and FF falls below its margin. Once no faster step helps, the
+# gate or buffer that drives the earliest registers goes one step slower on
+# the same terms (r30: aclk at 80.6 ps after two faster steps, with the third
+# taken back).
 source $::env(NIU_FLOW)/cts_util.tcl
 proc niu_vt_skew { pins } {
   set earliest ""
   set latest ""
   foreach pin $pins {
     set arrival [niu_clock_latency $pin slow]
-    if { $earliest == "" || $arrival < $earliest } {
-      set earliest $arrival
+    if { $earliest == "" || $arrival < [lindex $earliest 0] } {
+      set earliest [list $arrival $pin]
     }
     if { $latest == "" || $arrival > [lindex $latest 0] } {
       set latest [list $arrival $pin]
     }
   }
-  return [list [expr { [lindex $latest 0] - $earliest }] [lindex $latest 1]]
+  return [list [expr { [lindex $latest 0] - [lindex $earliest 0] }] [lindex $latest 1] [lindex $earliest 1]]
+}
+
+# One step of the clock cell that drives pin, from steps; taken back, and 0
+# returned, if the skew does not fall or a margin is lost. Sets the caller's
+# skew, latest_pin and earliest_pin on success.
+proc niu_vt_skew_step { tree pins pin steps setup_margin hold_margin hold_corners } {
+  upvar skew skew latest_pin latest_pin earliest_pin earliest_pin
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  set inst [$driver getInst]
+  set target [niu_vt_step $inst $steps]
+  if { $target == "" } {
+    niu_vt_note "NIU eco vt: $tree skew [format %.1f $skew] ps, [$inst getName] has no flavour to step to"
+    return 0
+  }
+  set setup_before [niu_vt_worst slow max]
+  set hold_before [niu_vt_worst $hold_corners min]
+  set was [[$inst getMaster] getName]
+  replace_cell [$inst getName] $target
+  lassign [niu_vt_skew $pins] new_skew new_latest new_earliest
+  if { $new_skew >= $skew
+       || [niu_vt_worst slow max] < min($setup_margin, $setup_before)
+       || [niu_vt_worst $hold_corners min] < min($hold_margin, $hold_before) } {
+    replace_cell [$inst getName] $was
+    niu_vt_note "NIU eco vt: $tree skew [format %.1f $skew] ps, [$inst getName] to $target taken back"
+    return 0
+  }
+  niu_vt_note [format "NIU eco vt: %s skew %.1f to %.1f ps, %s to %s" $tree $skew $new_skew [$inst getName] $target]
+  set skew $new_skew
+  set latest_pin $new_latest
+  set earliest_pin $new_earliest
+  return 1
 }
 set skew_limit $::env(NIU_ECO_VT_SKEW_LIMIT)
 set skew_steps 0
 dict for {tree pins} [niu_tree_registers] {
-  lassign [niu_vt_skew $pins] skew pin
+  lassign [niu_vt_skew $pins] skew latest_pin earliest_pin
   set start $skew
   for { set round 0 } { $round < $::env(NIU_ECO_VT_SKEW_ROUNDS) && $skew > $skew_limit } { incr round } {
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    set inst [$driver getInst]
-    set target [niu_vt_step $inst $faster]
-    if { $target == "" } {
-      niu_vt_note "NIU eco vt: $tree skew [format %.1f $skew] ps, [$inst getName] has no faster flavour"
+    if { ![niu_vt_skew_step $tree $pins $latest_pin $faster $setup_margin $hold_margin $hold_corners] } {
       break
     }
-    set setup_before [niu_vt_worst slow max]
-    set hold_before [niu_vt_worst $hold_corners min]
-    set was [[$inst getMaster] getName]
-    replace_cell [$inst getName] $target
-    lassign [niu_vt_skew $pins] new_skew new_pin
-    if { $new_skew >= $skew
-         || [niu_vt_worst slow max] < min($setup_margin, $setup_before)
-         || [niu_vt_worst $hold_corners min] < min($hold_margin, $hold_before) } {
-      replace_cell [$inst getName] $was
-      niu_vt_note "NIU eco vt: $tree skew [format %.1f $skew] ps, [$inst getName] to $target taken back"
+    incr skew_steps
+  }
+  for { set round 0 } { $round < $::env(NIU_ECO_VT_SKEW_ROUNDS) && $skew > $skew_limit } { incr round } {
+    if { ![niu_vt_skew_step $tree $pins $earliest_pin $slower $setup_margin $hold_margin $hold_corners] } {
       break
     }
-    niu_vt_note [format "NIU eco vt: %s skew %.1f to %.1f ps, %s to %s" $tree $skew $new_skew [$inst getName] $target]
-    set skew $new_skew
-    set pin $new_pin
     incr skew_steps
   }
   niu_vt_note [format "NIU eco vt: %s skew over its registers at SS %.1f ps, %.1f before the steps" $tree $skew $start]
 }
-niu_vt_note "NIU eco vt: $skew_steps clock cells one step faster for skew"
+niu_vt_note "NIU eco vt: $skew_steps clock cells one step faster or slower for skew"
 niu_vt_note [format "NIU eco vt after skew: setup WNS %.1f ps (slow), hold WNS %.1f ps (%s)" \
   [niu_vt_worst slow max] [niu_vt_worst $hold_corners min] $hold_corners]
 
