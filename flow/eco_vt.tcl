@@ -228,7 +228,12 @@ niu_vt_note [format "NIU eco vt after: setup WNS %.1f ps (slow), hold WNS %.1f p
 # hold at TT and FF falls below its margin. Once no faster step helps, the
 # gate or buffer that drives the earliest registers goes one step slower on
 # the same terms (r30: aclk at 80.6 ps after two faster steps, with the third
-# taken back).
+# taken back). A cell that has no flavour left in that direction passes the
+# step to the cell that clocks it, up to three levels (r30: the earliest aclk
+# registers hang on an RVT clock gate that a tree buffer of the third level
+# drives). Such a step moves every register below that buffer, so it is also
+# taken back if it brings any macro clock pin further than
+# NIU_MACRO_LEAD_MAX ahead of its registers at SS (DR-12).
 source $::env(NIU_FLOW)/cts_util.tcl
 proc niu_vt_skew { pins } {
   set earliest ""
@@ -245,26 +250,44 @@ proc niu_vt_skew { pins } {
   return [list [expr { [lindex $latest 0] - [lindex $earliest 0] }] [lindex $latest 1] [lindex $earliest 1]]
 }
 
-# One step of the clock cell that drives pin, from steps; taken back, and 0
-# returned, if the skew does not fall or a margin is lost. Sets the caller's
-# skew, latest_pin and earliest_pin on success.
+# the largest lead of a macro clock pin over its registers at SS, in ps
+proc niu_vt_lead { } {
+  return [tcl::mathfunc::max {*}[lmap lead [niu_macro_leads slow] {
+    expr { [lindex $lead 2] - [lindex $lead 1] }
+  }]]
+}
+
+# One step of the clock cell that drives pin, or of a cell above it, from
+# steps; taken back, and 0 returned, if the skew does not fall or a margin or
+# the lead cap is lost. Sets the caller's skew, latest_pin and earliest_pin
+# on success.
 proc niu_vt_skew_step { tree pins pin steps setup_margin hold_margin hold_corners } {
   upvar skew skew latest_pin latest_pin earliest_pin earliest_pin
-  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-  set inst [$driver getInst]
+  set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
   set target [niu_vt_step $inst $steps]
+  for { set level 0 } { $target == "" && $level < 3 } { incr level } {
+    set input [niu_clock_input $inst]
+    if { $input == "NULL" || $input == "" || [$input getNet] == "NULL"
+         || [[$input getNet] getFirstOutput] == "NULL" } {
+      break
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+    set target [niu_vt_step $inst $steps]
+  }
   if { $target == "" } {
     niu_vt_note "NIU eco vt: $tree skew [format %.1f $skew] ps, [$inst getName] has no flavour to step to"
     return 0
   }
   set setup_before [niu_vt_worst slow max]
   set hold_before [niu_vt_worst $hold_corners min]
+  set lead_before [niu_vt_lead]
   set was [[$inst getMaster] getName]
   replace_cell [$inst getName] $target
   lassign [niu_vt_skew $pins] new_skew new_latest new_earliest
   if { $new_skew >= $skew
        || [niu_vt_worst slow max] < min($setup_margin, $setup_before)
-       || [niu_vt_worst $hold_corners min] < min($hold_margin, $hold_before) } {
+       || [niu_vt_worst $hold_corners min] < min($hold_margin, $hold_before)
+       || [niu_vt_lead] > max($::env(NIU_MACRO_LEAD_MAX), $lead_before) } {
     replace_cell [$inst getName] $was
     niu_vt_note "NIU eco vt: $tree skew [format %.1f $skew] ps, [$inst getName] to $target taken back"
     return 0
