@@ -20,9 +20,9 @@ Views
 the SDCs are committed under ``views/``, and sign-off compares each with the
 one just built. The GDS, the netlists and the SPEF are not committed, and
 ``make views`` also writes gzip copies of the GDS and both netlists.
-views/README.md gives r29's GDS and netlist digests. The GDS is written with
+views/README.md gives r30's GDS and netlist digests (release 1.3.3). The GDS is written with
 its dates at zero, so one database always gives the same bytes. A rebuilt GDS
-or netlist stands for r29's only when its digest matches.
+or netlist stands for r30's only when its digest matches.
 
 ==================================== =========== =====================================
 file                                 committed   contents

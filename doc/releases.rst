@@ -6,6 +6,114 @@ The NIU is hardened once in ASAP7 and the same block is placed in all 64
 tiles, so a release is one final database with its hand-off views and the
 sign-off record of a clean build. The newest release comes first.
 
+1.3.3
+=====
+
+Release 1.3.3 mends a fault in leaving reset at power-on and is a new layout
+of the mended RTL (r30, runs/r30-release.rst). With aclk slower than about
+2 ns, or fclk starting after aclk, one side of the joint reset left its
+reset and read the other side's phase before that side had taken its own
+reset, so the joint reset ran on an unknown phase.
+
+Release run
+-----------
+
+r30 is ``make final NUM_CORES=8`` from a clean checkout into an empty folder,
+started at bf7e821 (the RTL) and moved twice at its threshold-voltage stage,
+whose skew steps left aclk at 80.6 ps (see Layout): the stages up to the
+detailed route were kept, and eco-vt and finish ran again from 1a2ee3d. Then
+``make views`` and ``make -k checks`` ran on the same build, and the release
+run is ``signoff run --release`` at the release commit on r30's build
+(runs/r30-release.rst). No exception is added, so the record is 1.3.2's.
+
+Changes from 1.3.2
+------------------
+
+Joint reset at power-on
+   ``niu_clocking`` samples aresetn on fclk (``u_cluster_pin_sync``) and
+   fresetn on aclk (``u_fabric_pin_sync``), and a side of the joint reset
+   stays at STOP while the other side's pin is seen low. Each domain takes
+   its reset only at the third edge of its own clock. With the earliest
+   power-on and aclk at 4.0 ns the fclk side left its reset about 7 ns after
+   the resets fell and read the aclk side's phase, which held its power-up
+   value until 12 ns; on a netlist of the RTL the control outputs then stayed
+   unknown past the NODE_ID write. Every pin is held for four edges of its
+   own clock, so once it is seen high the other side has taken its reset.
+   Outside power-on the wait only keeps a side at STOP rather than DRAINED
+   while the other side is in reset.
+
+Four-state run
+   ``scripts/xprop_sim.sh`` elaborates the RTL with Yosys (read_slang, proc,
+   flatten, mux mapping) and runs each case on the RTL and on that netlist,
+   since Icarus takes an unknown if-condition in the RTL as false. Two cases
+   join idle and power_on: power_on_slow_aclk (aclk 4.0 ns, fclk and rclk
+   first edges at 1.20 and 5.09 ns, aclk's at 4.15 ns, each reset released
+   just after four edges of its own clock) and power_on_late_fclk (fclk
+   starting 20 ns after the resets fall). On 1.3.2's RTL both fail on the
+   netlist; with the mend all eight runs pass. Two new ``[[fault]]`` entries
+   take out one side's wait each, and each fails its own case.
+
+Power-on rule
+   "NIU interfaces" (Resets, Power-on) and the integration notes allow any
+   aclk frequency and either clock first, and ask that fclk run three cycles
+   before the ring controller's first access reaches the tile, since the
+   ring node reads ``niu_config``'s acknowledge.
+
+Constraints and checks
+   No exception is added: the bounds from aresetn and fresetn cover the new
+   first stages. ``func.sdc``'s comments, the reset crossing's reason and
+   ``make check-reset-edge`` count two first stages for every reset pin.
+
+Layout
+   ``flow/eco_vt.tcl``'s skew steps, which make the clock cell of a tree's
+   latest registers one flavour faster while the tree's skew over its
+   registers is above 78 ps at SS, go on from the other end once no faster
+   step helps: the cell that drives the earliest registers goes one flavour
+   slower. A cell that has no flavour left passes the step to the cell that
+   clocks it, up to three levels, and a step is taken back if the skew does
+   not fall, setup at SS or hold at TT and FF loses its margin, or a macro
+   clock pin then leads its registers by more than 25 ps at SS. In r30 the
+   two faster steps left aclk at 80.6 ps; the earliest registers hang on an
+   RVT clock gate, and the third-level tree buffer that drives it went from
+   SLVT to LVT, which brought aclk to 73.1 ps.
+
+Figures
+-------
+
+============================== ================ ================
+figure                         1.3.2 (r29)      1.3.3 (r30)
+============================== ================ ================
+setup, func, SS                +4.5 ps          +3.5 ps
+hold, FF                       +2.1 ps          +2.1 ps
+hold, shift, FF                +2.1 ps          +0.9 ps
+hold cells (flow)              3,299            3,506
+placed setup, ideal clocks     +21.1 ps         -20.5 ps
+aclk skew over registers, SS   71.4 ps          73.1 ps
+macro clock lead, SS (DR-12)   20.9 ps          22.8 ps
+shift insertion spread, SS     44.2 ps          59.3 ps
+scan flops                     19,023           19,027
+============================== ================ ================
+
+Setup and hold are the flow's final reports (``niu_final.txt`` and
+``niu_final_shift.txt``), the rest the flow's stage reports. Sign-off's
+figures and those of ``make -k checks`` on r30 are in runs/r30-release.rst.
+
+Open at 1.3.3
+-------------
+
+- The open items of 1.3.2 stand, apart from the power-on rule, which now
+  covers any aclk and either clock first.
+- At power-on fclk must run for three cycles before the ring controller's
+  first access reaches the tile, since the ring node reads the
+  configuration's acknowledge. A later fclk is not mended, and the four-state
+  run has no case for it.
+- r30 is the only build of 1.3.3's inputs, and its threshold-voltage and
+  finish stages ran from a later commit than its earlier stages, with no
+  input of those stages changed. Whether a clean build repeats it byte for
+  byte was not tried.
+- The tag-table mutant keeps its proof, which sign-off does not read; it
+  numbers the mutant 104 on 1.3.3's RTL.
+
 1.3.2
 =====
 

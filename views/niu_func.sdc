@@ -83,12 +83,15 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 # Each reset pin changes at any time and reaches only the first stages of its
 # niu_reset_sync instances, so it is bounded by a period rather than clocked.
 # The domain reset leaves the second stage on a clock edge and is timed like any
-# other register path.
+# other register path. aresetn and fresetn also reach a synchronizer on the
+# other one's clock, through which each side of the joint reset waits for the
+# other side's reset at power-on; the bound of the pin's own period holds there
+# too, since that wait needs no particular number of cycles.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports aresetn]
-set_false_path -hold -from [get_ports aresetn] ;# assertion and release are retimed by the aclk synchronizer
+set_false_path -hold -from [get_ports aresetn] ;# assertion and release are retimed by the aclk and fclk synchronizers
 # fresetn, bounded like aresetn by its own period
 set_max_delay -ignore_clock_latency 937 -from [get_ports fresetn]
-set_false_path -hold -from [get_ports fresetn] ;# assertion and release are retimed by the fclk synchronizer
+set_false_path -hold -from [get_ports fresetn] ;# assertion and release are retimed by the fclk and aclk synchronizers
 # rresetn, bounded like aresetn by its own period, and by the fclk period to the
 # fclk synchronizer that niu_config reads, which must see rresetn fall within as
 # few fclk cycles as the engine sees fresetn.

@@ -7,9 +7,9 @@ the cluster. It runs on three asynchronous clocks (fclk 1.067 GHz, aclk up to
 1 GHz, rclk 100 MHz) plus a scan clock, and holds eight two-clock 128 x 64
 register-file macros. It is hardened once in ASAP7 and placed 64 times.
 
-![routed layout](runs/r29-routed.png)
+![routed layout](runs/r30-routed.png)
 
-Release 1.3.2's final database (r29): adapter west of the macro rows, engine
+Release 1.3.3's final database (r30): adapter west of the macro rows, engine
 east of them, injection macros on the north edge and ejection macros on the
 south edge.
 
@@ -21,21 +21,19 @@ the top in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Signed off: release 1.3.2** (commit 422eb3c, release run r29,
-runs/r29-release.rst). r29 is `make final` of 1.3.2 from a clean checkout into
-an empty folder, and `signoff run --release` on its build gave SIGNOFF PASS
-(30 passed, `rebuilt`, `faults` and `record` among them), with setup +7.3 ps
-and hold +2.1 ps. Its views and digests are committed and every own check
-passes on it, the clock tree at all six modes and corners among them (DR-12's
-macro clock lead is 20.9 ps at SS, under 25). 1.3.2 mends two faults in leaving reset: STATUS no
-longer counts tags from before a fresetn, and a ring command that the ring
-node holds at power-on is no longer applied. It is a new layout, which also
-carries the scan restitch in name order and the delay stage for a leading
-macro clock pin.
+**Release 1.3.3.** r30 is `make final` of 1.3.3 from a clean checkout into an
+empty folder, and its release run is `signoff run --release` at the release
+commit on r30's build; runs/r30-release.rst gives the verdict. 1.3.3 mends a
+fault in leaving reset at power-on: with a slow aclk, or fclk starting after
+aclk, one side of the joint reset read the other side's phase before that
+side had taken its reset, and a four-state run on a netlist of the RTL kept
+every control output unknown. Each side now waits at STOP while the other
+side's reset pin is low. It is a new layout, whose threshold-voltage stage
+also steps the clock cell of a tree's earliest registers slower when the
+tree's skew is over budget.
 
-Release 1.3.1 (commit 919978f, release run r26, runs/r26-release.rst) has
-1.3's database, views and figures (commit 5fb91e9, release run r23). Its DR-12
-miss (33.4 ps) and the two reset faults above stand in it.
+Release 1.3.2 (commit 422eb3c, release run r29, runs/r29-release.rst) is the
+release before. The fault above stands in it.
 
 Open items (details in doc/releases.rst):
 
@@ -45,19 +43,25 @@ Open items (details in doc/releases.rst):
   one-flit reads alone fill a third of the outbound link.
 - A ring access that meets fresetn is answered with 0 and not applied. At
   tile 0 a lost NODE_ID write looks like success (doc/integration.rst).
-- The proof of mutant 103 rests on two engine-side assumptions that it does
-  not prove, and sign-off counts 103 as a survivor.
+- The proof of the tag-table mutant rests on two engine-side assumptions that
+  it does not prove, and sign-off counts it as a survivor (104 on 1.3.3's
+  RTL, 103 before).
 - The shift-mode delay cells that extraction makes unneeded were measured on
-  1.1, not on 1.3 or 1.3.2.
-- The power-on rule of 1.3.2 assumes that all three resets are asserted
-  together at power-on. A rresetn that first falls after fresetn has been
-  released is outside it.
-- r29 is the only build of 1.3.2's inputs, so whether a clean build repeats
+  1.1, not on 1.3, 1.3.2 or 1.3.3.
+- The power-on rule assumes that all three resets are asserted together at
+  power-on. A rresetn that first falls after fresetn has been released is
+  outside it.
+- At power-on fclk must run for three cycles before the ring controller's
+  first access reaches the tile, since the ring node reads the
+  configuration's acknowledge; a later fclk is not mended.
+- r30 is the only build of 1.3.3's inputs, so whether a clean build repeats
   it byte for byte was not tried for this release.
 
 ## Targets
 
-Figures are from r29, the clean build of 1.3.2: slack, power and drop from its
+The table below still gives 1.3.2's figures from r29; r30's take its place
+once its release run and its own checks are recorded. Figures are from r29,
+the clean build of 1.3.2: slack, power and drop from its
 release run, the rest from the bench and `make -k checks` on r29.
 
 | target | limit | 1.3.2, r29 |

@@ -1,6 +1,6 @@
 # NIU hand-off views
 
-These are the NIU's views for release 1.3.2.
+These are the NIU's views for release 1.3.3.
 `make views` builds them from the final database,
 `build/flow/results/asap7/niu/base/6_final.odb`, into `build/views`, and
 `make signoff` runs it before sign-off. `signoff/niu.toml`
@@ -30,14 +30,14 @@ sign-off reads as `files.gds`. The flow's KLayout merge writes the date of the
 run into the library and structure headers, and `flow/gds_dateless.py` sets
 them to zero, so a rebuild of the same database gives the same bytes. The `.gz`
 files are compressed with `gzip -n -9`, which stores no name or time. The top
-can check its copy against these digests, which come from r29, the release run
-of 1.3.2 (runs/r29-release.rst):
+can check its copy against these digests, which come from r30, the build of
+1.3.3 (runs/r30-release.rst):
 
 | file | SHA-256 |
 |---|---|
-| `niu.gds` | `4d9359e886de09d26a741acac91b7d97a5aaf8e667c18c1e263bdbf722da299b` |
-| `niu.v` | `2a17b6e159fe68ef8407500ecb470a36b4a18e1319fa30d98dd2afe58fabc28b` |
-| `niu_pg.v` | `cf594fa91fcf95333d1297aa45041e0772a4f94e0d425ae259e138e3152f5528` |
+| `niu.gds` | `a1cd864601d92022df6929c80ff061f3287845f2f4a189c7e0e1d96ffdc09990` |
+| `niu.v` | `fe57833132476f22a69bc5277145b51241e2ba7b7e207b08dc09726093412a67` |
+| `niu_pg.v` | `9eaad71525a8754c88f584a290d045d4bcea832d7f86243cbfb67cda415fbaf7` |
 
 The fakeregfile macros have no layout in the platform, so the GDS holds their
 cells empty, as the flow allows them (`GDS_ALLOW_EMPTY`). The top must merge
