@@ -6,8 +6,8 @@ The NIU is a strip between the tile's core cluster on its west side and the
 mesh router on its east side, and the same hardened block is placed in all 64
 tiles. This note gives what the tile and chip integration need beyond the
 port behaviour in "NIU interfaces". Every figure here comes from release
-1.3.2's database as r29 built it (``make final NUM_CORES=8`` from a clean
-checkout into an empty folder, runs/r29-release.rst): its ``make -k checks``,
+1.3.3's database as r30 built it (``make final NUM_CORES=8`` from a clean
+checkout into an empty folder, runs/r30-release.rst): its ``make -k checks``,
 sign-off's power and drop checks, ``scripts/power_groups.py`` on that power
 table and ``scripts/port_cells.tcl``.
 
@@ -68,7 +68,7 @@ north   ``ring_in_*``, ``scan_*``, test_mode, tclk, rclk,     M4 shapes      70
 south   ``ring_out_*``                                        M4 shapes      33
 ======= ===================================================== =========== =====
 
-The counts are the floorplan check's in r29 (866 pin shapes on M6 and 1,255
+The counts are the floorplan check's in r30 (866 pin shapes on M6 and 1,255
 on M4, none on a wrong edge or layer).
 
 Pins on the west and east edges sit on every second track. The outbound stream
@@ -81,12 +81,12 @@ abstract blocks M1 to M8 over the whole outline, so the top can cross the
 block only on M9, between the supply straps.
 
 Every input port that reaches logic meets exactly one cell, so the top sees a
-single input capacitance. On 940 inputs that cell is an HB4xp67 hold delay
-cell within 20 um of the pin, and on the other 148 it is a buffer (BUFx2 on
-139 of them, up to BUFx12 on the clocks, test_mode, scan_en and a few
-others). Every output that logic drives comes from a buffer, a BUFx2 on each
-functional output and a BUFx12f or BUFx24 on 15 of the 16 ``scan_out``
-ports. The constant outputs (``m_axi_arid``, ``m_axi_awid``) come from tie
+single input capacitance. On 952 inputs that cell is an HB4xp67 hold delay
+cell, all but one within 20 um of the pin, and on the other 136 it is a
+buffer (BUFx2 on 124 of them, up to BUFx12 on the clocks, test_mode, scan_en
+and a few others). Every output that logic drives comes from a buffer, a
+BUFx2 on each functional output and on two ``scan_out`` ports, and a BUFx10,
+BUFx12f or BUFx24 on the other 14. The constant outputs (``m_axi_arid``, ``m_axi_awid``) come from tie
 cells, and ``m_axi_bid`` and ``m_axi_rid`` are not read.
 
 Clock trees
@@ -95,7 +95,7 @@ Clock trees
 Each functional clock enters at its own edge and drives one tree from a clock
 mux at that entry. In shift, tclk enters at the north edge and drives all
 three trees through the same muxes. The table gives each tree's insertion
-delay on r29's extracted wires (``make check-clocks``), mean and range over
+delay on r30's extracted wires (``make check-clocks``), mean and range over
 its registers, so that the tile can balance its own registers at the router
 and cluster ports. The table is timed with the block's SDCs. The timing
 models leave out their OCV derates and the BUFx2 that drives each clock port,
@@ -104,28 +104,30 @@ so the models' clock-tree paths are shorter than the table's.
 ===== ====== ====================== ====================== ======================
 mode  corner fclk ps                aclk ps                rclk ps
 ===== ====== ====================== ====================== ======================
-func  SS     263.0 (232.9 to 284.9) 281.5 (239.1 to 310.5) 171.9 (165.3 to 177.2)
-func  TT     201.0 (180.1 to 218.6) 216.0 (185.3 to 239.9) 127.3 (123.2 to 131.0)
-func  FF     167.4 (151.2 to 183.2) 180.8 (155.8 to 202.7) 102.6 (99.8 to 105.6)
-shift SS     420.6 (390.5 to 442.5) 393.6 (351.3 to 422.7) 437.9 (431.2 to 443.1)
-shift TT     316.8 (295.9 to 334.4) 299.3 (268.7 to 323.2) 320.5 (316.5 to 324.3)
-shift FF     260.4 (244.2 to 276.2) 248.8 (223.7 to 270.7) 256.3 (253.5 to 259.3)
+func  SS     263.4 (233.2 to 284.6) 286.6 (242.7 to 315.8) 172.5 (164.8 to 181.0)
+func  TT     201.2 (180.4 to 219.1) 220.9 (185.4 to 248.1) 127.9 (123.2 to 133.7)
+func  FF     167.9 (151.9 to 184.8) 185.8 (153.3 to 213.0) 103.4 (100.2 to 107.7)
+shift SS     429.4 (399.1 to 450.5) 403.7 (359.8 to 432.9) 463.1 (455.3 to 471.5)
+shift TT     324.8 (304.0 to 342.7) 309.5 (274.0 to 336.7) 344.2 (339.5 to 349.9)
+shift FF     268.1 (252.1 to 285.0) 258.9 (226.4 to 286.1) 277.4 (274.2 to 281.7)
 ===== ====== ====================== ====================== ======================
 
 In func each tree is timed from its own clock port and in shift from tclk,
-whose trunk delays the three trees so that their means lie within 44.3 ps at
-SS (21.2 at TT, 11.6 at FF). Each tree's skew over its registers and macro
-clock pins is at most 71.4 ps at SS (aclk), within the 80 ps budget.
+whose trunk delays the three trees so that their means lie within 59.3 ps at
+SS (34.7 at TT, 18.5 at FF). Each tree's skew over its registers and macro
+clock pins is at most 73.1 ps at SS (aclk), within the 80 ps budget.
 
 A macro clock pin may arrive at most 25 ps before the latest register that
-it exchanges data with (DR-12). In r29 the earliest is the write clock of
-ejection slice 3 (``u_engine/u_eject_buffer/g_slice[3].u_sram/u_macro/wclk``),
-which leads its registers by 20.9 ps at SS and 11.1 ps at TT. At FF no pin
-leads by more than 6.0 ps. The clock-tree check passes at every corner in both
-modes. Two read clocks, of ejection slice 1 and injection slice 0, have a
-delay stage ahead of their tap buffer (``*_rclk_buffer_delay``, a BUFx2 and a
-BUFx12f) that the global-route ECO kept because it brings them nearer their
-registers.
+it exchanges data with (DR-12). In r30 the earliest is the write clock of
+ejection slice 2 (``u_engine/u_eject_buffer/g_slice[2].u_sram/u_macro/wclk``),
+which leads its registers by 22.8 ps at SS and 14.2 ps at TT. At FF no pin
+leads by more than 9.5 ps. The clock-tree check passes at every corner in both
+modes. No macro clock pin has a delay stage ahead of its tap buffer in r30:
+the global-route ECO adds one only to a pin that still leads its registers
+after its tap rounds, and none did. The threshold-voltage ECO made the
+third-level aclk tree buffer ``clkbuf_3_1__f_aclk_root_buffer_net`` one
+flavour slower (SLVT to LVT), which brought aclk's skew at SS from 80.6 to
+73.1 ps.
 Sign-off's hold check passes at every corner in both modes.
 
 Resets
@@ -191,27 +193,27 @@ interfaces", Ring protocol).
 Scan
 ====
 
-The block has 16 scan chains of 19,023 flops in all, 1,189 in each of chains
-0 to 14 and 1,188 in chain 15. Chains 0 to 6 are on the aclk
-tree and 8 to 14 on the fclk tree. Chain 7 changes from aclk to fclk after 580
-flops and chain 15 from fclk to rclk after 1,062, each through a DLLx1 lockup
+The block has 16 scan chains of 19,027 flops in all, 1,190 in each of chains
+0 to 2 and 1,189 in chains 3 to 15. Chains 0 to 6 are on the aclk
+tree and 8 to 14 on the fclk tree. Chain 7 changes from aclk to fclk after 579
+flops and chain 15 from fclk to rclk after 1,063, each through a DLLx1 lockup
 latch (``scan_lockup_7``, ``scan_lockup_15``), which adds no cycle. The two
 flops of each reset synchronizer are scan flops in the chains, and
-``scan_lockup_15`` feeds ``u_ring_node/ring_out_data[11]``, the first rclk flop
+``scan_lockup_15`` feeds ``u_ring_node/ring_out_data[2]``, the first rclk flop
 of chain 15. SDFH has only QN, so every flop inverts. A bit at
 ``scan_in[i]`` leaves ``scan_out[i]`` after as many tclk edges as the chain
-has flops, inverted when that number is odd (chains 0 to 14). Every
+has flops, inverted when that number is odd (chains 3 to 15). Every
 ``scan_out`` port is driven by a buffer. All 16 chains shifted through in
-r29's simulation of the final netlist.
+r30's simulation of the final netlist.
 
 The chains are stitched by location after global placement, which settles
 each chain's flops, lockup latch and ports. Once the clock trees are built,
 each chain keeps all of these and its flops are ordered again by the
 fast-corner clock arrival of their leaf, latest first ("NIU flow", Scan
 chains). This keeps the hold repair on the chains small, because few links
-capture later than they launch (2,035 in r29, by at most 5.0 ps). The chains
-run longer, though. In r29 their flop-to-flop wire is 69,570.3 um, against
-25,929.5 um in the placement order.
+capture later than they launch (1,992 in r30, by at most 5.0 ps). The chains
+run longer, though. In r30 their flop-to-flop wire is 69,367.4 um, against
+26,645.0 um in the placement order.
 
 In shift, test_mode and scan_en are 1 and tclk (100 MHz) drives all three
 trees. The resets come straight from their pins and must be held released,
@@ -249,18 +251,17 @@ locked limits' figure for each SRAM macro (``[power] macro_mw``). Leakage is
 1.24 mW at TT, and sign-off measured no other corner's power. The workload is
 the bench's ``test=workload``, the link window's mix and then 32-beat writes
 in both directions ("NIU specification", Power), and no other workload has
-been measured. The static drop at these sites is 2.56% on VDD (18.0 mV, at
-an injection macro) and 2.05% on VSS (14.3 mV, at an ejection macro),
-against 3%.
+been measured. The static drop at these sites is 2.55% on VDD (17.8 mV) and
+2.05% on VSS (14.4 mV), against 3%.
 
 Area and outline
 ================
 
 The die is 228.96 x 118.824 um (27,206 um2) and the core 224.64 x 114.48 um.
 The eight macros stand in two rows of four, the injection buffer's on the
-north edge and the ejection buffer's on the south edge, 26.8% of the width in
-from the west edge. The final database holds 71,180 standard cells in
-12,441.7 um2 and 2,247.2 um2 of macros, together 57.12% of the core area
-(``make check-size``), besides 2,824 tap, 41,385 fill and 48,191 decap cells.
-The synthesized netlist has 64,469 standard cells and the eight macros. 13.69%
-of the standard cells (8.86% of their area) are SLVT.
+north edge and the ejection buffer's on the south edge, 26.9% of the width in
+from the west edge. The final database holds 71,490 standard cells in
+12,477.0 um2 and 2,247.2 um2 of macros, together 57.26% of the core area
+(``make check-size``), besides 2,824 tap, 41,645 fill and 48,076 decap cells.
+The synthesized netlist has 64,564 standard cells and the eight macros. 14.26%
+of the standard cells (9.20% of their area) are SLVT.

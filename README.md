@@ -68,27 +68,27 @@ release run, the rest from the bench and `make -k checks` on r29.
 |---|---|---|
 | setup, func, SS | 0 ps | +7.3 ps (TT +147.2, FF +219.7); shift +4,494.6 ps |
 | hold, func and shift | 0 ps | +11.0, +8.0 and +2.1 ps at SS, TT and FF |
-| placed setup, func, SS | within 5% of the period | +21.1 ps, ideal clocks |
+| placed setup, func, SS | within 5% of the period | -20.5 ps, ideal clocks |
 | link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000, at 0.937 and 0.833 ns |
 | AXI throughput each way | 1000 beats / 1000 aclk | 1000 and 1000 |
 | request latency | 9,622 ps | 8,586 ps (7,964 at fclk 0.833 ns) |
 | response latency | 10,685 ps | 6,850 ps (6,620 at fclk 0.833 ns) |
-| hold buffers | 8% of cell area | 2.47% (3,299 cells, own check), doc/hold_report.rst |
+| hold buffers | 8% of cell area | 2.68% (3,506 cells, own check), doc/hold_report.rst |
 | clock skew, SS | 80 ps per domain | fclk 51.9, aclk 71.4 with the macros, rclk 11.9 ps |
 | macro clock lead (DR-12) | 25 ps | 20.9 ps at SS (ejection slice 3 write clock) |
 | insertion, SS | 350 ps on fclk, aclk | 284.9 and 310.5 ps at most |
 | shift insertion spread, SS | 100 ps | 44.3 ps |
-| SLVT share | 28% of cells | 13.69% |
+| SLVT share | 28% of cells | 14.26% |
 | power, TT, test=workload | bumps sized for about 50 mW | 92.97 mW: macros 70.50, clock 9.09, sequential 8.92, combinational 4.45 (sign-off's groups) |
 | static IR drop | 3% per rail | 2.56% |
 | slew, capacitance, fanout | Liberty and SDC limits | pass at SS, TT and FF in both modes |
 | DRC, LVS, antennas | no class beyond a stock block's | pass (the kit has no antenna rules) |
 | detailed route, overflow | 0 | 0 and 0 |
-| cells | 96,000 | 71,180 standard cells in the final database |
+| cells | 96,000 | 71,490 standard cells in the final database |
 | outline | 53%, 2:1 | 52.6% at the start, 224.64 x 114.48 um core, 27,206 um2 die |
-| scan | 16 chains | 16 chains of 1,188 to 1,189 flops, all shifted through on the netlist |
+| scan | 16 chains | 16 chains of 1,189 to 1,190 flops, all shifted through on the netlist |
 | coverage | 90% lines and branches | 99.5% and 99.3% |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (mutant 103 survives) |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the tag-table mutant, 104, survives) |
 
 ## Building
 
