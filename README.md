@@ -74,13 +74,13 @@ release run, the rest from the bench and `make -k checks` on r29.
 | request latency | 9,622 ps | 8,586 ps (7,964 at fclk 0.833 ns) |
 | response latency | 10,685 ps | 6,850 ps (6,620 at fclk 0.833 ns) |
 | hold buffers | 8% of cell area | 2.68% (3,506 cells, own check), doc/hold_report.rst |
-| clock skew, SS | 80 ps per domain | fclk 51.9, aclk 71.4 with the macros, rclk 11.9 ps |
-| macro clock lead (DR-12) | 25 ps | 20.9 ps at SS (ejection slice 3 write clock) |
-| insertion, SS | 350 ps on fclk, aclk | 284.9 and 310.5 ps at most |
-| shift insertion spread, SS | 100 ps | 44.3 ps |
+| clock skew, SS | 80 ps per domain | fclk 51.4, aclk 73.1 with the macros, rclk 16.2 ps |
+| macro clock lead (DR-12) | 25 ps | 22.8 ps at SS (ejection slice 2 write clock) |
+| insertion, SS | 350 ps on fclk, aclk | 284.6 and 315.8 ps at most |
+| shift insertion spread, SS | 100 ps | 59.3 ps |
 | SLVT share | 28% of cells | 14.26% |
 | power, TT, test=workload | bumps sized for about 50 mW | 92.97 mW: macros 70.50, clock 9.09, sequential 8.92, combinational 4.45 (sign-off's groups) |
-| static IR drop | 3% per rail | 2.56% |
+| static IR drop | 3% per rail | 2.55% |
 | slew, capacitance, fanout | Liberty and SDC limits | pass at SS, TT and FF in both modes |
 | DRC, LVS, antennas | no class beyond a stock block's | pass (the kit has no antenna rules) |
 | detailed route, overflow | 0 | 0 and 0 |
