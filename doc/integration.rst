@@ -232,18 +232,18 @@ along the rows. The drop analysis feeds the grid at the tile's bump sites,
 block's 3% drop limit covers the path from bump to cell and the chip's package
 and bump drop come on top. The bump map must be checked against these sites.
 
-The block draws 92.97 mW at TT on the bench's workload, as sign-off's power
-check measured it on r29. ``scripts/power_groups.py`` splits it by group from
-that check's power table and the final netlist (runs/r29-power-groups.txt):
+The block draws 92.94 mW at TT on the bench's workload, as sign-off's power
+check measured it on r30. ``scripts/power_groups.py`` splits it by group from
+that check's power table and the final netlist (runs/r30-power-groups.txt):
 
 ==================================== ====== =====
 group                                 cells    mW
 ==================================== ====== =====
-eight macros                              8 70.50
-clock tree (buffers, gates, muxes)    2,612  9.10
-registers (flops, lockup latches)    19,025  8.92
-logic                                46,244  4.19
-hold buffers and delay cells          3,299  0.25
+eight macros                              8 70.51
+clock tree (buffers, gates, muxes)    2,613  9.05
+registers (flops, lockup latches)    19,029  8.99
+logic                                46,342  4.15
+hold buffers and delay cells          3,506  0.25
 ==================================== ====== =====
 
 Each macro counts its Liberty power (about 5.8 mW here) and 3 mW more, the

@@ -24,7 +24,15 @@ whose skew steps left aclk at 80.6 ps (see Layout): the stages up to the
 detailed route were kept, and eco-vt and finish ran again from 1a2ee3d. Then
 ``make views`` and ``make -k checks`` ran on the same build, and the release
 run is ``signoff run --release`` at the release commit on r30's build
-(runs/r30-release.rst). No exception is added, so the record is 1.3.2's.
+(runs/r30-release.rst). It gave SIGNOFF FAIL: 28 checks passed, among them
+slack (setup +3.5 ps at SS, hold +0.5 ps at FF in shift), power (92.94 mW),
+ir, drc, lvs, crossings and rebuilt, and two failed. The bench's fault patch
+``tests/faults/node_id_gate.patch`` no longer applied to the new
+``niu_clocking``; it is rebased, and the bench catches it on a patched copy.
+The record holds the excepted endpoints exactly, and they rose from 3,887 to
+3,895 (no exception is added). 1.3.3 is therefore not signed off: the record
+must be written again (``signoff run --record --only exceptions``) and the
+release run repeated at a commit that holds it and the rebased patch.
 
 Changes from 1.3.2
 ------------------
@@ -101,6 +109,7 @@ figures and those of ``make -k checks`` on r30 are in runs/r30-release.rst.
 Open at 1.3.3
 -------------
 
+- 1.3.3 is not signed off (see Release run above).
 - The open items of 1.3.2 stand, apart from the power-on rule, which now
   covers any aclk and either clock first.
 - At power-on fclk must run for three cycles before the ring controller's

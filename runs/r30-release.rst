@@ -18,17 +18,58 @@ only eco-vt and finish, since no input of the earlier stages had changed.
 
 Then ``make views``, ``make hold-report-doc`` and ``make -k checks`` ran on
 the same build from a second checkout, and ``signoff run --release`` at the
-release commit.
+release commit e1ac47f.
 
 Verdict
 -------
 
-``signoff run signoff/niu.toml --release -j 10`` runs in a clean checkout of
-the release commit e1ac47f on r30's build, started at 22:33 UTC. Every check
-that had ended by 23:21 passed (rebuilt, design, bench, placement, size,
-structure, coverage, grid, crossings, macros, parasitics, electrical, slack,
-corners, lvs, equiv, power, ir, gatesim, drc, mutants and rtl). Its verdict
-is added here when it ends.
+::
+
+    signoff run signoff/niu.toml --release -j 10, clean checkout of e1ac47f on r30's build, 67 min
+    PASS  rebuilt      6 of 6 items passed
+    PASS  bench        18 of 18 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    ERROR faults       12 of 13 items passed
+            error node_id_gate: patch exited with 1: patching file rtl/niu_engine.sv
+    FAIL  record       20 of 21 items passed
+            fail excepted_endpoints: 3895, recorded as 3887 (within 0.02)
+    SIGNOFF FAIL niu (not signed off): 28 passed; failed: faults, record;
+      not applicable: lock, frozen, antenna, levels
+    setup +3.5 ps at SS (TT +165.8, FF +239.1), shift +4,523.0 ps
+    hold func +14.6, +9.1 and +2.1 ps at SS, TT and FF; shift +14.6, +8.0 and +0.5 ps
+    power 92.94 mW at TT (test=workload), drop 2.55% on VDD and 2.05% on VSS
+
+    signoff run signoff/niu.toml --only lock (main checkout)
+    PASS  lock         2 of 2 items passed
+
+Release 1.3.3 is therefore not signed off. Two items failed, and neither is
+in the layout:
+
+- ``tests/faults/node_id_gate.patch`` did not apply: three of its hunks in
+  ``rtl/niu_clocking.sv`` no longer met the text that the mend changed
+  (patch.log: "3 out of 6 hunks FAILED"). The four-state run and its faults
+  had been run on the new RTL before the layout, but the bench's faults had
+  not. The patch is rebased onto 1.3.3's RTL in the commit after this
+  record. It applies, and the bench catches it: all 12 runs fail on the
+  patched copy (``scripts/bench_period.sh``, "register 0003 reads 00000000,
+  expected 00000100").
+- The record holds the excepted endpoints exactly. They rose from 3,887 to
+  3,895 with 1.3.3's RTL, whose two new first stages come under the bounds
+  from aresetn and fresetn; which other endpoints make up the eight was not
+  traced. The exception count (23) and every other figure are within the
+  record's tolerance. The record has
+  to be written again with ``signoff run --record --only exceptions`` (about
+  an hour, for the timing audit) before a release run can pass, and that run
+  was not started in this session.
+
+The next release run needs the renewed record and the rebased patch in its
+release commit, and then runs from start to end on those files.
 
 Flow figures
 ------------

@@ -39,6 +39,7 @@ r21   release 1.2.1, PASS      +7.2         0         +2.0     0         0      
 r22   1.3 development, final   +13.7        0         +2.4     0         0        71228 12464
 r23   release 1.3, PASS        +9.1         0         +2.1     0         0        71223 12463
 r29   release 1.3.2, PASS      +7.3         0         +2.1     0         0        71180 12442
+r30   release 1.3.3, FAIL      +3.5         0         +0.5 sh  0         0        71490 12477
 ===== ======================== ============ ========= ======== ========= ======== ===== ==================
 
 The r06 final row is the recorded sign-off run on r06's route after the
@@ -140,3 +141,9 @@ credit loop and the rate of a one-beat write stream
 r29 is the clean build of 1.3.2, the RTL that mends STATUS after fresetn and
 ring commands held at power-on, with the flow's restitch order and macro
 delay stage (runs/r29-release.rst), and its release run gave SIGNOFF PASS.
+
+r30 is the clean build of 1.3.3, whose joint reset waits for the other side's
+reset pin at power-on (runs/r30-release.rst). Its eco-vt and finish stages
+ran again after the skew steps learned to slow the earliest registers' clock
+cell. Its release run gave SIGNOFF FAIL on a bench fault patch that no longer
+applied and on the record's excepted endpoints; every other check passed.

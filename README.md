@@ -21,9 +21,18 @@ the top in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.3.3.** r30 is `make final` of 1.3.3 from a clean checkout into an
-empty folder, and its release run is `signoff run --release` at the release
-commit on r30's build; runs/r30-release.rst gives the verdict. 1.3.3 mends a
+**Signed off: release 1.3.2** (commit 422eb3c, release run r29,
+runs/r29-release.rst).
+
+**Release 1.3.3 is built but not signed off.** r30 is `make final` of 1.3.3
+from a clean checkout into an empty folder, and its release run at the
+release commit e1ac47f gave SIGNOFF FAIL (28 passed; runs/r30-release.rst).
+Every other sign-off check passed on r30, and so did every own check. Two
+items failed: a fault patch of the bench
+(`tests/faults/node_id_gate.patch`) no longer applied to the new RTL, and is
+now rebased and seen caught; and the record's excepted endpoints moved from
+3,887 to 3,895, so the record must be written again with `signoff run
+--record --only exceptions` before a new release run. 1.3.3 mends a
 fault in leaving reset at power-on: with a slow aclk, or fclk starting after
 aclk, one side of the joint reset read the other side's phase before that
 side had taken its reset, and a four-state run on a netlist of the RTL kept
@@ -32,8 +41,7 @@ side's reset pin is low. It is a new layout, whose threshold-voltage stage
 also steps the clock cell of a tree's earliest registers slower when the
 tree's skew is over budget.
 
-Release 1.3.2 (commit 422eb3c, release run r29, runs/r29-release.rst) is the
-release before. The fault above stands in it.
+The fault above stands in 1.3.2.
 
 Open items (details in doc/releases.rst):
 
@@ -56,18 +64,20 @@ Open items (details in doc/releases.rst):
   configuration's acknowledge; a later fclk is not mended.
 - r30 is the only build of 1.3.3's inputs, so whether a clean build repeats
   it byte for byte was not tried for this release.
+- 1.3.3's release run: the record's renewal and a new release run at a
+  commit that holds it and the rebased fault patch.
 
 ## Targets
 
-The table below still gives 1.3.2's figures from r29; r30's take its place
-once its release run and its own checks are recorded. Figures are from r29,
-the clean build of 1.3.2: slack, power and drop from its
-release run, the rest from the bench and `make -k checks` on r29.
+Figures are from r30, the clean build of 1.3.3: slack, power and drop from
+its release run (SIGNOFF FAIL on a fault patch and the record, see above), the
+rest from the bench and `make -k checks` on r30. 1.3.2's are in
+runs/r29-release.rst.
 
-| target | limit | 1.3.2, r29 |
+| target | limit | 1.3.3, r30 |
 |---|---|---|
-| setup, func, SS | 0 ps | +7.3 ps (TT +147.2, FF +219.7); shift +4,494.6 ps |
-| hold, func and shift | 0 ps | +11.0, +8.0 and +2.1 ps at SS, TT and FF |
+| setup, func, SS | 0 ps | +3.5 ps (TT +165.8, FF +239.1); shift +4,523.0 ps |
+| hold, func and shift | 0 ps | func +14.6, +9.1 and +2.1 ps, shift +14.6, +8.0 and +0.5 ps at SS, TT and FF |
 | placed setup, func, SS | within 5% of the period | -20.5 ps, ideal clocks |
 | link throughput each way | 1000 flits / 1000 fclk | 1000 and 1000, at 0.937 and 0.833 ns |
 | AXI throughput each way | 1000 beats / 1000 aclk | 1000 and 1000 |
@@ -79,7 +89,7 @@ release run, the rest from the bench and `make -k checks` on r29.
 | insertion, SS | 350 ps on fclk, aclk | 284.6 and 315.8 ps at most |
 | shift insertion spread, SS | 100 ps | 59.3 ps |
 | SLVT share | 28% of cells | 14.26% |
-| power, TT, test=workload | bumps sized for about 50 mW | 92.97 mW: macros 70.50, clock 9.09, sequential 8.92, combinational 4.45 (sign-off's groups) |
+| power, TT, test=workload | bumps sized for about 50 mW | 92.94 mW: macros 70.51, clock 9.04, sequential 8.99, combinational 4.41 (sign-off's groups) |
 | static IR drop | 3% per rail | 2.55% |
 | slew, capacitance, fanout | Liberty and SDC limits | pass at SS, TT and FF in both modes |
 | DRC, LVS, antennas | no class beyond a stock block's | pass (the kit has no antenna rules) |
